@@ -603,7 +603,8 @@ shows the first accepted line of tone ``LOOP_PILOT_TONE + 5``. That is at least
 line g with ``LINE_EN[g]`` set, in increasing g:
 
 1. read ``PILOT[l]`` of partition p over the chain, giving y
-2. ``e = y_im * d_re - y_re * d_im``, with d from ``PILOT_REF`` (17 bits)
+2. ``e = y_re * d_im - y_im * d_re``, with d from ``PILOT_REF`` (17 bits).
+   This is the pilot's phase lag, so a positive e calls for a larger delay
 3. ``F[g] = sat_32(F[g] + (e << ki))``
 4. ``Q[g] = sat_32(Q[g] + (e << kp) + F[g])``, using the new ``F[g]``
 5. write ``Q[g][31:8]`` to ``DELAY_PENDING[l]`` of partition p
