@@ -4,7 +4,7 @@ Symbol aligner interface
 This note gives what is seen at the ports and registers of ``symbol_aligner``
 and of its partition ``tone_partition``. It is written to be verified from:
 every number and rule that a testbench needs is stated here once. The plan,
-floorplan and budgets are in the specification (``spec.rst``).
+floorplan and budgets are in the symbol aligner specification.
 
 Conventions
 -----------
@@ -110,8 +110,8 @@ Top-level ports
      - ``clk_afe``
      - the synthesizer takes the word
 
-``scan_out`` is 0 in functional mode, because the chains are stitched by the
-flow and the RTL ties the outputs low.
+In the RTL ``scan_out`` is tied low. The flow stitches the chains, and from
+then on ``scan_out[i]`` follows the last flip-flop of chain i.
 
 Tone stream
 -----------
@@ -233,15 +233,21 @@ the pending sync code (Sync codes), has bit 2 set. For each such tone of line l 
 * ``s_re = e_re * su_re + e_im * su_im`` and ``s_im = e_im * su_re - e_re * su_im``,
   where ``su_re`` is +1 when ``u_re >= 0`` and -1 otherwise, and ``su_im``
   likewise from ``u_im``. This is ``e * conj(sgn(u))``.
-* ``t = sat_12((s + 7 + (s >= 0)) >>> 4)`` on each component, which divides by
-  16 and rounds half away from zero, so the rounding has no bias for errors of
-  either sign.
+* ``t = clip((s + 7 + (s >= 0)) >>> 4, T)`` on each component, with
+  ``T = 1023 >> W``. The shift divides by 16 and rounds half away from zero, so
+  the rounding has no bias for errors of either sign, and small errors keep
+  their resolution at every W. The clip to ``[-T, T]`` bounds a full window of
+  ``32 * 2^W`` terms to 32,736, so the 16-bit sum of a window never saturates
+  and its sign is exact.
 * ``ESUM[l][g] = sat_16(base + t)`` on each component, where base is 0 on the
   first tone of the group (``k mod 32 = 0``) in the first sync symbol of a
   window, and the stored sum otherwise.
 
-A window is ``2^W`` sync symbols (``WINDOW`` register of the top). The top
-marks the first and last sync symbol of each window in the sync code.
+A window is ``2^W`` sync symbols. W is the top's ``WINDOW`` register, and each
+partition holds a copy (``WINDOW`` at 0x008) that the top writes by broadcast
+whenever its own is written. The top marks the first and last sync symbol of
+each window in the sync code. A sum that software has written over the chain
+can still reach a rail, so the sum saturates.
 
 Sign-LMS updater
 ~~~~~~~~~~~~~~~~
@@ -287,8 +293,8 @@ otherwise. The tone table is not initialized.
 Partition ports
 ---------------
 
-``tone_partition`` has the tone ports above without the ``<p>`` (``tin_*``,
-``tout_*``) and these:
+``tone_partition`` has the tone ports above without the ``<p>`` (``tin_*`` on
+its west edge, ``tout_*`` on its east edge) and these:
 
 .. list-table::
    :header-rows: 1
@@ -422,6 +428,10 @@ Addresses are ``dn_addr`` values.
      - ``TT_NEXT``
      - RW
      - next table word
+   * - 0x008
+     - ``WINDOW``
+     - RW
+     - [2:0] W, written by the top's broadcast
    * - 0x010 + l
      - ``DELAY_PENDING[l]``
      - RW
@@ -451,7 +461,8 @@ Bank layout
 Each partition holds four 256 x 64 macros. Corrections of even lines are in
 coefficient bank 0 and of odd lines in bank 1, and the error banks follow the
 same rule. Entry ``[l][g]`` is at word ``{l[2:1], g[6:1]}``, in bits [31:0] when
-``g[0]`` is 0 and [63:32] when it is 1, as ``{re, im}``. Since lines alternate,
+``g[0]`` is 0 and [63:32] when it is 1, as ``{re, im}``. Every write of one
+entry uses the macro's bit mask, so the other entry of the word is kept. Since lines alternate,
 each bank is read at most every other cycle during a symbol. Every write of the
 accumulator or updater lands an odd number of cycles after the read of the
 same tone, in a cycle in which that bank has no read, and before the next read
@@ -535,7 +546,8 @@ Top registers
    * - 0x002
      - ``WINDOW``
      - RW
-     - [2:0] W; a write restarts the window at its first sync symbol
+     - [2:0] W; a write restarts the window at its first sync symbol and is
+       broadcast to every partition's ``WINDOW`` before it is answered
    * - 0x003
      - ``LOOP_PILOT_TONE``
      - RW

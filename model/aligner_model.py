@@ -93,11 +93,12 @@ def datapath(tones, delays, x_re, x_im, c_re, c_im):
 
 # ACCUMULATOR AND UPDATER
 
-def scale_term(s):
-    return saturate((s + 7 + (s >= 0)) >> 4, 12)
+def scale_term(s, window=0):
+    limit = 1023 >> window
+    return max(-limit, min(limit, (s + 7 + (s >= 0)) >> 4))
 
 
-def error_term(y_re, y_im, u_re, u_im, code, amp):
+def error_term(y_re, y_im, u_re, u_im, code, amp, window=0):
     d_re, d_im = REFERENCE[code]
     e_re = y_re - amp * d_re
     e_im = y_im - amp * d_im
@@ -105,7 +106,7 @@ def error_term(y_re, y_im, u_re, u_im, code, amp):
     su_im = 1 if u_im >= 0 else -1
     s_re = e_re * su_re + e_im * su_im
     s_im = e_im * su_re - e_re * su_im
-    return scale_term(s_re), scale_term(s_im)
+    return scale_term(s_re, window), scale_term(s_im, window)
 
 
 def lms_step(c_re, c_im, sum_re, sum_im, step):
@@ -150,6 +151,7 @@ class Partition:
         self.step = 0
         self.amp = 0
         self.pilot_tone = 0
+        self.window = 0
         self.seq_error = 0
         self.pilot_fresh = 0
         self.tt_word0 = 0
@@ -216,6 +218,8 @@ class Partition:
                 self.tt_word0 = data
             elif address == 0x007:
                 self.tt_next = data
+            elif address == 0x008:
+                self.window = data & 0x7
             return 0
 
         registers = {
@@ -227,6 +231,7 @@ class Partition:
             0x005: self.pilot_fresh,
             0x006: self.tt_word0,
             0x007: self.tt_next,
+            0x008: self.window,
         }
         return registers.get(address, 0)
 
@@ -316,7 +321,7 @@ class Partition:
             if line >= LINES:
                 continue
             group = tone >> 5
-            t_re, t_im = error_term(yr, yi, ur, ui, code, amp)
+            t_re, t_im = error_term(yr, yi, ur, ui, code, amp, self.window)
             if first and tone % GROUP_TONES == 0:
                 base_re, base_im = 0, 0
             else:
@@ -400,6 +405,8 @@ class Aligner:
             elif address == 0x002:
                 self.window = data & 0x7
                 self.window_count = 0
+                for part in self.partitions:
+                    part.access(0x008, True, self.window)
             elif address == 0x003:
                 self.loop_pilot_tone = data & 0xFFF
             elif address == 0x004:

@@ -419,7 +419,7 @@ Cases
      - 3, sync on 1 and 2
      - W = 1 with ``lms_en`` 0, so the sums of one whole window are read back.
        Groups 16 to 31 have tone gains that make the error terms change sign
-       inside the group, and some sums reach either rail.
+       inside the group, and large terms are clipped to 1023 >> W.
    * - ``window_sums_w2``
      - 3, all sync
      - W = 2 with ``lms_en`` 0, the first sync symbol and two in the middle of

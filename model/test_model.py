@@ -61,8 +61,12 @@ def test_term_rounding():
     assert model.scale_term(-100) == -6
     assert model.scale_term(7) == 0
     assert model.scale_term(-7) == 0
-    assert model.scale_term(40000) == 2047
-    assert model.scale_term(-40000) == -2048
+    assert model.scale_term(40000) == 1023
+    assert model.scale_term(-40000) == -1023
+    assert model.scale_term(100, 7) == 6
+    assert model.scale_term(200, 7) == 7
+    assert model.scale_term(-200, 7) == -7
+    assert model.scale_term(40000, 1) == 511
 
 
 def test_term_follows_sign_of_u():
