@@ -1,0 +1,83 @@
+include = "signoff/tone_partition.limits.toml"
+design = "designs/tone_partition.json"
+
+[files]
+synth = "build/flow/tone_partition/results/1_synth.v"
+odb = "build/flow/tone_partition/results/6_final.odb"
+gds = "build/flow/tone_partition/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tone_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tone_partition.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are inserted by the flow after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "raw core reset, released through the partition's own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+modes = ["shift"]
+reason = "in scan test the reset synchronizer is bypassed, so the reset port drives the flops directly"
+
+[[timing.port]]
+name = "tin*"
+modes = ["func"]
+input_ns = [0.0, 3.5]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "tout*"
+modes = ["func"]
+output_ns = [0.0, 3.8]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "tin*"
+modes = ["shift"]
+input_ns = [0.0, 10.3]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "tout*"
+modes = ["shift"]
+output_ns = [0.0, 10.3]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0.0, 75.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0.0, 35.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 60.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
