@@ -2,7 +2,7 @@ include = "signoff/symbol_aligner.limits.toml"
 design = "designs/symbol_aligner.json"
 
 [files]
-synth = "build/flow/symbol_aligner/results/1_synth.v"
+synth = "build/flow/symbol_aligner/results/1_2_yosys.v"
 odb = "build/flow/symbol_aligner/results/6_final.odb"
 gds = "build/flow/symbol_aligner/results/6_final.gds"
 

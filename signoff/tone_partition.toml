@@ -2,7 +2,7 @@ include = "signoff/tone_partition.limits.toml"
 design = "designs/tone_partition.json"
 
 [files]
-synth = "build/flow/tone_partition/results/1_synth.v"
+synth = "build/flow/tone_partition/results/1_2_yosys.v"
 odb = "build/flow/tone_partition/results/6_final.odb"
 gds = "build/flow/tone_partition/results/6_final.gds"
 
@@ -16,6 +16,13 @@ sdc = ["constraints/tone_partition.shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# The top's memories, which the bench instantiates around this partition
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

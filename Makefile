@@ -1,0 +1,119 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+BUILD := $(CURDIR)/build/flow
+
+.PHONY: all
+all: place-top
+
+# IMPLEMENTATION
+# Each level runs OpenROAD-flow-scripts with its own config.mk. Results,
+# logs and reports of a level go under build/flow/<level>/.
+orfs = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(BUILD)/$(1) \
+  RESULTS_DIR=$(BUILD)/$(1)/results \
+  LOG_DIR=$(BUILD)/$(1)/logs \
+  REPORTS_DIR=$(BUILD)/$(1)/reports \
+  OBJECTS_DIR=$(BUILD)/$(1)/objects \
+  NUM_CORES=$(NUM_CORES)
+
+# One of the project's scripts on a level's database, in the flow's settings.
+orfs_script = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(2).tcl \
+  RUN_LOG_NAME_STEM=$(2)_$(3)
+
+# A hook script that changed restarts its level at the stage that runs it.
+restart = flow/scripts/restart.sh $(BUILD)/$(1)/results
+
+# PARTITION
+.PHONY: restart-part synth-part floorplan-part place-part cts-part abstract-part
+.PHONY: report-part image-part
+restart-part:
+	@$(call restart,tone_partition) 1_synth flow/common.mk flow/tone_partition/config.mk
+	@$(call restart,tone_partition) 2_1_floorplan flow/tone_partition/floorplan.tcl \
+	  flow/tone_partition/pins.tcl flow/scripts/scan_replace.tcl flow/scripts/tracks.tcl \
+	  flow/scripts/fastroute.tcl
+	@$(call restart,tone_partition) 2_4_floorplan_pdn flow/tone_partition/pdn.tcl
+	@$(call restart,tone_partition) 3_4_place_resized flow/scripts/repair_setup.tcl
+	@$(call restart,tone_partition) 3_5_place_dp flow/scripts/global_connect.tcl
+
+synth-part: restart-part
+	$(call orfs,tone_partition) synth
+
+floorplan-part: restart-part
+	$(call orfs,tone_partition) floorplan
+
+place-part: restart-part
+	$(call orfs,tone_partition) place
+
+cts-part: restart-part
+	$(call orfs,tone_partition) cts
+
+# Timing views are written one corner a session. With both corners loaded,
+# the fast view would take the slow clock-to-output and hide hold at the top.
+# They come from the partition's clock tree, because a placed partition
+# gives its unbuffered clock net (14 to 23 ns) as the tree latency.
+abstract-part: cts-part
+	for corner in slow fast typ; do \
+	  $(call orfs,tone_partition) ABSTRACT_SOURCE=4_cts CORNERS=$$corner \
+	    do-generate_abstract || exit 1; \
+	done
+	mkdir -p $(BUILD)/tone_partition/views
+	cp $(BUILD)/tone_partition/results/tone_partition.lef $(BUILD)/tone_partition/views/
+	for corner in slow fast typ; do \
+	  cp $(BUILD)/tone_partition/results/tone_partition_$$corner.lib $(BUILD)/tone_partition/views/; \
+	done
+
+report-part:
+	$(call orfs_script,tone_partition,report_stage,3_place) REPORT_STAGE=3_place
+
+image-part:
+	$(call orfs_script,tone_partition,layout_image,3_place) IMAGE_STAGE=3_place \
+	  IMAGE_FILE=$(BUILD)/tone_partition_placed.png
+	cp $(BUILD)/tone_partition_placed.png doc/images/
+
+# TOP
+# The top reads the partition's views from its first netlist on.
+.PHONY: restart-top synth-top place-top report-top check-top image-top
+restart-top:
+	@$(call restart,symbol_aligner) 1_synth flow/common.mk flow/symbol_aligner/config.mk
+	@$(call restart,symbol_aligner) 2_1_floorplan flow/symbol_aligner/floorplan.tcl \
+	  flow/symbol_aligner/pins.tcl flow/scripts/scan_replace.tcl flow/scripts/tracks.tcl \
+	  flow/scripts/fastroute.tcl
+	@$(call restart,symbol_aligner) 2_4_floorplan_pdn flow/symbol_aligner/pdn.tcl \
+	  flow/symbol_aligner/routing_blockages.tcl
+	@$(call restart,symbol_aligner) 3_4_place_resized flow/scripts/repair_setup.tcl
+	@$(call restart,symbol_aligner) 3_5_place_dp flow/scripts/global_connect.tcl
+
+synth-top: restart-top abstract-part
+	$(call orfs,symbol_aligner) synth
+
+place-top: restart-top abstract-part
+	$(call orfs,symbol_aligner) place
+
+report-top:
+	$(call orfs_script,symbol_aligner,report_stage,3_place) REPORT_STAGE=3_place
+
+check-top:
+	$(call orfs_script,symbol_aligner,check_place,3_place) CHECK_STAGE=3_place
+
+image-top:
+	$(call orfs_script,symbol_aligner,layout_image,3_place) IMAGE_STAGE=3_place \
+	  IMAGE_FILE=$(BUILD)/symbol_aligner_placed.png
+	cp $(BUILD)/symbol_aligner_placed.png doc/images/
+
+# CONTINUOUS INTEGRATION
+# The partition through placement, then the flow's own checks of
+# constraints, macros and supplies on that database.
+.PHONY: ci-place
+ci-place: place-part
+	$(call orfs_script,tone_partition,check_place,3_place) CHECK_STAGE=3_place
+
+# CLEAN
+.PHONY: clean-part clean-top
+clean-part:
+	rm -rf $(BUILD)/tone_partition
+
+clean-top:
+	rm -rf $(BUILD)/symbol_aligner
+
+include mk/verify.mk

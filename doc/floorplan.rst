@@ -1,0 +1,207 @@
+Floorplan
+=========
+
+The block is four identical partitions (``tone_partition``) stacked from
+north to south under a top band, each spanning the block from west to east.
+A partition holds its four 256 x 64 SRAMs in two rows along its north and
+south edges with the logic band between them, and every partition is
+hardened once and placed four times as a macro. The scripts that build these
+floorplans are in ``flow/tone_partition`` and ``flow/symbol_aligner``, and
+they find every macro and port by name.
+
+.. image:: images/symbol_aligner_placed.png
+   :width: 30%
+
+.. image:: images/tone_partition_placed.png
+   :width: 60%
+
+Partition
+---------
+
+Width
+~~~~~
+
+The SRAM row sets the width. Two macros (784.48 um each) stand side by side
+with a gap between them for the chain, clock and scan pins, and a margin at
+each end for the tone pins and their wiring.
+
+============================== ==========
+item                           width (um)
+============================== ==========
+west end                       15.36
+coefficient bank               784.48
+gap                            99.52
+error bank                     784.48
+east end                       15.36
+die                            1699.20
+core (4.8 um in from each side) 1689.60
+============================== ==========
+
+The ends and the gap are whole placement sites (0.48 um), so that the
+macros, the tracks and the pins share one grid.
+
+Height
+~~~~~~
+
+The core is sized as placed cell area over 0.53 plus the SRAM area, and the
+height follows from the core width. We take the placed area from the first
+synthesis of the complete RTL, with every flop counted as the scan flop
+``sg13g2_sdfrbpq_1`` (63.5 um2) and 20% added for the clock tree and repair.
+
+============================================ =============
+quantity                                     value
+============================================ =============
+cells, without buffers and ties              26,480
+flops                                        3,323
+logic area with scan flops                   422,536 um2
+placed area (x 1.2)                          507,043 um2
+SRAM area (4 x 784.48 x 118.78)              372,722 um2
+core area (507,043 / 0.53 + 372,722)         1,329,407 um2
+core height (over 1,689.6 um)                786.8 um
+core height, rounded up to 209 rows of 3.78  790.02 um
+die (core and 3.78 um at each edge)          1699.20 x 797.58 um
+============================================ =============
+
+A later synthesis of the RTL (26,188 cells, 3,324 flops) gives 785.4 um, so
+the outline stands. Note that the partition came out larger than the 19,000
+cells that were planned, so the height is about 130 um more than the first
+estimate of 560 to 660 um.
+
+SRAM rows
+~~~~~~~~~
+
+* Coefficient banks are placed west, beside the rotation and the
+  multipliers. Error banks are placed east, beside the output stage and the
+  accumulator.
+* Bank 0 of each pair (even lines) is the north row in R0, so its pins face
+  south into the logic band. Bank 1 (odd lines) is the south row in MX, so
+  its pins face north.
+* Both rows are flush with the core edge. The logic band between them is
+  552.46 um tall.
+* A keep-out of 10 um runs along each SRAM's pin edge for the fan-out of
+  about 200 signal pins and 140 tied test pins, and one of 5 um at its ends.
+
+The scripts find the macros by their instance paths
+(``u_coef_bank.g_bank[0].u_sram.u_macro`` and so on), so a renamed bank stops
+the floorplan instead of being placed in the wrong slot.
+
+Pins
+~~~~
+
+============ ================================================= ============================
+edge         pins                                              layer and pitch
+============ ================================================= ============================
+west         ``tin_*`` (49)                                    Metal3, 1.26 um
+east         ``tout_*`` (48)                                   Metal3, 1.26 um
+north (gap)  ``scan_in``, ``dn_*_in``, ``up_*_out``,           Metal2 and Metal4 in turn,
+             ``clk_core``, ``rst_core_n``, ``test_mode``,      0.48 um
+             ``scan_en``, ``pos_*`` (111)
+south (gap)  ``scan_out``, ``dn_*_out``, ``up_*_in`` (93)      as north
+============ ================================================= ============================
+
+The tone pins sit at mid-height of the logic band, and the outputs take the
+heights of the inputs in list order. A south pin takes the x of its north
+partner, so that a hop from one partition to the next crosses the channel
+straight. Groups are 2.88 um apart.
+
+Power grid
+~~~~~~~~~~
+
+* Metal1 rails follow the rows.
+* TopMetal1 straps, 4 um wide in VDD and VSS pairs every 60 um, run the full
+  height and are the partition's supply pins.
+* Over each SRAM, Metal5 straps 2 um wide every 18 um cross its Metal4
+  ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and reach the TopMetal1 straps.
+  The pitch puts straps of both nets over ``VDD!`` (the lower third of the
+  macro) and over ``VDDARRAY!`` in either orientation.
+
+Signals route on Metal2 to Metal5.
+
+Top
+---
+
+Stack
+~~~~~
+
+The top is 24.96 um wider than a partition on each side. From south to north:
+
+=============================== =========== ============
+area                            height (um) y (um)
+=============================== =========== ============
+south strip                     30.24       0
+``u_part3``                     797.58      30.24
+channel                         26.46       827.82
+``u_part2``                     797.58      854.28
+channel                         26.46       1651.86
+``u_part1``                     797.58      1678.32
+channel                         26.46       2475.90
+``u_part0``                     797.58      2502.36
+channel                         26.46       3299.94
+top band                        302.40      3326.40
+die                             3628.80
+=============================== =========== ============
+
+The die is 1749.12 x 3628.80 um, so the block is 2.07 times as tall as it is
+wide, which meets the requirement of about twice as tall as wide. Each channel
+is seven rows (26.46 um), within the 30 um limit for plain channels, and
+every partition origin is on the Metal2 and Metal3 track grid, so partition
+pins are on the top's tracks.
+
+Top band
+~~~~~~~~
+
+* The loop-state SRAM (64 x 64) is placed west and the tone table
+  (256 x 32) east, both along the band's south edge in MX, so their pins face
+  north into the band.
+* The middle of the band's south edge stays open for the chain master, right
+  above ``u_part0``'s chain pins.
+* The band's logic is not fenced. The placer draws the ring node and the
+  register space to the ring pins on the north edge, and the chain master to
+  the chain pins of ``u_part0``.
+
+Pins
+~~~~
+
+* ``tin<p>_*`` and ``tout<p>_*`` are on the west and east edges at the
+  heights of partition p's own tone pins, so each tone crosses the side strip
+  on one track through its port buffer.
+* ``clk_core`` enters on the west edge at the channel between ``u_part1``
+  and ``u_part2``, the nearest channel to mid-height, and its trunk runs in
+  the west strip.
+* The ring ports, ``sf_strobe``, ``clk_ring``, ``clk_afe``, the resets, the
+  test controls, ``scan_in`` and ``scan_out[9:8]`` are on the north edge.
+* ``scan_out[7:0]`` leave the south edge straight below ``u_part3``'s scan
+  outputs, and the NCO port sits at the east end of the south edge.
+
+Power grid
+~~~~~~~~~~
+
+* Metal1 rails follow the top's rows in the band, the strips and the
+  channels.
+* TopMetal1 straps (4 um, pairs every 60 um) serve the top's own areas.
+* TopMetal2 straps (6 um, pairs every 48 um) run over everything and are the
+  block's supply pins. A macro grid joins them to each partition's TopMetal1
+  supply pins with vias only.
+* The top's two SRAMs get Metal5 straps every 16 um, which cross
+  ``VDD!`` and ``VDDARRAY!`` of both macros in MX.
+
+Signals route on Metal2 to Metal5, and TopMetal1 is open to signals over the
+channels only.
+
+Placement results
+-----------------
+
+The figures below are at detailed placement with ideal clocks at the slow
+corner. Utilization is the standard-cell area over the core less the macros.
+The top's figure counts its band, strips and channels, which hold few cells.
+
+=============== ========== ======== ========== ===========
+level           cells      WNS (ns) TNS (ns)   utilization
+=============== ========== ======== ========== ===========
+tone_partition  31,708     +0.08    0.00       48.3%
+symbol_aligner  10,130     +0.41    0.00       20.5%
+=============== ========== ======== ========== ===========
+
+Setup is repaired once at placement. The top's slack rests on partition
+timing views written after a clock tree without repair, so it is an
+estimate.

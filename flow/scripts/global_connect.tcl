@@ -1,0 +1,2 @@
+# Cells added by repair and placement get their supply pins here.
+global_connect

@@ -1,0 +1,10 @@
+# ROUTING ESTIMATE
+# Metal2 carries most pin access, so it keeps the largest reserve. These
+# replace the uniform 0.3 that placement sees.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+if {$::env(MAX_ROUTING_LAYER) eq "TopMetal1"} {
+  set_global_routing_layer_adjustment TopMetal1 0.15
+}
