@@ -1,0 +1,90 @@
+# Captiva-TEQ symbol aligner
+
+The symbol aligner removes each line's residual timing offset from the FFT
+output of a VDSL2 17a vectored group and applies a per-group complex
+correction, so that the crosstalk canceller can combine tone k of all 32 lines
+in one cycle. It learns the corrections by sign-LMS on sync symbols, steers
+each line's delay from a pilot tone, and sends the sample-clock synthesizer
+an NCO correction word every symbol. It is built in IHP SG13G2 at
+141.312 MHz as four identical hardened partitions (`tone_partition`, eight
+interleaved lines each) under a top level (`symbol_aligner`).
+
+<img src="doc/images/symbol_aligner_placed.png" width="160" alt="placed block: top band and four partitions">
+
+**Status: placed at both levels, not signed off.** The figures below come
+from commit `db5bfe9` (RTL of `88ac742`). Clock tree, routing, GDS and the
+whole sign-off run are the next stage of work, and every check that needs them
+is listed in `signoff/pending`.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| latency, input to output register | at most 13 cycles | 12 | bench `test=workload` |
+| latency spread over lines and tones | 0 | 0 | bench `test=workload` |
+| cycles of one symbol's output | at most 35,328 | 32,768 | bench `test=workload` |
+| partition setup, slow corner, 7.0765 ns | WNS >= 0 (signed off routed) | +0.08 ns placed, ideal clocks | p10 |
+| top setup, slow corner | WNS >= 0 (signed off routed) | +0.41 ns placed, on partition views | t6 |
+| hold, fast corner | >= 0 | -0.13 ns (partition), -0.69 ns (top), before hold repair | p10, t6 |
+| partition utilization | 53% | 48.3% at placement | p10 |
+| channels between partitions | at most 30 um | 26.46 um | t6 |
+| block aspect (height over width) | about 2 | 2.07 (1749.12 x 3628.80 um) | t6 |
+| partition cells (buffers and ties apart) | about 19,000 | 26,188 | p9 |
+| top cells of its own | about 12,000 | 7,560 | t5 |
+| skew, insertion delay, hold-buffer area, IR drop | item 9 of the requirements | not measured yet | open |
+| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass at both levels | `make bench bench-part` |
+
+Setup and hold figures at placement use estimated parasitics and ideal clocks,
+and the top's rest on partition views written from its clock-tree database.
+They are estimates until the routed run.
+
+## Closed and open
+
+Closed at this commit:
+- The specification (`doc/spec.rst`), the interface specification
+  (`doc/interface.rst`), the design review table (`doc/design_review.rst`)
+  and the constraint notes (`doc/constraints.rst`).
+- The bit-accurate reference model (`model/`) and its cases (`tests/cases/`).
+- The RTL of both levels (`rtl/`) and the self-checking testbench (`tb/`):
+  nine runs pass in about 20 s, with coverage and mutants passing.
+- Constraints for `func` and `shift` at both levels (`constraints/`), passing
+  `signoff run --early` on each level.
+- Both levels synthesized, floorplanned and placed on the designed floorplan
+  (`flow/`, `runs/`), with the floorplan and scan check (`scripts/`).
+
+Open:
+- Clock trees, scan stitching with lockup latches, scheduled SRAM clock
+  offsets and the offset table, routing, GDS, abstracts and the whole
+  sign-off run in both modes at both levels.
+- The partition is 38% above its cell estimate. The excess is in the
+  datapath shared by all lines, so `LINES` = 6 would save only about 3% and
+  the block would carry 24 lines instead of 32. `LINES` stays at 8
+  (`runs/partition_first_synthesis.rst`).
+- Mutant survivors that the bench does not yet catch are listed in
+  `tb/README.rst`.
+
+## Using it
+
+The project needs these tools on the machine: the `signoff` command (the
+project's sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys
+(`read_slang` built in), Verilator, Icarus Verilog, and Python 3 with NumPy
+and pytest. Only the IHP SG13G2 kit is used.
+
+| command | what it does |
+|---|---|
+| `bash .ci/run` | the test command: installs pytest, then `make ci` |
+| `make ci` | model checks, sign-off lock, design, bench, coverage and mutants at both levels, the four-state simulation, the partition through placement with its checks, `signoff --early` on both levels, the floorplan check and its planted faults |
+| `make place-part`, `make place-top` | the flow of each level to placement |
+| `make cases` | regenerates `tests/cases/` from the model |
+
+`build/` holds every result and may be a link to a cache folder.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/lib`, `rtl/part`, `rtl/top` | wrappers of kit cells and SRAMs, the partition, the top |
+| `tb/` | the testbench |
+| `model/`, `tests/` | reference model, replay cases, four-state simulation, planted faults |
+| `constraints/` | SDC by level and mode |
+| `flow/`, `Makefile`, `mk/` | the implementation flow and its hooks |
+| `signoff/`, `designs/` | sign-off configurations, locked limits, open items |
+| `doc/`, `runs/` | specification, notes and run records |
