@@ -625,7 +625,10 @@ The loop state is word 2 g = ``{32'b0, F[g]}`` and word 2 g + 1 =
 ``{sext_32(e), Q[g]}`` of the 64 x 64 macro. After the last line, with
 ``nco_en`` set, ``NCO_ACC = sat_24(NCO_ACC + ((sum of F[g] over enabled lines) >>> nco_shift))``
 and the new value is offered to ``clk_afe`` as the symbol's NCO word. A ring
-access to the loop state waits while the loop runs. The top's init clears
+write of ``NCO_ACC`` that lands while the loop is forming this sum wins,
+because software sets an absolute offset: the symbol's addition is dropped
+and its word carries the written value. A ring access to the loop state
+waits while the loop runs. The top's init clears
 all 64 words after reset.
 
 NCO word

@@ -29,3 +29,25 @@ instead of about 1700 x 620 um. The block is then 3628.80 um tall.
 
 Not checked here: the split of the excess between the units, since the flat
 netlist keeps only register names.
+
+Choice of LINES
+---------------
+
+The architects accept 6 or 8 lines a partition after trial synthesis. The
+RTL was also mapped with a plain Yosys script (``synth -flatten``, then
+``dfflibmap`` and ``abc`` against the slow Liberty, buffers apart) at both
+sizes:
+
+===== ======= ======
+LINES cells   flops
+===== ======= ======
+8     21,547  3,323
+6     20,981  3,161
+===== ======= ======
+
+Six lines save 566 cells (2.6%), because the two complex multipliers, the
+rotation and the accumulator are shared by all lines and make up most of the
+logic. Neither size comes near 19,000, and six lines would carry 24 lines a
+block instead of the 32 of a 17a vectored group, cutting function for a
+count. We keep ``LINES`` = 8. The excess over the estimate is recorded here
+and sizes the outline.

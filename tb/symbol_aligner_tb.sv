@@ -173,6 +173,7 @@ module symbol_aligner_tb;
   logic [2:0]  symbol_class [4];
   int          symbol_index [4] = '{-1, -1, -1, -1};
   bit          init_confirmed = 1'b0;
+  longint      core_release_edge = 0;
 
   typedef struct {
     longint edge_no;
@@ -360,6 +361,7 @@ module symbol_aligner_tb;
     retire_writes(p);
     if (!started[p]) begin
       if (!(v && s)) return 1'b0;
+      if (!init_confirmed && core_edge < core_release_edge + 250) return 1'b0;
       if (!init_confirmed) begin
         fail($sformatf("bench: tin_sym to P%0d before init was confirmed", p));
         return 1'b0;
@@ -479,6 +481,7 @@ module symbol_aligner_tb;
     core_edge++;
     if (rst_core_n) begin
       p0_sym = tin_valid[0] && tin_sym[0] && (started[0] || init_confirmed);
+      if (!init_confirmed && tin_sym[0] && sf_strobe) fail("bench: strobe before init was confirmed");
       if (p0_sym) symbols++;
       if (sf_strobe && init_confirmed) begin
         if (p0_sym) begin
@@ -769,6 +772,7 @@ module symbol_aligner_tb;
   bit          tag_aborted [16];
   bit          tag_write [16];
   logic [15:0] tag_addr [16];
+  bit          tag_early [16];
   bit          resp_ready [16];
   logic [1:0]  resp_status [16];
   logic [31:0] resp_data [16];
@@ -856,6 +860,7 @@ module symbol_aligner_tb;
       tag_outstanding[req_frame[51:48]] = 1'b1;
       tag_addr[req_frame[51:48]] = req_frame[47:32];
       tag_write[req_frame[51:48]] = req_frame[55:54] == KIND_WRITE;
+      tag_early[req_frame[51:48]] = $realtime < ring_release_time + 4 * RING_PERIOD;
       req_pending = 1'b0;
     end else if (bg_percent > 0 && $urandom_range(99) < bg_percent) begin
       ring_in_valid = 1'b1;
@@ -875,6 +880,7 @@ module symbol_aligner_tb;
   } ring_result_t;
 
   // RING ACCESS SERVICE
+  // Three server processes carry the accesses, for the same reason as the single model process below.
   typedef struct {
     int          id;
     bit          write;
@@ -902,6 +908,7 @@ module symbol_aligner_tb;
   int           reads_learned = 0;
 
   // One access with retries on busy. A timed-out request stays expired, so a late answer fails.
+  // A request sent while the node may still be in its reset synchronizer can vanish, so it is sent again.
   task automatic transfer(input ring_job_t job, output ring_result_t result);
     logic [3:0] tag;
     int waited;
@@ -920,7 +927,7 @@ module symbol_aligner_tb;
       req_pending = 1'b1;
       wait (!req_pending);
       waited = 0;
-      while (!resp_ready[tag] && !tag_aborted[tag] && waited < job.timeout_cycles) begin
+      while (!resp_ready[tag] && !tag_aborted[tag] && waited < (tag_early[tag] ? 200 : job.timeout_cycles)) begin
         @(negedge clk_ring);
         waited++;
       end
@@ -930,6 +937,7 @@ module symbol_aligner_tb;
       end
       if (!resp_ready[tag]) begin
         tag_outstanding[tag] = 1'b0;
+        if (tag_early[tag]) continue;
         if (!job.quiet) fail($sformatf("ring access to %h timed out", job.addr));
         return;
       end
@@ -978,7 +986,8 @@ module symbol_aligner_tb;
     job_results.delete(job.id);
   endtask
 
-  // Model checks of finished accesses run in one process.
+  // Model checks of finished accesses run in one process. Verilator copies a task into every
+  // caller, and the register model would otherwise be compiled once for each access in the tests.
   function automatic void check_access(finished_t done);
     logic [1:0] status;
     logic [31:0] expected;
@@ -1101,6 +1110,7 @@ module symbol_aligner_tb;
     @(posedge clk_core);
     #1;
     rst_core_n = 1'b1;
+    core_release_edge = core_edge;
   endtask
 
   // The reset is asserted at any time and held for exactly the given length.
@@ -1109,10 +1119,12 @@ module symbol_aligner_tb;
     model_core_reset();
     #(length);
     rst_core_n = 1'b1;
+    core_release_edge = core_edge;
   endtask
 
   task automatic ring_reset_pulse(real length);
     rst_ring_n = 1'b0;
+    if (req_pending) tag_aborted[req_frame[51:48]] = 1'b1;
     req_pending = 1'b0;
     for (int t = 0; t < 16; t++) begin
       if (tag_outstanding[t]) tag_aborted[t] = 1'b1;
@@ -1466,7 +1478,7 @@ module symbol_aligner_tb;
         reg_write(part_addr(p, PREG_C + 128 * l + 127), hash32(32'(p * 64 + l + 9)) & 32'h3FFF7FFF);
       end
 
-    // Symbol 1: pending delays written mid-symbol, and a bank write held for the gap.
+    // Pending delays written mid-symbol and a bank write held for the gap
     s = plain_symbol(SYMBOL_BEATS, 1'b0, 1, 9000);
     fork
       run_symbol(s);
@@ -1503,7 +1515,7 @@ module symbol_aligner_tb;
       end
     join
 
-    // Symbol 2: first sync symbol of a window; an ESUM read waits for the last tone's write.
+    // First sync symbol of a window, with an ESUM read that waits for the last tone
     s = plain_symbol(SYMBOL_BEATS, 1'b1, 2, 7000);
     fork
       run_symbol(s);
@@ -1522,7 +1534,7 @@ module symbol_aligner_tb;
       end
     join
 
-    // Symbol 3: last of the window, so every group updates.
+    // Last sync symbol of the window, so every group updates
     s = plain_symbol(SYMBOL_BEATS, 1'b1, 3, 6000);
     fork
       run_symbol(s);
@@ -1537,7 +1549,7 @@ module symbol_aligner_tb;
       end
     join
 
-    // A short symbol that uses the new corrections.
+    // Short symbol on the new corrections
     run_symbol(plain_symbol(640, 1'b0, 4, 3000));
     read_status_all();
   endtask
@@ -1565,23 +1577,26 @@ module symbol_aligner_tb;
           reg_write(part_addr(p, PREG_C + 128 * l + g), hash32(32'(p * 1000 + l * 10 + g + 5)) & 32'h7FFF7FFF);
         end
 
-    // The table is loaded and the accumulator enabled right before the first symbol.
+    // Table loaded and accumulator enabled right before the first symbol
     load_table(21);
     broadcast(PREG_CTRL, 3);
     run_symbol(plain_symbol(640, 1'b1, 1, 2000));
     read_break_set();
     read_status_all();
 
-    // A gap at the fourth beat leaves every sum and correction untouched.
+    // A gap at the fourth beat leaves every sum and correction untouched
     s = plain_symbol(640, 1'b1, 2, 2000);
     s.gap_beat = 3;
     s.gap_parts = 4'b1111;
     run_symbol(s);
     read_break_set();
+    broadcast(PREG_STATUS, 1);
+    broadcast(PREG_PILOT_TONE, 8);
+    read_status_all();
     broadcast(PREG_STATUS, 2);
     read_status_all();
 
-    // A wrong tone in P1, tin_sym inside the symbol in P2 and a strobe without pos.
+    // Wrong tone in P1, tin_sym inside the symbol in P2 and a strobe without pos
     s = plain_symbol(1024, 1'b1, 3, 2000);
     s.wrong_beat = 300;
     s.wrong_parts = 4'b0010;
@@ -1594,7 +1609,7 @@ module symbol_aligner_tb;
     reg_write(REG_TOP_STATUS, 2);
     read_status_all();
 
-    // After the truncated symbol a full sync symbol takes tones 0 to 15 from TT_WORD0.
+    // After the truncated symbol a full sync symbol takes tones 0 to 15 from TT_WORD0
     broadcast(PREG_CTRL, 1);
     s = plain_symbol(SYMBOL_BEATS, 1'b1, 4, 3000);
     s.gap_beat = 20001;
@@ -1605,6 +1620,8 @@ module symbol_aligner_tb;
     for (int l = 0; l < LINES; l++) reg_read(part_addr(3, PREG_ESUM + 128 * l + 127), value);
     read_break_set();
     for (int p = 0; p < 4; p++) begin
+      reg_read(part_addr(p, PREG_PILOT_FRESH), value);
+      for (int l = p % 2; l < LINES; l += 3) reg_read(part_addr(p, PREG_PILOT + l), value);
       reg_read(part_addr(p, PREG_PILOT_FRESH), value);
       for (int l = 0; l < LINES; l++) reg_read(part_addr(p, PREG_PILOT + l), value);
       reg_read(part_addr(p, PREG_PILOT_FRESH), value);
@@ -1618,15 +1635,17 @@ module symbol_aligner_tb;
     logic [31:0] value;
     ring_result_t held, during;
     logic [23:0] offered;
+    realtime released;
 
     start_up();
     nco_strict = 1'b0;
     bg_percent = 30;
+    load_table(41);
     setup_loop(32'hFFFF_FFFF, 32'h0004_0102, 2'd1);
     run_symbol(plain_symbol(128, 1'b0, 1, 2500));
     expect_nco_latest("first loop");
 
-    // Core reset with a bank write held, tones running and an NCO word offered.
+    // Core reset with a bank write held, tones running and an NCO word offered
     nco_ready_mode = 1;
     run_symbol(plain_symbol(128, 1'b0, 2, 2500));
     if (nco_valid !== 1'b1) fail("NCO word not offered while nco_ready is low");
@@ -1646,10 +1665,16 @@ module symbol_aligner_tb;
         if (!during.answered || during.status != STATUS_ERROR) fail("ring request during core reset not answered with error");
         #(10 * RING_PERIOD);
         core_reset_release();
+        released = $realtime;
         ring_access(1'b0, REG_TOP_CTRL, 0, during);
         if (!during.answered || !(during.status inside {STATUS_DONE, STATUS_ERROR})
             || (during.status == STATUS_DONE && during.data != 0))
           fail("first ring access after core reset");
+        ring_access(1'b0, part_addr(3, PREG_STATUS), 0, during);
+        if (!during.answered || during.status != STATUS_DONE || during.data != 1)
+          fail($sformatf("partition STATUS after core reset: status %0d data %h", during.status, during.data));
+        if ($realtime < released + 256 * period_ns)
+          fail("partition access answered before its init could have finished");
       end
     join
     if (!held.answered || held.status != STATUS_ERROR) fail("bank write pending at core reset not answered with error");
@@ -1657,11 +1682,12 @@ module symbol_aligner_tb;
     nco_ready_mode = 0;
     wait_init();
     if (nco_taken.size() == 0 || nco_taken[$] != int'(offered)) fail("NCO word offered across the core reset not taken");
+    read_status_all();
     reg_read(part_addr(2, PREG_C + 128 * 4 + 9), value);
     for (int g = 1; g < GROUPS; g += 8) read_entries(2, 4, g);
     run_symbol(plain_symbol(SYMBOL_BEATS, 1'b0, 4, 2000));
 
-    // Ring reset while a partition read is held for the gap.
+    // Ring reset while a partition read is held for the gap
     setup_loop(32'h8421_8421, 32'h0006_0301, 2'd2);
     run_symbol(plain_symbol(128, 1'b0, 9, 2500));
     expect_nco_latest("core reset");
@@ -1689,7 +1715,7 @@ module symbol_aligner_tb;
     reg_read(part_addr(1, PREG_C + 128 * 2 + 3), value);
     expect_nco_latest("ring reset");
 
-    // Afe reset with a word offered: the word is dropped and the next one carries the offset.
+    // Afe reset with a word offered, which is dropped so that the next word carries the offset
     nco_ready_mode = 1;
     run_symbol(plain_symbol(128, 1'b0, 6, 2500));
     if (nco_valid !== 1'b1) fail("NCO word not offered before afe reset");
@@ -1714,36 +1740,83 @@ module symbol_aligner_tb;
   endtask
 
   // RESETS AT MINIMUM LENGTH
+  // The loop keeps the chain busy, so the reset also meets a request that waits to enter the chain.
+  // The assertion moves by one clk_core period a step, which covers every core cycle of the transfer.
   task automatic sweep_ring_reset();
     ring_result_t first, second;
     logic [31:0] old_value, new_value;
-    int addr;
-    for (int j = 0; j < 12; j++) begin
+    int addr, other;
+    for (int p = 0; p < 4; p++) reg_write(part_addr(p, PREG_STEP), 32'(5 + p));
+    setup_loop(32'hFFFF_FFFF, 32'h0008_0201, 2'd0);
+    for (int j = 0; j < 48; j++) begin
       addr = part_addr(j % 4, PREG_AMP);
+      other = part_addr((j + 1) % 4, PREG_STEP);
       old_value = p_amp[j % 4];
       new_value = 32'(100 + 37 * j);
       fork
-        ring_access(1'b1, addr, new_value, first);
+        run_symbol(plain_symbol(64, 1'b0, 500 + j, 1200));
         begin
-          wait (req_pending);
-          wait (!req_pending);
-          repeat (j) @(negedge clk_ring);
-          #5;
-          ring_reset_pulse(RESET_MIN);
+          wait_beat(48);
+          fork
+            ring_access(1'b1, addr, new_value, first);
+            begin
+              wait (req_pending);
+              wait (!req_pending);
+              #(5.0 + j * period_ns);
+              ring_reset_pulse(RESET_MIN);
+            end
+          join
+          ring_access(1'b0, other, 0, second, 40, 1, 1'b1);
+          if (!second.answered) ring_access(1'b0, other, 0, second);
+          if (!second.answered || second.status != STATUS_DONE || second.data != p_step[(j + 1) % 4])
+            fail($sformatf("ring reset at cycle %0d: first read after release gave %h status %0d",
+                           j, second.data, second.status));
+          ring_access(1'b0, addr, 0, second);
+          if (!second.answered || second.status != STATUS_DONE) begin
+            fail($sformatf("ring reset at cycle %0d: no answer after release", j));
+          end else if (second.data != old_value && second.data != new_value) begin
+            fail($sformatf("ring reset at cycle %0d: AMP %h, neither %h nor %h", j, second.data, old_value, new_value));
+          end else begin
+            if (first.answered && first.status == STATUS_DONE && second.data != new_value)
+              fail($sformatf("ring reset at cycle %0d: answered write lost", j));
+            p_amp[j % 4] = second.data;
+          end
         end
       join
-      ring_access(1'b0, addr, 0, second, 40, 1, 1'b1);
-      if (!second.answered) ring_access(1'b0, addr, 0, second);
-      if (!second.answered || second.status != STATUS_DONE) begin
-        fail($sformatf("ring reset at cycle %0d: no answer after release", j));
-      end else if (second.data != old_value && second.data != new_value) begin
-        fail($sformatf("ring reset at cycle %0d: AMP %h, neither %h nor %h", j, second.data, old_value, new_value));
-      end else begin
-        if (first.answered && first.status == STATUS_DONE && second.data != new_value)
-          fail($sformatf("ring reset at cycle %0d: answered write lost", j));
-        p_amp[j % 4] = second.data;
-      end
       read_expect(addr, p_amp[j % 4]);
+    end
+  endtask
+
+  // A bank read held for the gap meets the reset, and its late answer must not reach the next read.
+  task automatic sweep_ring_reset_held();
+    ring_result_t first, second;
+    int addr, other;
+    for (int j = 0; j < 48; j++)
+      reg_write(part_addr(j % 4, PREG_C + 128 * (j % LINES) + j), hash32(32'(j + 4242)) | 32'h0100_0100);
+    for (int j = 0; j < 48; j++) begin
+      addr = part_addr(j % 4, PREG_C + 128 * (j % LINES) + j);
+      other = part_addr((j + 2) % 4, PREG_STEP);
+      fork
+        run_symbol(plain_symbol(600, 1'b0, 700 + j, 1200));
+        begin
+          wait_beat(100);
+          fork
+            ring_access(1'b0, addr, 0, first);
+            begin
+              wait (req_pending);
+              wait (!req_pending);
+              #(5.0 + j * period_ns);
+              ring_reset_pulse(RESET_MIN);
+            end
+          join
+          ring_access(1'b0, other, 0, second, 40, 1, 1'b1);
+          if (!second.answered) ring_access(1'b0, other, 0, second);
+          if (!second.answered || second.status != STATUS_DONE || second.data != p_step[(j + 2) % 4])
+            fail($sformatf("ring reset at %0d periods of a held read: next read gave %h status %0d",
+                           j, second.data, second.status));
+        end
+      join
+      read_expect(addr, pack_pair(c_re[j % 4][j % LINES][j], c_im[j % 4][j % LINES][j]));
     end
   endtask
 
@@ -1758,6 +1831,8 @@ module symbol_aligner_tb;
           repeat (j) @(negedge clk_ring);
           #5;
           core_reset_pulse(RESET_MIN);
+          repeat (20) @(negedge clk_core);
+          run_symbol(plain_symbol(64, 1'b0, 400 + j, 10));
         end
       join
       if (!first.answered || !(first.status inside {STATUS_DONE, STATUS_ERROR}))
@@ -1842,6 +1917,7 @@ module symbol_aligner_tb;
     nco_strict = 1'b0;
     bg_percent = 25;
     sweep_ring_reset();
+    sweep_ring_reset_held();
     sweep_core_reset_ring();
     loop_after_core_reset(32'h01_0000);
     sweep_nco(1'b0);
@@ -1888,6 +1964,9 @@ module symbol_aligner_tb;
     sf_strobe = 1'b0;
     idle(20);
     read_status_all();
+    reg_write(REG_PILOT_REF, 3);
+    reg_write(REG_TOP_STATUS, 1);
+    read_status_all();
     reg_write(REG_TOP_STATUS, 2);
     read_status_all();
     s = plain_symbol(96, 1'b0, 2, 2000);
@@ -1924,6 +2003,7 @@ module symbol_aligner_tb;
     end
     for (int t = 0; t < 16; t++) begin
       tag_outstanding[t] = 1'b0;
+      tag_early[t] = 1'b0;
       tag_aborted[t] = 1'b0;
       resp_ready[t] = 1'b0;
     end
