@@ -124,6 +124,13 @@ backpressure. Between symbols ``tin_valid`` is low, and the upstream FFT
 leaves ``35328 - LINES * 4096`` idle cycles there (2,560 at ``LINES`` = 8).
 The four partitions' streams arrive aligned, tone for tone.
 
+The stream must leave at least 16 idle cycles between the last tone of one
+symbol and the first of the next, because the last bank writes of a symbol
+land up to seven cycles after its last output. With a shorter gap the first
+tones of the next symbol can meet those writes in the banks, and their
+outputs and the previous symbol's last corrections are then not defined. The
+sequence check does not detect this case.
+
 Latency
 ~~~~~~~
 

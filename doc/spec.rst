@@ -179,9 +179,12 @@ so a bank is read at most every other cycle, on the edges of one parity. A
 write that lands an odd number of cycles after the read of its own tone falls
 on an edge of the other parity, when that bank has no read. The error bank is
 read on c14 and written on c17, three cycles later. The updater's correction
-write on c19 is thirteen cycles after the coefficient read on c6. Both writes
-land before the next read of the same entry, ``LINES`` cycles after the first,
-for ``LINES`` of 6 and 8.
+write on c19 is thirteen cycles after the coefficient read on c6. The error
+write lands before the next read of the same entry, ``LINES`` cycles after the
+first, for ``LINES`` of 6 and 8. The correction is written at the last tone of
+its group, so the next read of that entry comes in the next symbol, and the
+stream's gap of at least 16 idle cycles between symbols keeps it clear of the
+write.
 
 Two entries share a 64-bit word. Every write from the accumulator, the updater
 and the chain uses the bit mask, so that only the entry's half of the word

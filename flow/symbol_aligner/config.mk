@@ -25,7 +25,7 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/symbol_aligner.func.sdc
 
 # FLOORPLAN
 # From south to north: a 30.24 um strip, four partitions with 26.46 um
-# channels above each, and the 302.4 um top band (doc/floorplan.rst).
+# channels above each, and the 302.4 um top band (floorplan notes).
 export DIE_AREA = 0 0 1749.12 3628.8
 export CORE_AREA = 4.8 3.78 1744.32 3625.02
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/symbol_aligner/floorplan.tcl

@@ -11,7 +11,7 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/tone_partition.func.sdc
 
 # FLOORPLAN
 # The width is two SRAMs with a 99.5 um gap and 15.4 um at each end, the
-# height the placed cell area over 0.53 plus the SRAMs (doc/floorplan.rst).
+# height the placed cell area over 0.53 plus the SRAMs (floorplan notes).
 export DIE_AREA = 0 0 1699.2 797.58
 export CORE_AREA = 4.8 3.78 1694.4 793.80
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/tone_partition/floorplan.tcl
