@@ -6,6 +6,7 @@ package aligner_tb_pkg;
   localparam int GROUPS = 128;
   localparam int LATENCY = 12;
 
+
   // RING FRAME FIELDS
   localparam logic [1:0] KIND_READ  = 2'd0;
   localparam logic [1:0] KIND_WRITE = 2'd1;

@@ -1159,6 +1159,9 @@ module symbol_aligner_tb;
     logic [3:0] wrong_parts;
     int         sym_beat;
     logic [3:0] sym_parts;
+    int         restart_beat;
+    int         restart_beats;
+    logic [3:0] restart_parts;
     int         strobe_beat;
   } symbol_t;
 
@@ -1177,6 +1180,9 @@ module symbol_aligner_tb;
     s.wrong_parts = '0;
     s.sym_beat = -1;
     s.sym_parts = '0;
+    s.restart_beat = -1;
+    s.restart_beats = 0;
+    s.restart_parts = '0;
     s.strobe_beat = -1;
     return s;
   endfunction
@@ -1212,6 +1218,8 @@ module symbol_aligner_tb;
   task automatic drive_symbol(symbol_t s);
     int next [4] = '{0, 0, 0, 0};
     bit gapped [4] = '{0, 0, 0, 0};
+    bit restarted [4] = '{0, 0, 0, 0};
+    int last [4] = '{s.beats, s.beats, s.beats, s.beats};
     bit busy = 1'b1;
     int n, line, tone;
     logic [31:0] x;
@@ -1221,11 +1229,16 @@ module symbol_aligner_tb;
       sf_strobe = 1'b0;
       for (int p = 0; p < 4; p++) begin
         n = next[p];
+        if (s.restart_parts[p] && !restarted[p] && n == s.restart_beat) begin
+          restarted[p] = 1'b1;
+          last[p] = s.restart_beats;
+          n = 0;
+        end
         if (s.gap_parts[p] && !gapped[p] && n == s.gap_beat) begin
           gapped[p] = 1'b1;
           drive_idle_fields(p);
           busy = 1'b1;
-        end else if (n < s.beats) begin
+        end else if (n < last[p]) begin
           line = n % LINES;
           tone = n / LINES;
           if (s.wrong_parts[p] && n == s.wrong_beat) tone = tone + 1;
@@ -1489,6 +1502,10 @@ module symbol_aligner_tb;
         reg_read(part_addr(2, PREG_DELAY_ACT + 1), value);
         reg_read(part_addr(2, PREG_DELAY_PEND + 1), value);
         reg_read(part_addr(1, PREG_PILOT_FRESH), value);
+
+        // Broadcast bank write held for the gap
+        broadcast(PREG_C + 128 * 5 + 3, 32'h3A00_0C00);
+        reg_read(part_addr(3, PREG_CTRL), value);
         wait_beat(8000);
         fork
           reg_write(part_addr(0, PREG_C + 128 * 2 + 5), 32'h2000_E000);
@@ -1511,7 +1528,16 @@ module symbol_aligner_tb;
           end
         reg_read(part_addr(0, PREG_C + 128 * 2 + 5), value);
         reg_read(part_addr(1, PREG_C + 128 * 6 + 7), value);
+
+        // Back-to-back broadcasts in the gap
+        broadcast(PREG_C + 128 * 5 + 17, 32'hC600_F400);
         broadcast(PREG_CTRL, 3);
+        for (int p = 0; p < 4; p++) begin
+          reg_read(part_addr(p, PREG_C + 128 * 5 + 3), value);
+          reg_read(part_addr(p, PREG_C + 128 * 5 + 17), value);
+          reg_read(part_addr(p, PREG_C + 128 * 6 + 7), value);
+          reg_read(part_addr(p, PREG_CTRL), value);
+        end
       end
     join
 
@@ -1626,6 +1652,41 @@ module symbol_aligner_tb;
       for (int l = 0; l < LINES; l++) reg_read(part_addr(p, PREG_PILOT + l), value);
       reg_read(part_addr(p, PREG_PILOT_FRESH), value);
     end
+    read_status_all();
+
+    // New delay on a tin_sym that breaks the symbol
+    for (int l = 0; l < LINES; l++) begin
+      s = plain_symbol(1024, 1'b0, 5 + l, 600);
+      s.sym_beat = 100 * LINES + l;
+      s.sym_parts = 4'b1111;
+      fork
+        run_symbol(s);
+        begin
+          wait_beat(20);
+          broadcast(PREG_DELAY_PEND + l, 32'h0ABCDE + 32'h10101 * l);
+          reg_read(part_addr(3, PREG_DELAY_PEND + l), value);
+          if (beat_now >= s.sym_beat) fail("bench: pending delay not written before the tin_sym");
+        end
+      join
+      reg_read(part_addr(l % 4, PREG_DELAY_ACT + l), value);
+    end
+    broadcast(PREG_STATUS, 2);
+
+    // Restart while group 2 is in flight
+    // The restart takes the slot of tone 65 line 4, so all twelve tones of group 2 entered
+    // within 12 edges of the break and none of their sum writes may land.
+    for (int l = 0; l < LINES; l++)
+      broadcast(PREG_ESUM + 128 * l + 2, hash32(32'(l + 700)) | 32'h4000_4000);
+    s = plain_symbol(LINES * 65 + 4, 1'b1, 6, 2000);
+    s.restart_beat = LINES * 65 + 4;
+    s.restart_beats = LINES * 32;
+    s.restart_parts = 4'b1111;
+    run_symbol(s);
+    for (int p = 0; p < 4; p++)
+      for (int l = 0; l < LINES; l++) begin
+        reg_read(part_addr(p, PREG_ESUM + 128 * l + 2), value);
+        reg_read(part_addr(p, PREG_ESUM + 128 * l), value);
+      end
     read_status_all();
   endtask
 
