@@ -30,7 +30,8 @@ is listed in `signoff/pending`.
 | partition cells (buffers and ties apart) | about 19,000 | 26,188 | p9 |
 | top cells of its own | about 12,000 | 7,560 | t5 |
 | skew, insertion delay, hold-buffer area, IR drop | item 9 of the requirements | not measured yet | open |
-| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass at both levels | `make bench bench-part` |
+| coverage, lines and branches | 90% | top 99.3% and 98.4%, partition 100% and 100% | `make bench bench-part` |
+| mutants caught, all and control | 85% of 30, 70% of 20 | top 100% and 100%, partition 93.3% and 80% | `make bench bench-part` |
 
 Setup and hold figures at placement use estimated parasitics and ideal clocks,
 and the top's rest on partition views written from its clock-tree database.
@@ -58,8 +59,10 @@ Open:
   datapath shared by all lines, so `LINES` = 6 would save only about 3% and
   the block would carry 24 lines instead of 32. `LINES` stays at 8
   (`runs/partition_first_synthesis.rst`).
-- Mutant survivors that the bench does not yet catch are listed in
-  `tb/README.rst`.
+- Six partition mutants survive. Each is argued in `tb/README.rst` to change
+  no behaviour at the block's ports under the interface specification; one
+  of them (the cycle in which a held bank access is served) would need a
+  stricter rule in the specification to be caught.
 
 ## Using it
 
