@@ -25,8 +25,8 @@ orfs_script = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(2).tcl \
 restart = flow/scripts/restart.sh $(BUILD)/$(1)/results
 
 # PARTITION
-.PHONY: restart-part synth-part floorplan-part place-part cts-part abstract-part
-.PHONY: report-part image-part
+.PHONY: restart-part synth-part floorplan-part place-part cts-part route-part final-part
+.PHONY: abstract-part report-part image-part
 restart-part:
 	@$(call restart,tone_partition) 1_synth flow/common.mk flow/tone_partition/config.mk
 	@$(call restart,tone_partition) 2_1_floorplan flow/tone_partition/floorplan.tcl \
@@ -35,6 +35,8 @@ restart-part:
 	@$(call restart,tone_partition) 2_4_floorplan_pdn flow/tone_partition/pdn.tcl
 	@$(call restart,tone_partition) 3_4_place_resized flow/scripts/repair_setup.tcl
 	@$(call restart,tone_partition) 3_5_place_dp flow/scripts/global_connect.tcl
+	@$(call restart,tone_partition) 4_1_cts flow/layout.mk flow/scripts/cts_repair.tcl
+	@$(call restart,tone_partition) 5_1_grt flow/scripts/global_route.tcl
 
 synth-part: restart-part
 	$(call orfs,tone_partition) synth
@@ -47,6 +49,12 @@ place-part: restart-part
 
 cts-part: restart-part
 	$(call orfs,tone_partition) cts
+
+route-part: restart-part
+	$(call orfs,tone_partition) route
+
+final-part: restart-part
+	$(call orfs,tone_partition) finish
 
 # Timing views are written one corner a session. With both corners loaded,
 # the fast view would take the slow clock-to-output and hide hold at the top.
@@ -63,8 +71,10 @@ abstract-part: cts-part
 	  cp $(BUILD)/tone_partition/results/tone_partition_$$corner.lib $(BUILD)/tone_partition/views/; \
 	done
 
+# Any saved stage can be reported, for example make report-part STAGE=6_final.
+STAGE ?= 3_place
 report-part:
-	$(call orfs_script,tone_partition,report_stage,3_place) REPORT_STAGE=3_place
+	$(call orfs_script,tone_partition,report_stage,$(STAGE)) REPORT_STAGE=$(STAGE)
 
 image-part:
 	$(call orfs_script,tone_partition,layout_image,3_place) IMAGE_STAGE=3_place \
@@ -83,6 +93,8 @@ restart-top:
 	  flow/symbol_aligner/routing_blockages.tcl
 	@$(call restart,symbol_aligner) 3_4_place_resized flow/scripts/repair_setup.tcl
 	@$(call restart,symbol_aligner) 3_5_place_dp flow/scripts/global_connect.tcl
+	@$(call restart,symbol_aligner) 4_1_cts flow/layout.mk flow/scripts/cts_repair.tcl
+	@$(call restart,symbol_aligner) 5_1_grt flow/scripts/global_route.tcl
 
 synth-top: restart-top abstract-part
 	$(call orfs,symbol_aligner) synth

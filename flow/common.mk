@@ -47,15 +47,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/repair_setup.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/global_connect.tcl
 
-# CLOCK TREE
-# Liberty's fanout limit of 8 binds the tree too, so leaves take at most
-# eight sinks and the root is buffered every 100 um.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export SKIP_CTS_REPAIR_TIMING = 1
-
-# ROUTING
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route.tcl
+# LAYOUT
+include $(FLOW_DIR)/layout.mk
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1

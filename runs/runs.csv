@@ -15,3 +15,21 @@ p9,tone_partition,synthesis,complete,,,,,,,,33165,26188,partition_first_synthesi
 p10,tone_partition,placement,complete,0.08,0.00,-0.13,,,464806,48.3,31708,26188,
 t5,symbol_aligner,synthesis,complete,,,,,,,,8296,7560,
 t6,symbol_aligner,placement,complete,0.41,0.00,-0.69,,,159303,20.5,10130,7560,
+p11,tone_partition,clock tree,complete,-0.02,-0.02,0.05,,,502141,52.2,,,partition_route.rst
+p12,tone_partition,global route stopped,complete,0.004,0.00,0.051,0,,,,,,partition_route.rst
+p13,tone_partition,clock tree,complete,-0.02,-0.02,0.05,,,506415,52.6,33318,26436,partition_route.rst
+p14,tone_partition,global route,complete,0.005,0.00,0.052,0,,,,,,partition_route.rst
+p15,tone_partition,detailed route,complete,,,,0,0,,,,,partition_route.rst
+p16,tone_partition,final,complete,0.20,0.00,-0.00,0,0,507161,52.7,33402,26510,partition_route.rst
+p17,tone_partition,clock tree,complete,-0.22,-0.34,0.10,,,507116,52.7,,,partition_route.rst
+p18,tone_partition,global route,complete,-0.052,-0.1,0.106,0,,,,,,partition_route.rst
+p19,tone_partition,detailed route,complete,,,,0,0,,,,,partition_route.rst
+p20,tone_partition,final,complete,0.03,0.00,0.03,0,0,508467,52.8,33479,26548,partition_route.rst
+p21,tone_partition,clock tree,complete,-0.22,-0.34,0.10,,,507116,52.7,,,partition_route.rst
+p22,tone_partition,global route,complete,-0.052,-0.1,0.106,0,,,,,,partition_route.rst
+p23,tone_partition,detailed route,complete,,,,0,0,,,,,partition_route.rst
+p24,tone_partition,final,complete,0.03,0.00,0.03,0,0,508575,52.9,33488,26547,partition_route.rst
+p25,tone_partition,clock tree,complete,-0.02,-0.02,0.10,,,506824,52.7,,,partition_route.rst
+p26,tone_partition,global route,complete,0.000,0.00,0.102,0,,,,,,partition_route.rst
+p27,tone_partition,detailed route,complete,,,,0,0,,,,,partition_route.rst
+p28,tone_partition,final,complete,0.25,0.00,0.02,0,0,507939,52.8,33449,26544,partition_route.rst

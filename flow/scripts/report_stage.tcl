@@ -1,7 +1,23 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(REPORT_STAGE)
 load_design $stage.odb $stage.sdc
-estimate_parasitics -placement
+
+# PARASITICS
+# A routed stage reads the flow's extraction at both corners. Earlier stages
+# are estimated from placement, and their clocks are propagated once the
+# tree is built.
+set spef $::env(RESULTS_DIR)/$stage.spef
+if {[file exists $spef]} {
+  set_propagated_clock [all_clocks]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+} else {
+  if {$stage ne "3_place"} {
+    set_propagated_clock [all_clocks]
+  }
+  estimate_parasitics -placement
+}
 set report $::env(REPORTS_DIR)/${stage}_summary.rpt
 
 # TIMING
@@ -15,6 +31,10 @@ report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_c
   -fields {slew cap fanout} -format full_clock_expanded > $::env(REPORTS_DIR)/${stage}_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 \
   -format full_clock_expanded > $::env(REPORTS_DIR)/${stage}_hold.rpt
+
+if {$stage ne "3_place"} {
+  source $::env(FLOW_DIR)/scripts/clock_tree_report.tcl
+}
 
 # CELLS AND AREA
 # Utilization is the standard-cell area over the core less the macros.

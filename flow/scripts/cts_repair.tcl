@@ -1,0 +1,35 @@
+# SCAN ENABLE
+# Case analysis holds scan_en, so placement repair left its 3,300 loads on a
+# single net. That breaks the fanout limit and stalls the antenna checker for
+# minutes, so the net is buffered here with the case analysis lifted.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+
+# CONSTRAINTS ON THE TREE
+# Port delays refer to a register near the tree's mean arrival, which exists
+# only now, so the constraints are read again before any repair.
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+puts "Before repair"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+puts "After repair"
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+source $::env(FLOW_DIR)/scripts/clock_tree_report.tcl
