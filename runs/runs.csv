@@ -33,3 +33,4 @@ p25,tone_partition,clock tree,complete,-0.02,-0.02,0.10,,,506824,52.7,,,partitio
 p26,tone_partition,global route,complete,0.000,0.00,0.102,0,,,,,,partition_route.rst
 p27,tone_partition,detailed route,complete,,,,0,0,,,,,partition_route.rst
 p28,tone_partition,final,complete,0.25,0.00,0.02,0,0,507939,52.8,33449,26544,partition_route.rst
+p29,tone_partition,sign-off,complete,0.029,0.00,0.021,0,0,508190,52.8,33469,26188,partition_signoff.rst
