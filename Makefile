@@ -26,7 +26,7 @@ restart = flow/scripts/restart.sh $(BUILD)/$(1)/results
 
 # PARTITION
 .PHONY: restart-part synth-part floorplan-part place-part cts-part route-part final-part
-.PHONY: eco-part abstract-part views-part report-part image-part image-part-routed
+.PHONY: eco-part abstract-part views-part report-part scan-timing-part image-part image-part-routed
 restart-part:
 	@$(call restart,tone_partition) 1_synth flow/common.mk flow/tone_partition/config.mk
 	@$(call restart,tone_partition) 2_1_floorplan flow/tone_partition/floorplan.tcl \
@@ -34,12 +34,14 @@ restart-part:
 	  flow/scripts/fastroute.tcl
 	@$(call restart,tone_partition) 2_4_floorplan_pdn flow/tone_partition/pdn.tcl
 	@$(call restart,tone_partition) 3_3_place_gp flow/tone_partition/global_place.tcl \
-	  flow/scripts/scan_stitch.tcl flow/scripts/sram_registers.tcl
+	  flow/scripts/scan_stitch.tcl flow/scripts/sram_registers.tcl flow/scripts/path_buffers.tcl
 	@$(call restart,tone_partition) 3_4_place_resized flow/scripts/repair_setup.tcl
 	@$(call restart,tone_partition) 3_5_place_dp flow/scripts/global_connect.tcl
 	@$(call restart,tone_partition) 4_1_cts flow/layout.mk flow/scripts/cts_repair.tcl \
-	  flow/scripts/cts_prepare.tcl flow/scripts/sram_clocks.tcl
+	  flow/scripts/cts_prepare.tcl flow/scripts/sram_clocks.tcl flow/scripts/held_port_trees.tcl \
+	  flow/scripts/lockup_clocks.tcl flow/scripts/path_buffers.tcl
 	@$(call restart,tone_partition) 5_1_grt flow/scripts/global_route.tcl
+	@$(call restart,tone_partition) 6_1_eco flow/scripts/eco_repair.tcl
 
 synth-part: restart-part
 	$(call orfs,tone_partition) synth
@@ -103,6 +105,11 @@ STAGE ?= 3_place
 report-part:
 	$(call orfs_script,tone_partition,report_stage,$(STAGE)) REPORT_STAGE=$(STAGE)
 
+# Shift-mode timing of the scan enable, the lockup latches and the hops
+# between segments, for example make scan-timing-part STAGE=6_final.
+scan-timing-part:
+	$(call orfs_script,tone_partition,scan_timing,$(STAGE)) REPORT_STAGE=$(STAGE)
+
 image-part:
 	$(call orfs_script,tone_partition,layout_image,3_place) IMAGE_STAGE=3_place \
 	  IMAGE_FILE=$(BUILD)/tone_partition_placed.png
@@ -115,7 +122,8 @@ image-part-routed:
 
 # TOP
 # The top reads the partition's views from its first netlist on.
-.PHONY: restart-top synth-top place-top cts-top route-top final-top report-top check-top image-top image-top-routed
+.PHONY: restart-top synth-top place-top cts-top route-top final-top report-top scan-timing-top check-top
+.PHONY: image-top image-top-routed
 restart-top:
 	@$(call restart,symbol_aligner) 1_synth flow/common.mk flow/symbol_aligner/config.mk
 	@$(call restart,symbol_aligner) 2_1_floorplan flow/symbol_aligner/floorplan.tcl \
@@ -124,11 +132,12 @@ restart-top:
 	@$(call restart,symbol_aligner) 2_4_floorplan_pdn flow/symbol_aligner/pdn.tcl \
 	  flow/symbol_aligner/routing_blockages.tcl
 	@$(call restart,symbol_aligner) 3_3_place_gp flow/symbol_aligner/global_place.tcl \
-	  flow/scripts/scan_stitch.tcl flow/scripts/sram_registers.tcl
+	  flow/scripts/scan_stitch.tcl flow/scripts/sram_registers.tcl flow/scripts/path_buffers.tcl
 	@$(call restart,symbol_aligner) 3_4_place_resized flow/scripts/repair_setup.tcl
 	@$(call restart,symbol_aligner) 3_5_place_dp flow/scripts/global_connect.tcl
 	@$(call restart,symbol_aligner) 4_1_cts flow/layout.mk flow/scripts/cts_repair.tcl \
-	  flow/scripts/cts_prepare.tcl flow/scripts/sram_clocks.tcl flow/symbol_aligner/clock_balance.tcl
+	  flow/scripts/cts_prepare.tcl flow/scripts/sram_clocks.tcl flow/symbol_aligner/clock_balance.tcl \
+	  flow/scripts/held_port_trees.tcl flow/scripts/lockup_clocks.tcl flow/scripts/path_buffers.tcl
 	@$(call restart,symbol_aligner) 5_1_grt flow/scripts/global_route.tcl flow/symbol_aligner/global_route.tcl
 
 synth-top: restart-top views-part
@@ -153,6 +162,9 @@ final-top: restart-top abstract-part
 
 report-top:
 	$(call orfs_script,symbol_aligner,report_stage,$(STAGE)) REPORT_STAGE=$(STAGE)
+
+scan-timing-top:
+	$(call orfs_script,symbol_aligner,scan_timing,$(STAGE)) REPORT_STAGE=$(STAGE)
 
 check-top:
 	$(call orfs_script,symbol_aligner,check_place,3_place) CHECK_STAGE=3_place
@@ -187,3 +199,4 @@ include mk/scan.mk
 include mk/timing.mk
 include mk/ir.mk
 include mk/signoff.mk
+include mk/handoff.mk

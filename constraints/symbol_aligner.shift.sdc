@@ -18,10 +18,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # TEST CONTROLS
-# Case analysis holds test mode and scan enable high for the whole shift, so
-# that the chains and the reset bypass are timed.
+# Case analysis holds test mode high, so that the chains and the reset bypass
+# are timed. Scan enable stays free and is timed as an input below, so that its
+# change ahead of a capture edge is checked at every scan flop and clock gate.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # DRIVE AND LOAD
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
@@ -82,6 +82,11 @@ set_output_delay {*}$ring_edge -max [expr {0.2 * $ring_period}] [get_ports {scan
 set_output_delay {*}$ring_edge -min 0.0 [get_ports {scan_out[8]}]
 set_output_delay {*}$afe_edge -max [expr {0.2 * $afe_period}] [get_ports {scan_out[9]}]
 set_output_delay {*}$afe_edge -min 0.0 [get_ports {scan_out[9]}]
+
+# Scan enable reaches the flops of all three clocks and takes a fifth of the
+# core period, like the scan inputs.
+set_input_delay {*}$core_edge -max [expr {0.2 * $core_period}] [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0.0 [get_ports scan_en]
 
 # RESETS
 # Test mode bypasses the synchronizers, so each reset is asynchronous at every

@@ -14,10 +14,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # TEST CONTROLS
-# Case analysis holds test mode and scan enable high for the whole shift, so
-# that the chains and the reset bypass are timed.
+# Case analysis holds test mode high, so that the chains and the reset bypass
+# are timed. Scan enable stays free and is timed as an input below, so that its
+# change ahead of a capture edge is checked at every scan flop and clock gate.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # DRIVE AND LOAD
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
@@ -56,6 +56,10 @@ set_input_delay {*}$core_edge -max [expr {0.75 * $core_period}] [get_ports scan_
 set_input_delay {*}$core_edge -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$core_edge -max [expr {0.35 * $core_period}] [get_ports scan_out*]
 set_output_delay {*}$core_edge -min 0.0 [get_ports scan_out*]
+
+# The scan enable comes from the top's tree and gets the chain's half period.
+set_input_delay {*}$core_edge -max [expr {0.5 * $core_period}] [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0.0 [get_ports scan_en]
 
 # RESET
 # Test mode bypasses the synchronizer, so the raw core reset is asynchronous at

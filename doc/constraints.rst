@@ -1,9 +1,18 @@
 Timing constraints
 ==================
 
-The block is handed over with one SDC for each level and mode. Each file
-stands alone, because ORFS copies the SDC into its results folder and reads the
-copy, so a file sourced beside it would not be found.
+The block has one SDC for each level and mode. Each file holds every
+constraint of its level and mode and sources no other file of the project,
+because ORFS copies the SDC into its results folder and reads the copy, so a
+file sourced beside it would not be found. Each file does source
+``/opt/signoff/sdc.tcl``, the sign-off installation's script that places the
+port delays at the mean register arrival (Port budgets), so the committed
+files can be read only where sign-off is installed.
+
+For the hand-off, ``make handoff`` writes stand-alone copies, one for each
+level, mode and corner, in which every port delay is written out as the
+committed budget plus that corner's mean register arrival. The target is new,
+and no hand-off SDC is part of a recorded run yet.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +37,8 @@ copy, so a file sourced beside it would not be found.
 Every file sets 0.21 ns of setup and 0.05 ns of hold uncertainty and derates
 cells and nets by 5% early and late. The SRAMs have slow and fast views, so no
 instance needs the larger derate of a typical-only view. Inputs are driven by
-sg13g2_buf_2 and outputs carry 10 fF, or 20 fF on ``tout*`` and ``nco_*`` at
-the block.
+sg13g2_buf_2 and outputs carry 10 fF, or 20 fF on ``tout*``, ``nco_valid``
+and ``nco_word`` at the block.
 
 Port budgets
 ------------
@@ -44,7 +53,44 @@ nearest the mean.
 The block's budgets are those of the specification (section Ports). In
 ``shift`` every block port gets 10 ns, a fifth of the period, which is the
 least the specification allows. The functional ports carry nothing during
-shift.
+shift. ``scan_en`` gets the same 10 ns, counted from the mean register arrival
+of ``clk_core``, and is checked at the flops of all three clocks, which run in
+phase in shift. The test ports of the block are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 20 20 16
+
+   * - block ports
+     - clock
+     - ``func`` max (ns)
+     - ``shift`` max (ns)
+     - min (ns)
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk_core``
+     - 1.415 (20%)
+     - 10.0
+     - 0
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``clk_ring``
+     - 10.0
+     - 10.0
+     - 0
+   * - ``scan_in[9]``, ``scan_out[9]``
+     - ``clk_afe``
+     - 5.66 (20%)
+     - 10.0
+     - 0
+   * - ``scan_en``
+     - ``clk_core``
+     - held at 0
+     - 10.0
+     - 0
+   * - ``test_mode``
+     -
+     - held at 0
+     - held at 1
+     -
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
@@ -52,9 +98,11 @@ Partition budgets
 A partition's tone pins sit behind the top's port buffers. At the slow corner,
 with the 5% derate, an sg13g2_buf_2 that drives 14 fF takes 0.13 ns and an
 sg13g2_buf_4 that drives the 20 fF block load takes 0.17 ns. The wire between
-the block pin and the partition pin crosses the 25 um edge strip and is under
-50 um, about 10 ps. We add 0.3 ns to the block's budget on both sides, which
-covers one buffer, the wire and one repair buffer.
+the block pin and the partition pin crosses the side strip, about 50 um since
+the strips were widened to 49.92 um (floorplan notes). We add 0.3 ns to the
+block's budget on both sides, which covers one buffer, the wire and one repair
+buffer. Flat timing of run t15 leaves +0.034 ns on the worst tone input path,
+``tin0_valid`` into ``u_part0``.
 
 A chain or position hop runs from a register in one partition to a register in
 the next, or between the top's chain master and P0, across a channel of at
@@ -77,7 +125,16 @@ the falling edge, so the hop has the second half of the period. The latch side
 gets 15% of the period (output delay 35%) for the latch and its wire to the
 pin, and the receiving side 25% (input delay 75%). The same 10% is left over.
 Both modes use these shares, because the scan data pin is timed in ``func``
-too.
+too. ``u_part0``'s scan inputs are driven instead from the block's
+``scan_in`` ports through the top's port buffers, launched at the rising edge
+with 20% of the period outside the block. ``u_part3``'s scan outputs feed the
+return hop to the top band, about 4.2 mm through the south and east strips
+with a buffer every 600 um, which only the top's constraints time. In
+``func`` that hop has the same half period, 3.54 ns less the latch's share,
+and no run has timed it yet.
+
+In ``shift``, ``scan_en`` at a partition pin gets half the period, like a
+chain input, because it comes from the top's buffer tree.
 
 The raw ``rst_core_n`` gets half of the block's reset bound, and the top's
 route from the block pin to each partition takes the other half.
@@ -127,6 +184,12 @@ route from the block pin to each partition takes the other half.
      - 2.477
      - 17.5
      - 35%
+     - 0
+   * - ``scan_en``
+     - input
+     - held at 0
+     - 25.0
+     - 50%
      - 0
    * - ``rst_core_n``
      - set_max_delay
@@ -196,9 +259,12 @@ and ``u_afe_ready_sync``) take the other domain's synchronized reset, so in
 ``func`` they are covered by the level exceptions. In ``shift`` the bypass
 feeds them from the reset port, and the reset bound covers them.
 
-Case analysis holds ``test_mode`` and ``scan_en`` at 0 in ``func`` and at 1 in
-``shift``. The scan flops' data and scan pins have unconditional checks in the
-kit's Liberty, so ``func`` times the shift paths at 7.0765 ns too, and the flow
+Case analysis holds ``test_mode`` and ``scan_en`` at 0 in ``func``. In
+``shift`` only ``test_mode`` is held, at 1, and ``scan_en`` is a timed input
+(tables above), so that its change ahead of a capture edge is checked at the
+scan enable of every scan flop and the test enable of every bank clock gate.
+The scan flops' data and scan pins have unconditional checks in the kit's
+Liberty, so ``func`` times the shift paths at 7.0765 ns too, and the flow
 repairs their hold without a mode of its own.
 
 Flow notes
@@ -217,14 +283,26 @@ Flow notes
 Checks run
 ----------
 
-We synthesized both levels with ORFS (the partition with the flow's own
-settings, the block with a stand-in for the partition) and read each SDC in
-OpenSTA on the netlist with the slow SRAM views. Every exception matched
-paths, and ``check_setup -verbose`` showed only the reset items above. The
-partition's timing views for the block were written by
-``write_timing_model`` from its synthesized netlist with this SDC. ``signoff
-run --early`` passed lock, sdc, constrained and exceptions at both levels with
+We synthesized both levels with ORFS and read each SDC in OpenSTA on the
+netlist with the slow SRAM views. Every exception matched paths, and
+``check_setup -verbose`` showed only the reset items above. ``signoff run
+--early`` passed lock, sdc, constrained and exceptions at both levels with
 the partition port limits above.
 
-Not checked yet: the scan ports, because the chains are not stitched before
-the flow's scan step, and every figure that depends on a built clock tree.
+The partition's timing views for the block are written from its routed
+database with this SDC, on the flow's nominal extraction and without driving
+cells (``flow/scripts/write_views.tcl``). The mean register latency written
+beside them differs from the figures that our skew script and sign-off
+report, and the specification (section Clock tree) says why and which one the
+top uses.
+
+Sign-off ran every timing check of both modes at the slow, typical and fast
+corners on runs p36 and t15, with the port limits above, and passed at both
+levels. Those runs had the earlier chain order, with the top's flops first,
+and ``scan_en`` still held at 1 in ``shift``. Not run yet with these
+constraints:
+
+* ``scan_en`` as a timed input in ``shift``, at both levels
+* the new chain order, with ``u_part0`` fed from the block's ``scan_in`` and
+  the return hop from ``u_part3``, in both modes
+* the hand-off SDCs that ``make handoff`` writes

@@ -190,3 +190,58 @@ case replaced an earlier fix, the row says so.
      - Each partition has ``TT_WORD0``, written by broadcast whenever table
        word 0 is written and used for tones 0 to 15.
      - breaks
+
+Scan chain order
+----------------
+
+The first full pass drove ``u_part0``'s scan inputs from the top's last core
+flops, which the RTL does not have, so the top's equivalence check, which
+compares every input of a hardened instance in functional mode, failed on
+those eight pins. The chains were reordered to run through the partitions
+first, and the change was read once more against the requirements by a
+reader who had no part in it. The reading worked the change through shift and
+functional timing, lockup phases, pins and strips, equivalence, test time
+and chains 8 and 9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - C1
+     - Chains 0 to 7 ran from ``scan_in[i]`` through the top's flops into
+       ``u_part0``, so ``u_part0/scan_in[7:0]`` was driven by the top's
+       lockup latches in the netlist and by the block's ``scan_in`` in the
+       RTL, and equivalence failed on those pins.
+     - serious
+     - Chains 0 to 7 run from ``scan_in[i]`` straight into ``u_part0``,
+       through ``u_part1`` to ``u_part3``, and back to the top's flops, so
+       every partition's scan input is driven as the RTL drives it.
+       ``scan_out[7:0]`` moved to the north edge.
+     - sign-off ``equiv`` and ``rtl`` at the top, ``make scan-shift``
+   * - R17
+     - The return hop from ``u_part3`` to the top band is about 4.2 mm. The
+       partition's lockup latch launches at the falling edge and the top's
+       first flop captures at the next rising edge, which leaves about 20 ns
+       of setup and 25 ns of hold slack in ``shift``.
+     - no fault
+     - None needed. The hop runs along the south strip and up the east strip,
+       buffered every 600 um, and is timed in ``shift``. The kit's scan flop
+       checks SCD whatever SCE is, so ``func`` times the same hop in half of
+       the 7.0765 ns period, and it is closed there like any other path.
+     - sign-off in both modes at both corners, ``make scan-shift``
+   * - R18
+     - ``scan_en`` was held by case analysis in both modes (0 in ``func``, 1
+       in ``shift``), so its change ahead of a capture edge was never timed
+       at the SCE pins of about 14,500 scan flops or at the test enables of
+       the bank clock gates.
+     - serious
+     - In ``shift`` only ``test_mode`` is held at 1, and ``scan_en`` is an
+       input with the shift port budget. Its buffer tree is built by the flow
+       in groups of eight loads, with a branch to each partition pin.
+     - shift-mode sign-off at both levels and corners, flat timing in
+       ``shift``

@@ -25,17 +25,17 @@ The SRAM row sets the width. Two macros (784.48 um each) stand side by side
 with a gap between them for the chain, clock and scan pins, and a margin at
 each end for the tone pins and their wiring.
 
-============================== ==========
-item                           width (um)
-============================== ==========
-west end                       15.36
-coefficient bank               784.48
-gap                            99.52
-error bank                     784.48
-east end                       15.36
-die                            1699.20
-core (4.8 um in from each side) 1689.60
-============================== ==========
+================================ ==========
+item                             width (um)
+================================ ==========
+west end                         15.36
+coefficient bank                 784.48
+gap                              99.52
+error bank                       784.48
+east end                         15.36
+die                              1699.20
+core (4.8 um in from each side)  1689.60
+================================ ==========
 
 The ends and the gap are whole placement sites (0.48 um), so that the
 macros, the tracks and the pins share one grid.
@@ -169,9 +169,11 @@ Pins
   and ``u_part2``, the nearest channel to mid-height, and its trunk runs in
   the west strip.
 * The ring ports, ``sf_strobe``, ``clk_ring``, ``clk_afe``, the resets, the
-  test controls, ``scan_in`` and ``scan_out[9:8]`` are on the north edge.
-* ``scan_out[7:0]`` leave the south edge straight below ``u_part3``'s scan
-  outputs, and the NCO port sits at the east end of the south edge.
+  test controls, ``scan_in[9:0]`` and ``scan_out[9:0]`` are on the north
+  edge. Every scan chain ends in the band, so each scan output sits beside
+  its scan input.
+* The NCO port sits at the east end of the south edge, where its route comes
+  down the east strip.
 
 Power grid
 ~~~~~~~~~~
@@ -191,6 +193,21 @@ channels only.
 Side strips
 ~~~~~~~~~~~
 
+The strips carry every top net that must pass a partition, because the
+partitions block every layer up to TopMetal1:
+
+* west: the ``clk_core`` trunk from the pin to the band and the branch to
+  each partition's clock pin, along the channel above it
+* east: the NCO port's nets from the band to the south edge, the return hop
+  of chains 0 to 7 from ``u_part3``'s scan outputs, along the south strip,
+  to the band, and a ``scan_en`` branch to each partition's pin, along the
+  channel above it
+
+The clock, scan and ``scan_en`` routes are built by our scripts with a
+buffer every 600 um at points along the strip and the channel, so that the
+placement estimate and the route agree. The NCO nets are left to the placer
+and repair.
+
 The strips were first 24.96 um wide. Global routing of the top then ended
 with 8,324 overflows (run t8), almost all over the partitions, where the
 abstract leaves no capacity. The 26 nets of the NCO port run from the band
@@ -206,13 +223,14 @@ The figures below are at detailed placement with ideal clocks at the slow
 corner. Utilization is the standard-cell area over the core less the macros.
 The top's figure counts its band, strips and channels, which hold few cells.
 
-=============== ========== ======== ========== ===========
-level           cells      WNS (ns) TNS (ns)   utilization
-=============== ========== ======== ========== ===========
-tone_partition  31,708     +0.08    0.00       48.3%
-symbol_aligner  10,130     +0.41    0.00       20.5%
-=============== ========== ======== ========== ===========
+=============== ===== ========== ======== ========== ===========
+level           run   cells      WNS (ns) TNS (ns)   utilization
+=============== ===== ========== ======== ========== ===========
+tone_partition  p10   31,708     +0.08    0.00       48.3%
+symbol_aligner  t6    10,130     +0.41    0.00       20.5%
+=============== ===== ========== ======== ========== ===========
 
 Setup is repaired once at placement. The top's slack rests on partition
 timing views written after a clock tree without repair, so it is an
-estimate.
+estimate. After the tree, repair and routing the partition reaches 52.8%
+(run p36), against the 53% target.

@@ -60,8 +60,8 @@ Top-level ports
    * - ``scan_en``
      - in
      - 1
-     - all
-     - scan shift enable
+     - ``clk_core``
+     - scan shift enable, timed in shift (see Scan)
    * - ``scan_in[9:0]``, ``scan_out[9:0]``
      - in, out
      - 10 each
@@ -110,8 +110,10 @@ Top-level ports
      - ``clk_afe``
      - the synthesizer takes the word
 
-In the RTL ``scan_out`` is tied low. The flow stitches the chains, and from
-then on ``scan_out[i]`` follows the last flip-flop of chain i.
+In the RTL ``scan_out`` is tied low, ``u_part0`` takes ``scan_in[7:0]`` and
+each other partition takes the ``scan_out`` of the one above. The flow
+stitches the chains, and from then on ``scan_out[i]`` follows the lockup
+latch or the last flip-flop of chain i.
 
 Tone stream
 -----------
@@ -510,7 +512,8 @@ A request (kind 0 or 1) with ``dst = ring_id`` is taken off the ring.
 A frame for another node, and a response, is forwarded unchanged.
 
 Status error is returned for an unmapped address, for a read of the broadcast
-region, and for an access that meets a core reset (Resets).
+region, for an access that meets a core reset, and for a request that
+arrives in the two cycles after the node leaves a ring reset (Resets).
 
 Register space
 ~~~~~~~~~~~~~~
@@ -690,9 +693,11 @@ between its clock edges.
      - all ``clk_core`` logic: register space, chain, partitions, loop,
        counters; the inits then run (256 cycles in the partitions, 64 at the
        top)
-     - the ring node answers the access in progress, and every request
-       during the reset, with status error; the afe side of the NCO
-       handshake returns to idle, and an offered word stays until taken
+     - the ring node answers the access in progress with status error,
+       and every request until the release has passed the core's
+       synchronizer and then the node's (two ``clk_core`` and two
+       ``clk_ring`` edges). The afe side of the NCO handshake returns to
+       idle, and an offered word stays until taken
      - 200 ns
    * - ``rst_ring_n``
      - the ring node and the ring side of its handshake; frames in the node
@@ -712,14 +717,62 @@ mode, so every foreign-reset synchronizer sees the reset for at least two
 edges and each handshake end is idle before the other side leaves reset.
 Resets may be asserted and released in any order and overlap. No port takes
 a transfer while the logic behind it is in reset: the ring node forwards and
-takes nothing while ``rst_ring_n`` is low, ``tout_valid`` is low while
-``rst_core_n`` is low, and ``nco_valid`` is low while ``rst_afe_n`` is low.
+takes nothing while ``rst_ring_n`` is low and until its synchronizer has
+released it, ``tout_valid`` is low while ``rst_core_n`` is low, and
+``nco_valid`` is low while ``rst_afe_n`` is low.
+
+Ring access after a ring reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We count ``clk_ring`` edges from edge 1, the first edge at which the ring's
+reset synchronizer takes ``rst_ring_n`` high. That is the first edge after
+the release, or the second where the release comes too close to the first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - edges
+     - ring node
+   * - 1 and 2
+     - Still in reset behind its synchronizer. A frame that arrives on these
+       edges is lost, neither forwarded nor answered.
+   * - 3 and 4
+     - Running, but the core's ready level has not yet passed the node's
+       synchronizer. Frames for other nodes are forwarded. A request for
+       this node is answered at once with status error, in the slot that it
+       left free, and is not executed.
+   * - 5 on
+     - Normal operation.
+
+Software must therefore send no request that reaches the node before edge 5,
+which is four ``clk_ring`` cycles after edge 1 and at most five after the
+release. A peer that cannot time its first request so must resend a request
+that gets no answer or an error answer.
 
 Scan
 ----
 
-Every flip-flop is a scan flip-flop. In shift (``test_mode`` and ``scan_en``
-high) chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 run
-through the top's ``clk_core`` flops and then P0, P1, P2 and P3, with a
-lockup latch at the end of each partition segment and of the top's segment.
-Chain 8 holds the ``clk_ring`` flops and chain 9 the ``clk_afe`` flops.
+Every flip-flop is a scan flip-flop. In functional operation ``test_mode``
+and ``scan_en`` must be 0. Scan test runs with ``test_mode`` at 1 and all
+three clocks at 20 MHz and in phase. With ``scan_en`` at 1 the chains shift,
+chain i from ``scan_in[i]`` to ``scan_out[i]``, both on the north edge. With
+``scan_en`` at 0 the flip-flops capture.
+
+* Chains 0 to 7 are on ``clk_core``. Chain i enters ``u_part0`` at its
+  ``scan_in[i]``, runs through ``u_part0``, ``u_part1``, ``u_part2`` and
+  ``u_part3``, each partition's segment ending in a lockup latch, and then
+  through a column of the top's ``clk_core`` flip-flops to a lockup latch
+  at ``scan_out[i]``.
+* Chain 8 holds the ``clk_ring`` flip-flops and chain 9 the ``clk_afe``
+  flip-flops, with no lockup latch.
+
+A lockup latch is transparent while its clock is low and adds no shift
+cycle, so a chain shifts through exactly as many cycles as it has
+flip-flops. The flow writes each chain's ports and length to
+``scan_chains.txt`` in the level's results folder.
+
+``scan_en`` is timed against ``clk_core`` at every scan flip-flop, on all
+three clocks, and at every bank clock gate. It may change only within the
+shift port budget after a ``clk_core`` edge (timing constraint notes), and a
+switch between shift and capture may then fall between any two edges.

@@ -22,23 +22,30 @@ clocked and verified, and derive its sizes and budgets.
    * - level
      - module
      - instances
-     - cells (estimate)
+     - cells, planned and synthesized
      - SRAMs
    * - partition
      - ``tone_partition``
      - ``u_part0`` (north) to ``u_part3`` (south)
-     - 19,000 each
+     - 19,000 each, 26,188 (run p9)
      - 4 x RM_IHPSG13_1P_256x64_c2_bm_bist
    * - top
      - ``symbol_aligner``
      - the block
-     - 12,000 of its own
+     - 12,000 of its own, 7,560 (run t5)
      - RM_IHPSG13_1P_256x32_c2_bm_bist (tone table),
        RM_IHPSG13_1P_64x64_c2_bm_bist (loop state)
 
-``LINES`` is the number of interleaved lines a partition carries. We plan it at
-8, and it may drop to 6 after the first synthesis. It must be even, because the bank
-schedule below alternates banks on the line's least significant bit.
+The synthesized counts leave out buffers and ties. They stand as the
+corrected sizes, and the outlines below are fitted to them.
+
+``LINES`` is the number of interleaved lines a partition carries. It must be
+even, because the bank schedule below alternates banks on the line's least
+significant bit. We planned 8 and allowed 6 after the first synthesis. Six
+lines save only 2.6% of the cells, because the multipliers, the rotation and
+the accumulator are shared by all lines, and would carry 24 lines a block
+instead of 32, so ``LINES`` stays at 8 (run record "Partition first
+synthesis").
 
 Function
 --------
@@ -260,14 +267,19 @@ The ``clk_afe`` period is that of 35.328 MHz + 200 ppm (28.3005 ns), rounded
 down. Uncertainty is 0.21 ns for setup and 0.05 ns for hold in both modes, with
 5% OCV on cells and nets, early and late.
 
-In ``func``, ``test_mode`` and ``scan_en`` are 0 by case analysis. In
-``shift`` both are 1 and only the shift paths are timed.
+In ``func``, ``test_mode`` and ``scan_en`` are held at 0 by case analysis.
+In ``shift`` only ``test_mode`` is held, at 1. ``scan_en`` is a timed input
+there, with a port budget against the mean register arrival of ``clk_core``,
+so that its change ahead of a capture edge is checked at every scan flop and
+at the test enable of every bank clock gate. The shift and the capture paths
+are both timed at 50 ns.
 
 The three clocks are asynchronous to each other and are not put in clock
 groups. Every crossing path is bounded by ``set_max_delay -ignore_clock_latency``
-at one ``clk_core`` period (7.0765 ns), with ``set_false_path -hold``. The
-bound is no longer than any receiving period, so held data has settled before
-the synchronized request that announces it is used. The crossings are:
+at one ``clk_core`` period of the mode (7.0765 ns in ``func``, 50 ns in
+``shift``), with ``set_false_path -hold``. The bound is no longer than any
+receiving period, so held data has settled before the synchronized request
+that announces it is used. The crossings are:
 
 * ring to core: request level, address and write data
 * core to ring: acknowledge level and answer
@@ -302,7 +314,8 @@ not change a flop of a running domain between its clock edges. In
      - all ``clk_core`` logic, then the inits run (256 cycles in the
        partitions, 64 at the top)
      - ring: error answer for the access in progress and for every request
-       during the reset. afe: its end returns to idle, and an offered word
+       until the release has passed the core's and the node's
+       synchronizers. afe: its end returns to idle, and an offered word
        stays until taken
      - 200 ns
    * - ``rst_ring_n``
@@ -321,6 +334,12 @@ The chain master is outside the ring reset on purpose. A ring reset in the
 middle of a chain access would otherwise let the next read take the abandoned
 access's answer.
 
+The ring node itself needs four ``clk_ring`` cycles after its reset
+synchronizer has taken the release. For two it is still in reset and loses
+any frame, and for two more its copy of the core's ready level is still
+clear, so it answers a request with status error. The interface
+specification (section Resets) gives the rule that software must follow.
+
 The minimum length follows from the slowest clock, which is ``clk_ring`` at
 50 ns in ``func`` and every clock in ``shift``. A reset can be asserted just
 after an edge of a receiving clock, so a two-flop synchronizer passes it after
@@ -333,8 +352,8 @@ figure.
 Scan and clock gating
 ---------------------
 
-Every flop is a scan flop (sg13g2_sdfrbpq_1). The chains are stitched by the
-flow after synthesis.
+Every flop is a scan flop (sg13g2_sdfrbpq_1). The flow stitches the chains
+after global placement, so that each chain follows the placed flops.
 
 .. list-table::
    :header-rows: 1
@@ -348,9 +367,10 @@ flow after synthesis.
    * - 0 to 7
      - ``clk_core``
      - north edge
-     - the top's core flops, then P0, P1, P2 and P3, each partition segment
-       entering at its north edge and leaving at its south edge
-     - south edge
+     - P0, P1, P2 and P3, each partition segment entering at its north edge
+       and leaving at its south edge, then the return hop to the top band
+       and one column of the top's ``clk_core`` flops, south to north
+     - north edge, beside ``scan_in``
    * - 8
      - ``clk_ring``
      - north edge
@@ -362,11 +382,48 @@ flow after synthesis.
      - NCO output stage
      - north edge
 
-A partition has about 3,000 flops, so each of its eight segments holds about
-375. A lockup latch, transparent while the clock is low, ends every partition
-segment and the top's core segments. The hop between two segments may see up to
-the 0.8 ns skew of the whole block, and the latch gives it half a shift period
-of hold instead of a string of hold buffers.
+The partitions come first, so that every partition's scan input is driven as
+the RTL drives it: ``u_part0`` from the block's ``scan_in[7:0]`` and each
+other partition from the ``scan_out`` of the one above. Equivalence compares
+every input of a hardened instance in functional mode. The first full pass
+put the top's flops ahead of P0, which drove ``u_part0/scan_in[7:0]`` from
+the top's lockup latches, and equivalence failed on those eight pins
+(runs t10 to t15).
+
+The return hop leaves P3's scan outputs southwards, runs east along the
+south strip and north up the east strip into the band, with an
+sg13g2_buf_4 every 600 um. It is about 4.2 mm long. The chain then takes
+its column of the band's flops from south to north and ends at the north
+edge. The hop carries data only in shift, but the kit's Liberty checks the
+scan data pin whatever the scan enable, so it is timed in both modes.
+
+A partition has 3,324 flops, so each of its eight segments holds 415 or 416
+(run p36). With the top's column, chains 0 to 7 held 1,805 to 1,812 flops,
+and chains 8 and 9 held 164 and 32 (run t15). Those figures are from the
+earlier order, with the top's flops first, and will change slightly with the
+new one.
+
+A lockup latch (sg13g2_dllrq_1), transparent while the clock is low, ends
+every partition segment and every chain 0 to 7 at the top, 40 latches in
+all. The hop between two segments may see up to the 0.8 ns skew of the whole
+block, and the latch gives it half a shift period of hold instead of a
+string of hold buffers. The flow moves each latch beside the last flop of its
+segment and clocks it from that flop's leaf net, or from a copy of the leaf's
+buffer where the leaf already drives eight pins. Up to runs p36 and t15
+stitching left them on the net of the clock pin.
+
+``scan_en`` reaches every scan flop and the test enable of every bank clock
+gate, about 3,300 pins in a partition. Case analysis hides it from port
+buffering and repair in ``func``, so the flow builds its tree before the
+clock tree. The loads are split by area into groups of at most eight, the
+Liberty's fanout limit, each driven by a buffer at its centre. The levels
+above are built the same way, with sg13g2_buf_2 at the leaves, then
+sg13g2_buf_4 and sg13g2_buf_8, up to an sg13g2_buf_16 root at the port.
+At the top, each partition's ``scan_en`` pin gets a branch of its own from
+the root, along the north edge, down the east strip and along the channel
+above the partition, with an sg13g2_buf_8 every 600 um, because the top
+cannot route across a partition. ``scan_en`` is timed in ``shift`` with the
+port budgets of the timing constraint notes.
 
 The coefficient and error banks, with the registers that serve them, are
 clock gated by sg13g2_slgcp_1 with ``scan_en`` as its test enable. The
@@ -444,11 +501,23 @@ whole rows of 3.78 um.
      - 676.62
      - 431.5
      - 1.80
+   * - 507,043, built
+     - 1.329
+     - 790.02 (209 rows)
+     - 797.58
+     - 552.46
+     - 2.02
 
-The logic band is the core height less the two SRAM rows. We expect 360,000 to
-400,000 um2 placed (see Area). The first outline, 1,699.20 by 619.92 um, is
-sized for about 351,000 um2 placed, and it is refit by the formula once the
-first synthesis gives the area.
+The logic band is the core height less the two SRAM rows. The aspect is that
+of the planned block (Block below) in the first four rows and of the built
+block in the last. The plan expected 360,000 to 400,000 um2 placed (see
+Area), and the first outline was drawn at 619.92 um for about 351,000 um2.
+
+The first synthesis of the complete RTL (run p4) gave 422,536 um2 of logic
+with scan flops, about 30% above the plan. With 20% for the tree and repair
+that is 507,043 um2 placed, a core of 1,329,407 um2 and 209 rows, so the
+partition is built at 1,699.20 x 797.58 um with a logic band of 552.46 um
+(floorplan notes). Run p36 places 508,620 um2 of cells in it at 52.8%.
 
 The SRAMs line the north and south edges with the logic band between them.
 
@@ -493,41 +562,62 @@ Block
 ~~~~~
 
 From north to south the block holds the top band, then each partition with a
-plain channel of at most 30 um above it, and a 30 um strip along the south
-edge. Strips of 25 um along the west and east edges hold the top's port buffers,
-the ``clk_core`` trunk (west) and the NCO route (east).
+plain channel of at most 30 um above it, and a strip along the south edge.
+Strips along the west and east edges hold the top's port buffers, the
+``clk_core`` trunk and the partitions' clock branches (west), and the NCO
+route, the scan return hop and the ``scan_en`` branches (east).
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 30 30
 
    * - item
-     - size (um)
-   * - width, 1,699.20 + 2 x 25
-     - 1,749.20
+     - plan (um)
+     - built (um)
+   * - width
+     - 1,699.20 + 2 x 25 = 1,749.20
+     - 1,699.20 + 2 x 49.92 = 1,799.04
    * - top band
      - 300
-   * - four partitions with their channels, 4 x (30 + 631.26 to 676.62)
-     - 2,645 to 2,826
+     - 302.40
+   * - four partitions with their channels
+     - 4 x (30 + 631.26 to 676.62) = 2,645 to 2,826
+     - 4 x (26.46 + 797.58) = 3,296.16
    * - south strip
      - 30
+     - 30.24
    * - height
      - 2,975 to 3,157
+     - 3,628.80
+   * - aspect, height over width
+     - 1.70 to 1.80
+     - 2.02
 
-The requirement asks for a block about twice as tall as wide. We reach 1.70 to
-1.80 for the expected area, because the width is fixed by the SRAM row and the
-height by 53% utilization. The first outline gives 1.67, and any area under
-360,000 um2 placed gives less than 1.7 (1.62 at 330,000). We report such an
-aspect in the floorplan notes against the requirement rather than pad the
-partitions.
+The requirement asks for a block about twice as tall as wide. The plan
+reached only 1.70 to 1.80 for the expected area, because the width is fixed
+by the SRAM row and the height by 53% utilization, and it would have
+reported a lower aspect rather than pad the partitions. Two changes moved the
+built block away from the plan:
+
+* The first synthesis made each partition 797.58 um tall instead of about
+  620 um (Partition above).
+* Global routing of the top in run t8 ended with 8,324 overflows, because
+  the 26 nets of the NCO port found only two gcells of seven vertical tracks
+  in the 24.96 um east strip and crossed the partitions instead. Both side
+  strips were widened to 49.92 um from run t9 on.
+
+The built block is 1,799.04 x 3,628.80 um, 2.02 times as tall as wide. Each
+channel is seven rows (26.46 um), within the 30 um limit.
 
 The top band holds the ring node and register space along its north edge and
 the chain master at the middle of its south edge. The loop-state macro (west)
 and the tone table (east) lie along its south edge in MX with their pins facing
-north, leaving the middle open above the partitions' chain pins. The band has
-410,000 um2 beside its macros, so the top's own logic (about 240,000 um2
-placed, taking the partitions' mean cell size) sits at about 59%. If the first
-synthesis gives more, the band grows by 17,000 um2 for every 10 um.
+north, leaving the middle open above the partitions' chain pins. The plan gave
+the band 410,000 um2 beside its macros, so that the top's own logic (about
+240,000 um2 placed, taking the partitions' mean cell size) would sit at about
+59%, and the band would grow by 17,000 um2 for every 10 um if the first
+synthesis gave more. It gave 7,560 cells of the top's own instead of 12,000
+(run t5), so the band keeps its planned height, 302.40 um (80 rows).
 
 .. list-table::
    :header-rows: 1
@@ -537,15 +627,15 @@ synthesis gives more, the band grows by 17,000 um2 for every 10 um.
      - block ports
    * - west
      - ``tin<p>_*`` at the height of partition p's logic band, ``clk_core``
-       at mid-height
+       in the channel between ``u_part1`` and ``u_part2``
    * - east
      - ``tout<p>_*`` at the height of partition p's logic band
    * - north
      - ``sf_strobe``, ``ring_*``, ``ring_id``, ``clk_ring``, ``clk_afe``,
        the three resets, ``test_mode``, ``scan_en``, ``scan_in[9:0]``,
-       ``scan_out[9:8]``
+       ``scan_out[9:0]``
    * - south
-     - ``nco_valid``, ``nco_word``, ``nco_ready``, ``scan_out[7:0]``
+     - ``nco_valid``, ``nco_word``, ``nco_ready``, at the east end
 
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
@@ -559,13 +649,16 @@ Layers and power grid
      - grid
      - supply pins
    * - partition
-     - Metal1 to Metal5
+     - Metal2 to Metal5
      - Metal5 (horizontal) and TopMetal1 (vertical)
      - TopMetal1 straps
    * - top
-     - Metal1 to Metal5 in its own areas, TopMetal1 over the channels
+     - Metal2 to Metal5 in its own areas, TopMetal1 over the channels
      - TopMetal1 in its own areas, TopMetal2 over everything
      - TopMetal2 straps
+
+Signals start at Metal2 because Metal1 carries the cell rails, which keeps
+the routing inside the Metal1 to Metal5 that the requirements allow.
 
 The SRAMs bring their supplies out as vertical Metal4 stripes. In each macro
 most ``VDD`` stripes cover only the 38.8 um next to the signal edge, the
@@ -688,19 +781,23 @@ Scheduled clock offsets
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Each offset is at most 1.2 ns and is left out of the skew targets. We
-planned 1.0 ns for input hold and the read path together. The routed
-partition showed that SRAM input hold costs only about 0.5% of cell area in
-delay cells with no offset at all, while the read path had 0.40 to 0.73 ns
-of setup slack against 2.4 ns or more on the inputs. We therefore schedule
-0.5 ns, which is what the read path needs for margin against sign-off's
-extraction, and leave the remaining input hold to repair.
+planned 1.0 ns for input hold and the read path together, and schedule
+0.5 ns. The routed databases show what it buys. With the SRAM clock moved
+back to the register mean in a what-if on the routed database, the read path
+still keeps +0.92 to +1.06 ns of setup, but the SRAM input hold falls to
+-0.11 to -0.18 ns at the fast corner and -0.15 to -0.35 ns at the slow one,
+on every one of the 18 pins (runs p36 and t15). The offset therefore closes
+the input hold of the write data, mask and address paths, which would
+otherwise take delay cells on about 310 inputs a partition, and the read
+path keeps its setup with room to spare.
 
 Each SRAM clock pin is taken off the tree before the tree is built. Once it
 is built, the pin is connected to the branch of its nearest register, at the
 level whose arrival is closest to the register mean less 0.5 ns, always below
 the SRAM's own bank clock gate. The offset table (generated from the routed
-databases) gives every pin with its measured offset, the path it closes and
-its routed setup and fast-corner hold slack.
+databases) gives every pin with its measured offset, the input hold path
+that fails without it, and its routed setup and hold slack with and without
+the offset.
 
 .. list-table::
    :header-rows: 1
@@ -713,19 +810,19 @@ its routed setup and fast-corner hold slack.
    * - ``A_CLK`` of coefficient banks 0 and 1 (``tone_partition``)
      - 2
      - 0.5 ns early
-     - read into the coefficient read register
+     - hold of the write data and mask from the updater and bank access
    * - ``A_CLK`` of error banks 0 and 1 (``tone_partition``)
      - 2
      - 0.5 ns early
-     - read into the error read register
+     - hold of the write data from the error accumulator
    * - ``A_CLK`` of the tone table (``symbol_aligner``)
      - 1
      - 0.5 ns early
-     - read into the broadcast register
+     - hold of the write data and address from the register bridge
    * - ``A_CLK`` of the loop-state macro (``symbol_aligner``)
      - 1
      - 0.5 ns early
-     - read into the loop register
+     - hold of the write mask from the loop
 
 Multipliers
 ~~~~~~~~~~~
@@ -779,6 +876,11 @@ Area
    * - core at 53%
      - 1.05 to 1.13 mm2
 
+The first synthesis of the complete RTL (run p4) gave 3,323 flops, as
+planned, but 422,536 um2 of logic with scan flops, about 30% above the
+range in the table. The excess is combinational logic, and the outline was
+sized from it (Floorplan).
+
 Ports
 ~~~~~
 
@@ -822,9 +924,10 @@ stays within 500 ps of the mean.
      - 16.79
      - south
 
-Other ports get 20% of their clock's period outside. A partition's own
-budgets add 0.3 ns for the top's port buffer and wire, so ``tin_*`` has an
-input delay of 3.5 ns and ``tout_*`` an output delay of 3.8 ns. A chain or
+Other ports, and every port in ``shift``, get 20% of their clock's period
+outside. A partition's own budgets add 0.3 ns for the top's port buffer and
+wire, so ``tin_*`` has an input delay of 3.5 ns and ``tout_*`` an output
+delay of 3.8 ns. A chain or
 position hop runs from register to register across a channel. Its receiving
 side gets half the period and its driving side 40%, which leaves 10% for
 uncertainty, the channel and the clock difference between neighbours.
@@ -853,34 +956,87 @@ Clock tree
      - partition clock pins matched within 0.2 ns, the top's registers
        within 0.3 ns of the partitions' mean register arrival
 
-Skew figures leave out the scheduled offsets. The top's tree is built by the
-flow's tree builder, which takes the partitions' clock pins as macro sinks
-with the latency of their timing views. The four pins then still arrive
-0.1 to 0.5 ns apart, because they lie 0.3 to 1.8 mm from the ``clk_core``
-pin. After the tree is built, every partition pin is brought to the latest of
-them, and no earlier than the top's register mean less the partition's mean
-register latency, by ``sg13g2_buf_4`` cells in front of the pin. That latency
-is measured on the routed partition without a driving cell on its clock pin
-and written beside its slow timing view.
+Skew figures leave out the scheduled offsets. The flow's tree builder builds
+each partition's tree and the tree of the top band. At the top it first
+placed its trunk buffers on straight lines across the partitions, and the
+router took those wires round them, so that one trunk wire read 0.3 ns at
+placement and 1.5 ns at global route (run t9). The trunk to the band's tree
+and one branch to each partition's clock pin are therefore built by our own
+script along the west strip and the channels, with an sg13g2_buf_16 every
+600 um. The partitions are then
+balanced against the top's registers:
+
+* Where the farthest partition pin is later than the top's register mean
+  less the partition's mean register latency, the top's registers are
+  delayed by sg13g2_buf_16 cells at the start of their trunk.
+* Every partition pin is then brought to that register mean less the
+  partition's latency by sg13g2_buf_4 cells in front of the pin.
+
+On run t15 the insertion from the block pin is 2.83 ns and the skew across
+the block 0.52 ns. Inside each partition they are 1.56 to 1.63 ns and
+0.24 ns.
+
+The partition's mean register latency appears in the reports with three
+values, because each is measured with a different driver and extraction:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - latency
+     - source (run p36)
+     - measured
+   * - 1.481 ns
+     - latency file beside the slow timing view
+     - from the clock pin, on the flow's nominal extraction, with no driving
+       cell on the pin
+   * - 1.619 ns
+     - our clock skew script
+     - from the first load of the clock net, with the capacitance scaled by
+       1.12 as sign-off does and the sg13g2_buf_2 driver that the
+       constraints put on every input, which slows the clock edge at the pin
+   * - 1.824 ns
+     - sign-off's clock latency
+     - from the clock port, so the delay of that sg13g2_buf_2 driver is
+       included
+
+The top's balance uses 1.481 ns. The top reads the partition through its
+timing views, which are written without driving cells, so the balance and
+the top's own timing rest on one figure. Our clock skew script, run on the
+assembled block with every partition's parasitics, sees each partition's mean
+at 1.50 to 1.58 ns from its pin (run t15), since the top's branch drives the
+pin with a real edge and the capacitance is scaled as at sign-off. That
+difference stays inside the block's skew.
+
+Port budgets use none of these figures. Each constraint file counts its port
+delays from the register nearest the mean arrival in the session that reads
+it, so the driver and extraction of that session apply to both sides of
+every port path.
 
 Hold buffers
 ~~~~~~~~~~~~
 
-Hold buffers must stay under 10% of cell area at each level, about 36,000 to
-40,000 um2 in a partition. The SRAM offsets take the SRAM inputs off the list
-(about 7,000 um2 otherwise) and the lockup latches take the scan hops between
-segments. The remaining hold fixes are on register-to-register paths with no
-logic between them, such as the delay lines and the pipeline carry of line and
-tone.
+Hold buffers must stay under 10% of cell area at each level, which the plan
+put at 36,000 to 40,000 um2 in a partition. The SRAM offsets take the SRAM
+inputs off the list (about 7,000 um2 otherwise) and the lockup latches take
+the scan hops between segments. The remaining hold fixes are on
+register-to-register paths with no logic between them, such as the delay
+lines and the pipeline carry of line and tone. On runs p36 and t15 hold cells
+take 0.52% of the partition's cell area (2,662 um2) and 0.91% of the top's
+(1,617 um2).
 
 IR drop
 ~~~~~~~
 
 The static drop may be 3% a rail. A partition cell sees the top's drop from the
 block's TopMetal2 pins to the partition's TopMetal1 pins plus the partition's
-own drop, so the budget is split: 2.0% (24 mV at 1.2 V) inside a partition and
-1.0% (12 mV) in the top's grid. Each level is checked against its own share
-with the workload's activity.
+own drop, so the budget is split: 2.0% inside a partition and 1.0% in the
+top's grid. Our IR script checks each level against its own share at the slow
+corner, so the shares are 21.6 mV and 10.8 mV of 1.08 V, with the workload's
+activity. On runs p36 and t15 the worst rail is 0.186% in a partition and
+0.351% at the top. Sign-off's own IR check feeds every supply pin shape and
+reports its drop as a share of 1.2 V, so its figures are lower and are not
+the ones held to the split.
 
 Latency
 ~~~~~~~

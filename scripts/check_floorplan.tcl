@@ -152,7 +152,7 @@ proc chain_next {net depth} {
       return [list port $bterm]
     }
   }
-  if {$depth < 8} {
+  if {$depth < 32} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
@@ -523,8 +523,8 @@ if {[catch {
     check sram_count "$srams" "2" [expr {$srams == 2}]
 
     # PINS
-    # Only the ports whose edge the plan fixes. Chains 8 and 9 start and end
-    # on the north edge, the others end on the south edge.
+    # Only the ports whose edge the plan fixes. Every chain starts and ends on
+    # the north edge.
     check_pin_sides {
       {^tin[0-3]_}                 west
       {^tout[0-3]_}                east
@@ -532,8 +532,7 @@ if {[catch {
       {^(clk_ring|clk_afe)$}       north
       {^(sf_strobe|ring_)}         north
       {^scan_in\[}                 north
-      {^scan_out\[[89]\]}          north
-      {^scan_out\[}                south
+      {^scan_out\[}                north
       {^nco_}                      south
     }
 

@@ -102,3 +102,9 @@ max = 0
 [[goal]]
 figure = "bench_max_symbol_cycles"
 max = 35328
+
+# Outline at RTL freeze: four partitions at 53% utilization stacked with
+# channels of at most 30 um, the top band, and the side and south strips.
+[[goal]]
+figure = "die_area_um2"
+max = 6530000

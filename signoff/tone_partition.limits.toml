@@ -25,3 +25,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.21]
+
+# Outline at RTL freeze: the frozen netlist's standard cells at 53% of the core
+# less its four SRAMs, rounded up to whole rows, plus the core-to-die margin.
+[[goal]]
+figure = "die_area_um2"
+max = 1356000

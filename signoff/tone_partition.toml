@@ -93,3 +93,8 @@ input_pct = [0.0, 50.0]
 output_pct = [0.0, 60.0]
 driver = "sg13g2_buf_2"
 load_ff = 10
+
+[[extra_bench]]
+top = "tone_partition_chain_tb"
+files = ["tb/aligner_tb_pkg.sv", "tb/tone_partition_chain_tb.sv"]
+plusargs = ["+test=requests", "+test=symbols", "+test=resets"]

@@ -14,3 +14,6 @@ if {[info exists ::env(CLOCK_BALANCE_TCL)]} {
     }
   }
 }
+
+# TEST CONTROL TREES
+source $::env(FLOW_DIR)/scripts/held_port_trees.tcl

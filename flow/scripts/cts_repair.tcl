@@ -1,21 +1,10 @@
-# SCAN ENABLE
-# Case analysis holds scan_en, so placement repair left its 3,300 loads on a
-# single net. That breaks the fanout limit and stalls the antenna checker for
-# minutes, so the net is buffered here with the case analysis lifted.
-# A level can name more such ports (the top's test_mode reaches all four
-# partitions and the band on one net).
-unset_case_analysis [get_ports scan_en]
-# Port buffering skipped such ports, so each gets its buffer here first.
-if {[info exists ::env(CASE_PORTS_TO_BUFFER)]} {
-  foreach port $::env(CASE_PORTS_TO_BUFFER) {
-    unset_case_analysis [get_ports $port]
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set box [lindex [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBoxes] 0]
-    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $port] -buffer_name ${port}_port_buffer \
-      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu) - 5.0}]]
-  }
-}
+source $::env(FLOW_DIR)/scripts/lockup_clocks.tcl
+detailed_placement
 estimate_parasitics -placement
+
+# DESIGN RULES
+# scan_en and test_mode keep the trees built before the tree (PRE_CTS), since
+# case analysis hides them from repair.
 repair_design
 
 # CONSTRAINTS ON THE TREE

@@ -2,9 +2,32 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 
 # ROUTED PARASITICS
-# Slew and capacitance are judged on the routed wires.
+# Slew and capacitance are judged on the routed wires, with ground and
+# coupling capacitance 12% up at the slow corner, as sign-off extracts it. At
+# nominal RC the ECO of run p38 left an SRAM input at 0.633 ns against its
+# 0.595 ns limit, which sign-off then found. The flow's extraction is scaled
+# in the file, because extracting in this session leaves wires that the
+# router then refuses (DRT-1010).
+proc scale_spef {from to factor} {
+  set source [open $from]
+  set target [open $to w]
+  set section ""
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\*(D_NET|CAP|RES|CONN|END)\M} $line -> section]} {
+      if {$section eq "D_NET" && [regexp {^(\S+\s+\S+\s+)(\S+)(.*)$} $line -> head value tail]} {
+        set line "$head[expr {$value * $factor}]$tail"
+      }
+    } elseif {$section eq "CAP" && [regexp {^(\S+\s.*\s)(\S+)$} $line -> head value]} {
+      set line "$head[expr {$value * $factor}]"
+    }
+    puts $target $line
+  }
+  close $source
+  close $target
+}
 set_propagated_clock [all_clocks]
-read_spef -corner slow $::env(RESULTS_DIR)/6_final.spef
+scale_spef $::env(RESULTS_DIR)/6_final.spef $::env(RESULTS_DIR)/6_eco_slow.spef 1.12
+read_spef -corner slow $::env(RESULTS_DIR)/6_eco_slow.spef
 read_spef -corner fast $::env(RESULTS_DIR)/6_final.spef
 puts "Before the change"
 report_check_types -max_slew -max_capacitance -violators

@@ -1,9 +1,14 @@
 # SCAN STITCHING
 # Chains are stitched after global placement, so that each one can follow the
 # placed flops. A level's own scan.tcl lists its chains and calls stitch_chains.
-# A chain is a dict with the keys index, clock, from (scan input port), to
-# (scan output port or block pin "inst/pin"), lockup (1 or 0) and columns (how
-# many chains share the clock's flops), column (this chain's column).
+# A chain is a dict with the keys index, clock, from (scan input port or block
+# pin "inst/pin"), to (scan output port or block pin), lockup (1 or 0) and
+# column (this chain's column among the chains of its clock). Optional keys:
+# route, corner points of a buffered path from the chain's input to its
+# first flop, and north_last 1, which runs the column's rows from south to
+# north so that the chain ends at the north edge.
+
+source $::env(FLOW_DIR)/scripts/path_buffers.tcl
 
 set ::scan_block [ord::get_db_block]
 set ::scan_dbu [$::scan_block getDbUnitsPerMicron]
@@ -247,7 +252,21 @@ proc stitch_chain {chain flops chain_file} {
       $iterm disconnect
     }
   }
-  set net [scan_input_net [dict get $chain from]]
+  set from [dict get $chain from]
+  if {[regexp {^(.+)/([^/]+)$} $from -> inst_name pin]} {
+    set iterm [[$::scan_block findInst $inst_name] findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      set net [scan_new_net scan_${inst_name}_[string map {[ _ ] {}} $pin]]
+      $iterm connect $net
+    }
+  } else {
+    set net [scan_input_net $from]
+  }
+  if {[dict exists $chain route]} {
+    lassign [path_buffers scan_route_$index $net [dict get $chain route] [scan_master sg13g2_buf_4] \
+      [expr {600.0 * $::scan_dbu}] 0.5] net
+  }
 
   foreach inst $flops {
     set scd [$inst findITerm SCD]
@@ -304,7 +323,11 @@ proc stitch_chains {chains} {
     # is then between two flops, which have the whole period.
     set heads [dict create]
     foreach chain $members {
-      set location [scan_pin_location [$::scan_block findBTerm [dict get $chain from]]]
+      if {[dict exists $chain route]} {
+        set location [lindex [dict get $chain route] end]
+      } else {
+        set location [scan_end_location [dict get $chain from]]
+      }
       set nearest 0
       set best ""
       for {set position 0} {$position < [llength $others]} {incr position} {
@@ -330,6 +353,9 @@ proc stitch_chains {chains} {
       set first [expr {$column * $total / $columns}]
       set last [expr {($column + 1) * $total / $columns - 1}]
       set order [scan_snake [lrange $others $first $last]]
+      if {[dict exists $chain north_last] && [dict get $chain north_last]} {
+        set order [lreverse $order]
+      }
       set own_firsts [dict create]
       dict for {name inst} $firsts {
         regsub {u_first$} $name u_second partner

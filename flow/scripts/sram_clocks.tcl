@@ -1,7 +1,8 @@
 # SRAM CLOCK OFFSETS
-# The SRAM read path is the tightest path at an SRAM (clock to output is 5.2
-# to 5.5 ns at the slow corner), while its inputs have over 2 ns to spare. Each
-# SRAM is therefore clocked early by a scheduled offset. Its clock pin is taken
+# An SRAM input holds its data 0.85 to 1.05 ns after the clock at the slow
+# corner, more than a register's clock to output, while the inputs have over
+# 2 ns of setup to spare. Each SRAM is therefore clocked early by a scheduled
+# offset, which also widens the read path. Its clock pin is taken
 # off the tree before the tree is built, and hung afterwards on the branch of
 # its nearest register at the level whose arrival is closest to the register
 # mean less the offset. The branch stays below the SRAM's own clock gate.

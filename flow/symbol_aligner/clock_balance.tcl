@@ -31,35 +31,10 @@ proc partition_clock_arrival {name} {
 
 # Buffers along a path of corner points, every CLOCK_MAX_WIRE_LENGTH, from a
 # net to a pin.
+source $::env(FLOW_DIR)/scripts/path_buffers.tcl
 proc build_branch {name net points iterm} {
-  upvar #0 block block buffer_master master spacing spacing
-  set length 0.0
-  set segments {}
-  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
-    set part [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
-    lappend segments [list $from $to $part]
-    set length [expr {$length + $part}]
-  }
-  set count [expr {max(1, int(ceil($length / $spacing)))}]
-  for {set index 1} {$index <= $count} {incr index} {
-    set distance [expr {$length * $index / $count}]
-    foreach segment $segments {
-      lassign $segment from to part
-      if {$distance <= $part || $segment eq [lindex $segments end]} {
-        set fraction [expr {$part > 0 ? min(1.0, $distance / $part) : 0.0}]
-        set x [expr {int([lindex $from 0] + $fraction * ([lindex $to 0] - [lindex $from 0]))}]
-        set y [expr {int([lindex $from 1] + $fraction * ([lindex $to 1] - [lindex $from 1]))}]
-        break
-      }
-      set distance [expr {$distance - $part}]
-    }
-    set buffer [odb::dbInst_create $block $master ${name}_$index]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block ${name}_net_$index]
-    [$buffer findITerm X] connect $net
-  }
+  upvar #0 buffer_master master spacing spacing
+  lassign [path_buffers $name $net $points $master $spacing 0] net count
   $iterm connect $net
   return $count
 }

@@ -48,8 +48,9 @@ export PARTITION_SCAN_CHAINS = $(PROJECT_ROOT)/build/flow/tone_partition/results
 
 # CLOCK TREE
 # test_mode is held by case analysis, so neither port buffering nor repair
-# saw its 5 mm net, which broke the slew limit at sign-off (run t11).
-export CASE_PORTS_TO_BUFFER = test_mode
+# sees its 5 mm net to the four partitions, which broke the slew limit at
+# sign-off (runs t11 and t16). It gets a tree like scan_en's.
+export HELD_PORT_TREES = test_mode
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_prepare.tcl
 export SRAM_CLOCK_OFFSET = 0.5
 # The trunk and the partition branches are buffered every 600 um.

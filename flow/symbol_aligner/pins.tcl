@@ -64,22 +64,17 @@ place_pin -pin_name clk_core -layer Metal3 -location [list 0.4 $y] \
 
 # NORTH EDGE
 # Ring, strobe, the other clocks and resets, test controls and the scan
-# inputs, with the ring node's frame ports in the middle of the band.
+# ports, with the ring node's frame ports in the middle of the band. Every
+# chain returns to the band, so its scan output sits beside its scan input.
 set north [concat [ports ring_id*] [ports ring_in_*] [ports ring_out_*] \
   clk_ring rst_ring_n clk_afe rst_afe_n rst_core_n sf_strobe test_mode scan_en \
-  [ports scan_in*] {scan_out[8]} {scan_out[9]}]
+  [ports scan_in*] [ports scan_out*]]
 set step 1.92
 set x [expr {round(($die_width - [llength $north] * $step) / 2 / 0.48) * 0.48}]
 place_row $north north $x $step
 
 # SOUTH EDGE
-# Chains 0 to 7 leave straight below u_part3's scan outputs. The NCO port sits
-# at the east end, where its route comes down the east strip.
-foreach index {0 1 2 3 4 5 6 7} {
-  lassign [partition_pin 3 "scan_out\[$index\]"] x y
-  place_row [list "scan_out\[$index\]"] south $x 0
-}
-
+# The NCO port sits at the east end, where its route comes down the east strip.
 set nco [concat nco_valid nco_ready [ports nco_word*]]
 set x [expr {round(($die_width - 40.0 - [llength $nco] * $step) / 0.48) * 0.48}]
 place_row $nco south $x $step

@@ -24,7 +24,7 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/tone_partition/global_place.tcl
 
 # CLOCK TREE
-# Each SRAM clock is scheduled 0.5 ns ahead of the register mean, for the
-# read path (specification, clocking).
+# Each SRAM clock is scheduled 0.5 ns ahead of the register mean, which
+# closes the hold of its write data, mask and address inputs (offset table).
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_prepare.tcl
 export SRAM_CLOCK_OFFSET = 0.5

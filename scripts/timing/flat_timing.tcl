@@ -31,6 +31,20 @@ session {
     report_checks -path_delay $side -format full_clock_expanded -fields {slew cap fanout} -digits 3
   }
 
+  # SCAN ENABLE
+  # In shift the enable is a timed input, checked at every scan flop and
+  # clock gate of the flat block, partitions included.
+  if {$mode eq "shift"} {
+    foreach check $checks {
+      set side [dict get {setup max hold min} $check]
+      set worst [lindex [path_ends $side 1 -from [get_ports scan_en]] 0]
+      if {$worst eq ""} {
+        fail "no $check path from scan_en in $mode at $corner"
+      }
+      record enable $check $mode $corner [ns [$worst slack]] [endpoint $worst]
+    }
+  }
+
   # PARTITION BOUNDARIES
   # Paths through the partition's pins, which are hierarchical in the flat
   # netlist. Each path between two partitions shows at both.

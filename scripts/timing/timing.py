@@ -3,6 +3,7 @@ import argparse
 import concurrent.futures
 import os
 import pathlib
+import re
 import subprocess
 import sys
 import textwrap
@@ -152,6 +153,21 @@ def flat(args):
                                 ">= 0 ns", value is not None and value >= 0)
                     report.line(f"    {start} -> {end}, total {tns} ns")
 
+        report.line(f"Worst scan_en paths of {level} in shift, flat")
+        for corner, checks in (("slow", ("setup", "hold")), ("fast", ("hold",))):
+            name = f"{level}.shift.{corner}"
+            if name not in found:
+                continue
+            enables = {record[0]: record for record in field(found[name], "enable")}
+            for check in checks:
+                if check not in enables:
+                    report.fail(f"scan_en {check} shift {corner}", "no scan_en path in the session's report")
+                    continue
+                _, _, _, slack, end = enables[check]
+                value = number(slack)
+                report.item(f"scan_en {check} shift {corner}", f"{slack} ns at {end}", ">= 0 ns",
+                            value is not None and value >= 0)
+
         boundary = [record for name in sorted(found) if name.startswith(level) for record in field(found[name], "boundary")]
         if level == TOP and boundary:
             report.line()
@@ -202,74 +218,215 @@ def skew(args):
 
 
 # SRAM CLOCK OFFSETS
+# Each SRAM is timed as built and with its clock moved to the register mean.
+# An offset closes a check that falls below the flow's repair margin at the
+# mean and that the offset raises.
+SRAM_CHECKS = [("read_setup", "slow", "setup"), ("input_setup", "slow", "setup"),
+               ("input_hold", "slow", "hold"), ("input_hold", "fast", "hold")]
+CHECK_WORDS = {"read_setup": "read setup", "input_setup": "input setup", "input_hold": "input hold"}
+MOVE_TOLERANCE_NS = 0.001
+PLATFORM_CONFIG = pathlib.Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/ihp-sg13g2")) / "config.mk"
+
+
+def repair_margins(level, report):
+    """{"setup" or "hold": (ns, where it is set)}, ORFS's default of 0 where the flow sets none, or None."""
+    margins = {"setup": (0.0, "none set, ORFS default"), "hold": (0.0, "none set, ORFS default")}
+    found = {}
+    for path in (PLATFORM_CONFIG, ROOT / "flow" / "common.mk", ROOT / "flow" / "layout.mk",
+                 ROOT / "flow" / level / "config.mk"):
+        if not path.is_file():
+            report.fail(f"repair margins {level}", f"no {path}")
+            return None
+        text = path.read_text()
+        for kind, value in re.findall(r"^\s*(?:export\s+)?(SETUP|HOLD)_SLACK_MARGIN\s*[:?]?=\s*(\S*)", text, re.M):
+            shown = path.relative_to(ROOT) if path.is_relative_to(ROOT) else path
+            if number(value) is None or (kind in found and found[kind][0] != number(value)):
+                report.fail(f"repair margins {level}", f"{kind}_SLACK_MARGIN = {value} in {shown}")
+                return None
+            found[kind] = (number(value), f"{kind}_SLACK_MARGIN in {shown}")
+    margins.update({kind.lower(): value for kind, value in found.items()})
+    return margins
+
+
 def offsets(args):
     report = Report("SRAM OFFSETS", args.out / "offset-table.log")
     sessions = [level_session(args, f"{level}.{corner}", level, "sram_offsets.tcl", CORNER=corner, MODE="func")
                 for level in args.level for corner in ("slow", "fast")]
     found = run_sessions(args, "offsets", sessions, report)
+    complete = len(found) == len(sessions)
 
-    tables = {}
+    tables, level_margins = {}, {}
     for level in args.level:
         slow, fast = found.get(f"{level}.slow"), found.get(f"{level}.fast")
-        if slow is None or fast is None:
+        margins = repair_margins(level, report)
+        if slow is None or fast is None or margins is None:
+            complete = False
             continue
+        level_margins[level] = margins
+        report.line(f"SRAM clock offsets of {level}, each timed as built and with its clock at the register mean")
+        for kind, (margin, source) in margins.items():
+            report.line(f"  {kind} repair margin {margin} ns ({source})")
         means = {record[0]: float(record[3]) for record in field(slow, "level")}
-        holds = {record[0]: record for record in field(fast, "sram")}
+        srams = {corner: {record[0]: record for record in field(records, "sram")}
+                 for corner, records in (("slow", slow), ("fast", fast))}
+        moves = {(record[0], record[1]): record[2:] for records in (slow, fast) for record in field(records, "whatif")}
+        paths = {tuple(record[:4]): record[4:] for records in (slow, fast) for record in field(records, "path")}
+
         rows = []
-        for name, group, _, arrival, setup, endpoint in field(slow, "sram"):
-            if group not in means or name not in holds:
-                report.fail(name, "missing from a session's report")
+        for name, group, _, arrival, offset in field(slow, "sram"):
+            if group not in means or name not in srams["fast"]:
+                report.fail(f"offset {name}", "missing from a session's report")
+                complete = False
                 continue
-            offset = means[group] - float(arrival)
-            hold, hold_pin = holds[name][4], holds[name][5]
-            rows.append({"pin": f"{name}/A_CLK", "arrival": float(arrival), "mean": means[group], "offset": offset,
-                         "scheduled": abs(offset) >= SCHEDULED_NS, "path": endpoint, "setup": setup,
-                         "hold": hold, "hold_pin": hold_pin})
+            row = {"name": name, "pin": f"{name}/A_CLK", "arrival": float(arrival), "mean": means[group],
+                   "offset": float(offset), "fast_offset": float(srams["fast"][name][4]),
+                   "scheduled": abs(float(offset)) >= SCHEDULED_NS, "checks": {}, "closes": []}
+            report.line(f"  {row['pin']}: arrival {arrival} ns, level mean {means[group]:.3f} ns, "
+                        f"offset {row['offset']:+.3f} ns slow and {row['fast_offset']:+.3f} ns fast")
+
+            # clock shift of the what-if
+            for corner in ("slow", "fast"):
+                if (name, corner) not in moves:
+                    report.fail(f"moved {name} {corner}", "no what-if in the session's report")
+                    complete = False
+                    continue
+                shift, moved, restored = (float(value) for value in moves[name, corner])
+                ok = abs(moved - shift) <= MOVE_TOLERANCE_NS and abs(restored) <= MOVE_TOLERANCE_NS
+                complete = complete and ok
+                report.item(f"moved {name} {corner}", f"{moved:+.4f} ns for {shift:+.4f}, back {restored:+.4f}",
+                            f"within {MOVE_TOLERANCE_NS} ns", ok)
+
+            # slack as built and at the mean
+            for check, corner, kind in SRAM_CHECKS:
+                figures = {}
+                for state in ("built", "mean"):
+                    found_path = paths.get((name, corner, check, state), ["none"])
+                    if found_path[0] == "none" or len(found_path) != 3:
+                        report.fail(f"path {name}", f"no {CHECK_WORDS[check]} path at {corner}, {state}")
+                        complete = False
+                        continue
+                    slack, start, end = found_path
+                    figures[state] = (float(slack), start, end)
+                    report.line(f"    {CHECK_WORDS[check]:<12} {corner} {state:<5} {float(slack):+.3f} ns  "
+                                f"{start} -> {end}")
+                if len(figures) < 2:
+                    continue
+                row["checks"][check, corner] = figures
+                margin = margins[kind][0]
+                built, mean = figures["built"][0], figures["mean"][0]
+                if mean < margin and built > mean:
+                    row["closes"].append((check, corner, *figures["mean"]))
+
+            schedule = "scheduled" if row["scheduled"] else "not scheduled"
+            report.item(f"offset {name}", f"{row['offset']:+.3f} ns, {schedule}", f"|offset| <= {OFFSET_LIMIT_NS} ns",
+                        abs(row["offset"]) <= OFFSET_LIMIT_NS)
+            if row["closes"]:
+                closed = ", ".join(f"{CHECK_WORDS[check]} {corner} {slack:+.3f}"
+                                   for check, corner, slack, _, _ in row["closes"])
+                report.item(f"closes {name}", f"{closed} ns at the mean", "below margin", True)
+            else:
+                report.item(f"closes {name}", "closes nothing, raises no check below its margin at the mean",
+                            "scheduled offsets" if row["scheduled"] else "not scheduled",
+                            False if row["scheduled"] else None)
+            rows.append(row)
         if not rows:
             report.fail(level, "no SRAM in the session's report")
+            complete = False
             continue
         tables[level] = rows
-        report.line(f"SRAM clock offsets of {level}, slow corner (hold at fast)")
-        for row in rows:
-            report.line(f"  {row['pin']}: arrival {row['arrival']:.3f} ns, level mean {row['mean']:.3f} ns, "
-                        f"setup {row['setup']} ns to {row['path']}, hold {row['hold']} ns at {row['hold_pin']}")
-            report.item(f"offset {row['pin'].removesuffix('/A_CLK')}",
-                        f"{row['offset']:+.3f} ns, {'scheduled' if row['scheduled'] else 'not scheduled'}",
-                        f"|offset| <= {OFFSET_LIMIT_NS} ns", abs(row["offset"]) <= OFFSET_LIMIT_NS)
 
-    if args.rst and len(tables) == len(args.level):
-        write_rst(args.rst, tables)
+    if args.rst and complete and len(tables) == len(args.level):
+        write_rst(args.rst, tables, level_margins)
         report.line(f"Table written to {args.rst}")
     elif args.rst:
-        report.fail("offset table", f"{args.rst} not written, a level is missing")
+        report.fail("offset table", f"{args.rst} not written, figures are missing")
+    nothing = [row["pin"] for rows in tables.values() for row in rows if row["scheduled"] and not row["closes"]]
+    if nothing:
+        report.line(f"Scheduled offsets that close nothing, to be reduced: {len(nothing)}")
+        for pin in nothing:
+            report.line(f"    {pin}")
     return report.finish()
 
 
-def write_rst(path, tables):
+def write_rst(path, tables, level_margins):
     titles = {PARTITION: "Partition", TOP: "Top"}
-    summary = (
-        "Every SRAM clock pin (A_CLK) is listed with its clk_core arrival at the slow corner and the mean arrival "
-        "of the flip-flops of its level, both counted from the level's clock input. The offset is the mean less "
-        f"the SRAM's arrival, so a positive offset clocks the SRAM early. An offset of {SCHEDULED_NS} ns or more "
-        f"either way counts as scheduled, and no offset may exceed {OFFSET_LIMIT_NS} ns. The setup slack is that "
-        "of the worst path from the SRAM's read data at the slow corner, which is the path that a scheduled offset "
-        "closes, and the hold slack the worst at its inputs at the fast corner. At the top, the SRAMs of each "
-        "partition are compared with that partition's flip-flops, timed flat.")
-    lines = ["SRAM clock offsets", "==================", "", *textwrap.wrap(summary, 100), "",
-             "The tables are written by ``scripts/timing/timing.py offsets`` from the routed results."]
-    header = ["Clock pin", "Arrival (ns)", "Level mean (ns)", "Offset (ns)", "Scheduled", "Worst read path",
-              "Setup slack (ns)", "Hold slack (ns)"]
+    fast = [row["fast_offset"] for rows in tables.values() for row in rows]
+    design = (
+        "Every SRAM clock pin (A_CLK) is hung on the clock tree ahead of the flip-flops of its level. The offset "
+        "is the mean clk_core arrival of those flip-flops less the arrival at the pin, both at the slow corner and "
+        "counted from the level's clock input, so a positive offset clocks the SRAM early. An offset of "
+        f"{SCHEDULED_NS} ns or more either way counts as scheduled, and no offset may exceed {OFFSET_LIMIT_NS} ns. "
+        "At the top, the SRAMs of each partition are compared with that partition's flip-flops and the top's own "
+        "SRAMs with the top's flip-flops, timed flat.")
+    method = (
+        "Each pin is timed on the routed database with sign-off's extraction (capacitance scaled by 1.12 at the "
+        "slow corner and 0.88 at the fast one), as built and again with its clock at the register mean. For the "
+        "second, the wire delay into the pin is raised by the pin's offset at that corner, which moves that pin "
+        f"alone. The fast-corner offsets are {min(fast):.3f} to {max(fast):.3f} ns. The checks are the read path "
+        "from the SRAM's outputs (setup at the slow corner) and the paths into its inputs (setup at the slow "
+        "corner, hold at both). Each slack is given as built and at the mean, in that order.")
+    if len({str(margin) for margin in level_margins.values()}) == 1:
+        margins = [margin_sentence(next(iter(level_margins.values())), "")]
+    else:
+        margins = [margin_sentence(margin, f" at the {titles.get(level, level).lower()}")
+                   for level, margin in level_margins.items()]
+    closing = " ".join([
+        "An offset closes a check that falls below the flow's repair margin at the mean and that the offset raises.",
+        *margins, "A scheduled offset that closes nothing is marked so and fails the check, and it should then be "
+        "reduced."])
+    rows = [row for level_rows in tables.values() for row in level_rows]
+    counts = {check: sum(1 for row in rows if check in {closed[0] for closed in row["closes"]})
+              for check in CHECK_WORDS}
+    ranked = [f"{CHECK_WORDS[check]} at {count} of {len(rows)} pins" if count else f"{CHECK_WORDS[check]} at no pin"
+              for check, count in sorted(counts.items(), key=lambda item: -item[1])]
+    nothing = sum(1 for row in rows if row["scheduled"] and not row["closes"])
+    result = f"The offsets close {', '.join(ranked[:-1])} and {ranked[-1]}. " + (
+        "Every scheduled offset closes a check." if not nothing else "One scheduled offset closes nothing."
+        if nothing == 1 else f"{nothing} scheduled offsets close nothing.")
+    lines = ["SRAM clock offsets", "==================", ""]
+    for paragraph in (design, method, closing, result):
+        lines += [*textwrap.wrap(paragraph, 100), ""]
+    lines.append("The tables are written by ``scripts/timing/timing.py offsets`` from the routed results.")
+    header = ["Clock pin", "Offset (ns)", "Read setup, slow (ns)", "Input setup, slow (ns)", "Input hold, slow (ns)",
+              "Input hold, fast (ns)", "Closes"]
     for level, rows in tables.items():
-        lines += ["", titles.get(level, level), "-" * len(titles.get(level, level)), "",
-                  f".. list-table:: SRAM clock offsets of {level}", "   :header-rows: 1", ""]
-        body = [[f"``{row['pin']}``", f"{row['arrival']:.3f}", f"{row['mean']:.3f}", f"{row['offset']:+.3f}",
-                 "yes" if row["scheduled"] else "no", f"``{row['path']}``" if row["path"] != "none" else "none",
-                 row["setup"], row["hold"]] for row in rows]
-        for cells in [header] + body:
+        title = titles.get(level, level)
+        lines += ["", title, "-" * len(title), "", f".. list-table:: SRAM clock offsets of {level}",
+                  "   :header-rows: 1", ""]
+        for cells in [header] + [table_cells(row) for row in rows]:
             lines.append(f"   * - {cells[0]}")
             lines += [f"     - {cell}" for cell in cells[1:]]
     path.parent.mkdir(parents=True, exist_ok=True)
     path.write_text("\n".join(lines) + "\n")
+
+
+def margin_sentence(margins, where):
+    words = {}
+    for kind, (_, source) in margins.items():
+        if source.startswith("none set"):
+            words[kind] = "the flow sets none, so repair works to 0"
+        else:
+            variable, file = source.split(" in ")
+            words[kind] = f"``{variable}`` in ``{file}``"
+    return (f"The margins{where} are {margins['setup'][0]:g} ns for setup ({words['setup']}) and "
+            f"{margins['hold'][0]:g} ns for hold ({words['hold']}).")
+
+
+def table_cells(row):
+    def pin(name):
+        return name.removeprefix(f"{row['name']}/")
+
+    figures = [f"{row['checks'][check, corner]['built'][0]:+.3f} / {row['checks'][check, corner]['mean'][0]:+.3f}"
+               for check, corner, _ in SRAM_CHECKS]
+    if not row["closes"]:
+        closes = "closes nothing" if row["scheduled"] else "closes nothing, not scheduled"
+    else:
+        grouped = {}
+        for check, corner, _, start, end in row["closes"]:
+            grouped.setdefault((check, start, end), []).append(corner)
+        closes = " and ".join(f"{CHECK_WORDS[check]} ({' and '.join(corners)}), ``{pin(start)}`` to ``{pin(end)}``"
+                              for (check, start, end), corners in grouped.items())
+    return [f"``{row['pin']}``", f"{row['offset']:+.3f}", *figures, closes]
 
 
 # HOLD BUFFER AREA

@@ -1,0 +1,363 @@
+#!/usr/bin/env python3
+import argparse
+import concurrent.futures
+import hashlib
+import os
+import pathlib
+import re
+import shutil
+import subprocess
+import sys
+
+SCRIPTS = pathlib.Path(__file__).resolve().parent
+ROOT = SCRIPTS.parents[2]
+PARTITION, TOP = "tone_partition", "symbol_aligner"
+LEVELS = [PARTITION, TOP]
+CORNERS = ["slow", "typ", "fast"]
+MODES = ["func", "shift"]
+OPENROAD = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1"]
+SRAM_LIB = pathlib.Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/lib"
+
+
+class Failed(Exception):
+    pass
+
+
+# SESSIONS
+# A session prints its figures as records: "@", a tab, then tab-separated
+# fields. It passes only when it ends with its end record.
+def run_session(args, name, command, settings):
+    log = args.out / "logs" / f"{name}.log"
+    log.parent.mkdir(parents=True, exist_ok=True)
+    env = dict(os.environ, HANDOFF_FLOW=str(args.flow), HANDOFF_OUT=str(args.out),
+               HANDOFF_WORK=str(log.parent), HANDOFF_CONSTRAINTS=str(ROOT / "constraints"),
+               HANDOFF_COMMIT=f"{args.commit} ({'dirty' if args.dirty else 'clean'} tree)", **settings)
+    with open(log, "w") as output:
+        try:
+            code = subprocess.run(command, cwd=ROOT, env=env, stdout=output, stderr=subprocess.STDOUT,
+                                  timeout=args.timeout).returncode
+        except subprocess.TimeoutExpired:
+            code = "timeout"
+    text = log.read_text(errors="replace").splitlines()
+    records = [line.split("\t")[1:] for line in text if line.startswith("@\t")]
+    errors = [record[1] for record in records if record[0] == "error"]
+    errors += [line for line in text if line.startswith("[ERROR")]
+    if errors:
+        problem = errors[-1]
+    elif code != 0:
+        problem = f"session ended with {code}"
+    elif not records or records[-1] != ["end"]:
+        problem = "session stopped before its end"
+    else:
+        problem = None
+    return name, records, problem, log, text
+
+
+def run_sessions(args, sessions, problems=None):
+    """Runs (name, command, settings) sessions, at most args.jobs at once.
+    Failures go to problems when given, and end the run otherwise."""
+    found, failed = {}, []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = [pool.submit(run_session, args, *session) for session in sessions]
+        for future in futures:
+            name, records, problem, log, text = future.result()
+            if problem:
+                failed.append(f"{name}: {problem}, see {log}")
+            else:
+                found[name] = (records, text)
+    if problems is not None:
+        problems += failed
+    elif failed:
+        for problem in failed:
+            print(f"FAIL {problem}", flush=True)
+        raise Failed(f"{len(failed)} sessions failed")
+    return found
+
+
+def tcl(script, **settings):
+    return OPENROAD + [str(SCRIPTS / script)], settings
+
+
+def field(records, kind):
+    return [record[1:] for record in records if record[0] == kind]
+
+
+# INPUTS
+def results(args, level):
+    return args.flow / level / "results"
+
+
+def partition_views(args):
+    folder = results(args, PARTITION) / "views"
+    names = [f"{PARTITION}.lef", f"{PARTITION}_latency.txt"] + [f"{PARTITION}_{corner}.lib" for corner in CORNERS]
+    return [folder / name for name in names]
+
+
+def require(path):
+    if not path.is_file() or path.stat().st_size == 0:
+        raise Failed(f"missing input {path}")
+    return path
+
+
+def commit():
+    head = subprocess.run(["git", "rev-parse", "HEAD"], cwd=ROOT, capture_output=True, text=True)
+    status = subprocess.run(["git", "status", "--porcelain"], cwd=ROOT, capture_output=True, text=True)
+    if head.returncode or status.returncode:
+        raise Failed("git can't name the commit")
+    return head.stdout.strip(), bool(status.stdout.strip())
+
+
+# BUILD
+def build(args):
+    for level in LEVELS:
+        for name in ("6_final.odb", "6_final.v", "6_final.gds"):
+            require(results(args, level) / name)
+    database = results(args, PARTITION) / "6_final.odb"
+    for view in partition_views(args):
+        if require(view).stat().st_mtime < database.stat().st_mtime:
+            raise Failed(f"{view} is older than {database}: run make abstract-part")
+    merged, partition_gds = results(args, TOP) / "6_final.gds", results(args, PARTITION) / "6_final.gds"
+    if merged.stat().st_mtime < partition_gds.stat().st_mtime:
+        raise Failed(f"{merged} is older than {partition_gds}, which it merges: run make final-top")
+
+    for level in LEVELS:
+        shutil.rmtree(args.out / level, ignore_errors=True)
+    shutil.rmtree(args.out / "logs", ignore_errors=True)
+    for name in ("manifest.tsv", "README.md"):
+        (args.out / name).unlink(missing_ok=True)
+
+    # Routed results and the partition's own views, as the flow wrote them
+    for level in LEVELS:
+        folder = args.out / level
+        folder.mkdir(parents=True)
+        shutil.copyfile(results(args, level) / "6_final.gds", folder / f"{level}.gds")
+    for view in partition_views(args):
+        shutil.copyfile(view, args.out / PARTITION / view.name)
+
+    # Netlists and parasitics first, because the views and the constraints are timed on them
+    run_sessions(args, [(f"extract.{level}.{corner}", *tcl("extract.tcl", HANDOFF_LEVEL=level, HANDOFF_CORNER=corner))
+                        for level in LEVELS for corner in CORNERS])
+
+    sessions = [(f"views.{TOP}.{corner}", *tcl("views.tcl", HANDOFF_LEVEL=TOP, HANDOFF_CORNER=corner))
+                for corner in CORNERS]
+    sessions += [(f"sdc.{level}.{mode}.{corner}",
+                  *tcl("sdc.tcl", HANDOFF_LEVEL=level, HANDOFF_MODE=mode, HANDOFF_CORNER=corner))
+                 for level in LEVELS for mode in MODES for corner in CORNERS]
+    found = run_sessions(args, sessions)
+
+    for name in sorted(found):
+        records = found[name][0]
+        for clock, pin, early, late, mean in field(records, "arrival"):
+            print(f"{name}: {clock} {float(early):.4f} ns early, {float(late):.4f} ns late at {pin}, "
+                  f"mean {float(mean):.4f} ns")
+        for clock, mean in field(records, "latency"):
+            print(f"{name}: {clock} mean register latency {float(mean):.4f} ns")
+    write_readme(args)
+    write_manifest(args)
+    print(f"HANDOFF written to {args.out}")
+    return 0
+
+
+def view_files(args):
+    return sorted(path for level in LEVELS for path in (args.out / level).iterdir() if path.is_file())
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as source:
+        for block in iter(lambda: source.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def write_manifest(args):
+    lines = [f"# commit\t{args.commit}", f"# tree\t{'dirty' if args.dirty else 'clean'}",
+             f"# flow\t{args.flow}"]
+    for level in LEVELS:
+        database = results(args, level) / "6_final.odb"
+        lines.append(f"# database\t{level}\t{sha256(database)}")
+    lines.append("file\tbytes\tsha256")
+    for path in view_files(args) + [args.out / "README.md"]:
+        lines.append(f"{path.relative_to(args.out)}\t{path.stat().st_size}\t{sha256(path)}")
+    (args.out / "manifest.tsv").write_text("\n".join(lines) + "\n")
+
+
+# SRAM LIBERTY
+def liberty_condition(path):
+    text = path.read_text(errors="replace")[:20000]
+    voltage = re.search(r"nom_voltage\s*:\s*([\d.]+)", text)
+    temperature = re.search(r"nom_temperature\s*:\s*(-?[\d.]+)", text)
+    if not voltage or not temperature:
+        raise Failed(f"{path} names no nominal voltage and temperature")
+    return f"{float(voltage.group(1)):g} V {float(temperature.group(1)):g} C"
+
+
+def sram_rows(args):
+    rows = []
+    for level in LEVELS:
+        text = (args.out / level / f"{level}.v").read_text()
+        for macro in sorted(set(re.findall(r"\bRM_IHPSG13_\w+", text))):
+            files = sorted(SRAM_LIB.glob(f"{macro}_*.lib"))
+            if not files:
+                raise Failed(f"no Liberty of {macro} in {SRAM_LIB}")
+            corners = ", ".join(f"{path.stem.removeprefix(macro + '_')} ({liberty_condition(path)})" for path in files)
+            rows.append(f"| {level} | {macro} | {corners} |")
+    return rows
+
+
+def write_readme(args):
+    tree = "dirty" if args.dirty else "clean"
+    text = f"""# Hand-off views of the symbol aligner
+
+The symbol aligner is handed off as two levels, the partition `tone_partition`
+(instantiated four times in the top) and the top `symbol_aligner`. These views
+were built by `make handoff` from the routed databases in {args.flow}, at
+commit {args.commit} ({tree} tree). manifest.tsv lists every file with its
+size and SHA-256, and `make handoff-check` reads each of them back.
+
+| view | files | written from |
+|---|---|---|
+| GDS with filler cells | LEVEL.gds | the flow's 6_final.gds, the top's with the partitions and SRAMs merged |
+| abstract | LEVEL.lef | write_abstract_lef on the routed database |
+| timing model | LEVEL_CORNER.lib | write_timing_model, one corner a session |
+| mean register clock latency | tone_partition_latency.txt (slow), symbol_aligner_CORNER_latency.txt | the session that wrote the model |
+| netlist | LEVEL.v | the routed database, antenna diodes included |
+| parasitics | LEVEL_CORNER.spef | OpenRCX on the routed database |
+| constraints | LEVEL.MODE.CORNER.sdc | the committed constraints of the mode |
+
+## Corners
+
+| corner | standard cells | SRAMs | capacitance |
+|---|---|---|---|
+| slow | 1.08 V, 125 C | 1.08 V, 125 C | nominal x 1.12 |
+| typ | 1.2 V, 25 C | 1.2 V, 25 C | nominal |
+| fast | 1.32 V, -40 C | 1.32 V, -55 C | nominal x 0.88 |
+
+We extract with the platform's OpenRCX rules and via resistances, as the flow
+does, and scale ground and coupling capacitance for the slow and fast files
+as sign-off does. Resistance is nominal at every corner.
+
+## Notes for integration
+
+- The committed constraints count port delays from the clock arrival at the
+  register nearest the mean register arrival. Here each delay is a number
+  against its clock, the budget plus that register's late arrival (-max) or
+  early arrival (-min) for an input, and less it for an output. The arrival
+  differs by corner, so every mode has one file a corner, and each file names
+  its arrivals. The clocks are propagated.
+- The netlist keeps the antenna diodes, which the flow's own netlist leaves
+  out as physical cells, because the parasitics have their pins. Only filler
+  cells are left out.
+- The timing models were written without driving cells. The partition's come
+  from `make abstract-part` and were timed on the nominal extraction at every
+  corner. The top's were timed on the extraction of their corner.
+- write_timing_model lists VDD and VSS as plain input pins.
+- The GDS has filler cells and no metal fill.
+
+## SRAM Liberty
+
+The timing models of both levels, the arrivals in the constraints (the SRAM
+clock pins load the clock tree), and any timing of these views rest on the
+kit's own SRAM Liberty. The kit has the three corners below for each macro,
+and its fast corner is at -55 C, while the standard cells' is at -40 C. The
+GDS, abstracts, netlists and parasitics do not depend on the Liberty.
+
+| level | macro | Liberty corners in the kit |
+|---|---|---|
+""" + "\n".join(sram_rows(args)) + "\n"
+    (args.out / "README.md").write_text(text)
+
+
+# CHECK
+# Every view is read back once, and the figures go into short lines for the
+# release record. A view that can't be read, a warning while reading or a
+# missing figure fails the check.
+def check(args):
+    manifest = args.out / "manifest.tsv"
+    if not manifest.is_file():
+        raise Failed(f"no manifest in {args.out}: run make handoff")
+    header = dict(line[2:].split("\t", 1) for line in manifest.read_text().splitlines() if line.startswith("# "))
+    rows = [line.split("\t") for line in manifest.read_text().splitlines()
+            if line and not line.startswith("#") and not line.startswith("file\t")]
+    for name, size, digest in rows:
+        path = args.out / name
+        if not path.is_file() or str(path.stat().st_size) != size or sha256(path) != digest:
+            raise Failed(f"{name} differs from the manifest")
+    lines = [f"manifest: {len(rows)} files as listed, commit {header['commit'][:12]}, {header['tree']} tree"]
+
+    sessions = [(f"check.views.{level}.{corner}", *tcl("check_views.tcl", HANDOFF_LEVEL=level, HANDOFF_CORNER=corner))
+                for level in LEVELS for corner in CORNERS]
+    sessions += [(f"check.timing.{level}.{mode}.{corner}",
+                  *tcl("check_timing.tcl", HANDOFF_LEVEL=level, HANDOFF_MODE=mode, HANDOFF_CORNER=corner))
+                 for level in LEVELS for mode in MODES for corner in CORNERS]
+    python = os.environ.get("PYTHON_EXE", "python3")
+    sessions += [(f"check.gds.{level}", [python, str(SCRIPTS / "check_gds.py"), str(args.out), level], {})
+                 for level in LEVELS]
+    problems = []
+    found = run_sessions(args, sessions, problems)
+    for name, (records, text) in sorted(found.items()):
+        warnings = [line for line in text if line.startswith("[WARNING")]
+        if warnings:
+            problems.append(f"{name}: {len(warnings)} warnings, first: {warnings[0]}")
+
+    for level in LEVELS:
+        records = found.get(f"check.gds.{level}", ([], []))[0]
+        lines += [f"{level} gds: {item[0]}" for item in field(records, "gds")]
+        for corner in CORNERS:
+            name = f"check.views.{level}.{corner}"
+            if name not in found:
+                continue
+            records = found[name][0]
+            if not field(records, "lib") or (corner == "slow" and not field(records, "lef")):
+                problems.append(f"{name}: a figure is missing")
+            lines += [f"{level} {item[0]}" for kind in ("lef", "lib", "latency") for item in field(records, kind)]
+        for mode in MODES:
+            for corner in CORNERS:
+                name = f"check.timing.{level}.{mode}.{corner}"
+                if name not in found:
+                    continue
+                records = found[name][0]
+                slack = {record[0]: record[1:] for record in field(records, "slack")}
+                annotation = field(records, "annotation")
+                if set(slack) != {"setup", "hold"} or len(annotation) != 1:
+                    problems.append(f"{name}: a figure is missing")
+                    continue
+                loaded, unloaded, partial = annotation[0]
+                setup, hold = slack["setup"], slack["hold"]
+                lines.append(f"{level} {mode} {corner}: setup {setup[0]} ns ({setup[1]} failing), "
+                             f"hold {hold[0]} ns ({hold[1]} failing), unannotated nets {loaded} "
+                             f"(and {unloaded} drivers without a load), partly annotated {partial}")
+                if loaded != "0" or partial != "0":
+                    problems.append(f"{name}: {loaded} loaded nets without parasitics, {partial} partly annotated")
+    for line in lines:
+        print(line)
+    if problems:
+        for problem in problems:
+            print(f"FAIL {problem}")
+        raise Failed(f"{len(problems)} problems, logs in {args.out / 'logs'}")
+    print("HANDOFF CHECK PASS")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("action", choices=["build", "check"])
+    parser.add_argument("--flow", type=pathlib.Path, default=pathlib.Path("build/flow"))
+    parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path("build/handoff"))
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds a session")
+    args = parser.parse_args()
+    args.flow, args.out = args.flow.absolute(), args.out.absolute()
+    try:
+        args.commit, args.dirty = commit()
+        return {"build": build, "check": check}[args.action](args)
+    except Failed as failure:
+        print(f"HANDOFF {args.action.upper()} FAIL: {failure}")
+        return 1
+    except (ValueError, KeyError) as error:
+        print(f"HANDOFF {args.action.upper()} FAIL: a manifest or session report is unreadable ({error!r})")
+        return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
