@@ -139,6 +139,7 @@ restart-top:
 	  flow/scripts/cts_prepare.tcl flow/scripts/sram_clocks.tcl flow/symbol_aligner/clock_balance.tcl \
 	  flow/scripts/held_port_trees.tcl flow/scripts/lockup_clocks.tcl flow/scripts/path_buffers.tcl
 	@$(call restart,symbol_aligner) 5_1_grt flow/scripts/global_route.tcl flow/symbol_aligner/global_route.tcl
+	@$(call restart,symbol_aligner) 6_1_eco flow/scripts/eco_repair.tcl
 
 synth-top: restart-top views-part
 	$(call orfs,symbol_aligner) synth
@@ -152,10 +153,18 @@ cts-top: restart-top abstract-part
 route-top: restart-top abstract-part
 	$(call orfs,symbol_aligner) route
 
-# The flow merges the partition's GDS only when it first writes the top's,
-# so a partition changed by its ECO is merged again here.
+# The top's routed database gets the same ECO as the partition's. The flow
+# merges the partition's GDS only when it first writes the top's, so a
+# partition changed by its ECO is merged again here.
+ECO_TOP = $(BUILD)/symbol_aligner/results/6_1_eco.odb
 final-top: restart-top abstract-part
 	$(call orfs,symbol_aligner) finish
+	@if [ ! -f $(ECO_TOP) ] || [ $(BUILD)/symbol_aligner/results/5_3_fillcell.odb -nt $(ECO_TOP) ]; then \
+	  $(call orfs_script,symbol_aligner,eco_repair,6_1_fill) && \
+	  test -f $(ECO_TOP) && \
+	  cp $(ECO_TOP) $(BUILD)/symbol_aligner/results/6_1_fill.odb && \
+	  $(call orfs,symbol_aligner) do-6_report do-gds; \
+	fi
 	if [ $(BUILD)/tone_partition/results/6_final.gds -nt $(BUILD)/symbol_aligner/results/6_final.gds ]; then \
 	  $(call orfs,symbol_aligner) do-gds; \
 	fi

@@ -50,3 +50,9 @@ t12,symbol_aligner,sign-off,complete,,,,0,0,,,,,top_clock_route.rst
 t13,symbol_aligner,detailed route,complete,,,,0,0,,,,,top_clock_route.rst
 t14,symbol_aligner,sign-off stopped,complete,,,,0,0,183240,,,,top_clock_route.rst
 t15,symbol_aligner,sign-off,complete,0.265,0.00,0.083,0,0,183240,,,,top_clock_route.rst
+t16,symbol_aligner,sign-off stopped,complete,,,,0,,,,,,scan_order_enable.rst
+p37,tone_partition,sign-off,complete,-0.382,-1.36,0.050,0,0,508983,,,,scan_order_enable.rst
+p38,tone_partition,sign-off,complete,0.051,0.00,0.057,0,0,509224,,,,scan_order_enable.rst
+t17,symbol_aligner,sign-off,complete,0.092,0.00,0.099,0,0,185907,,,,scan_order_enable.rst
+p39,tone_partition,sign-off,complete,0.051,0.00,0.057,0,0,509240,,,,scan_order_enable.rst
+t18,symbol_aligner,sign-off,complete,-0.027,-0.03,0.086,0,0,185920,,,,scan_order_enable.rst

@@ -115,7 +115,35 @@ output pin itself:
          1  123.3094    0.7800    0.8947    6.2883 ^ scan_lockup_5/Q (sg13g2_dllrq_1)
 
 The latch is the kit's only low-enable latch with a reset pin, so p38 puts a
-``sg13g2_buf_8`` beside each latch to drive the wire.
+``sg13g2_buf_8`` beside each latch to drive the wire. Its ``func`` setup then
+passed (+0.051 ns over the partition).
+
+Partition ECO at sign-off's capacitance
+---------------------------------------
+
+p38 passed every check but ``electrical``:
+
+::
+
+    fail slew/func/slow_1p08V_125C: 1 pins over; worst
+      u_error_bank.g_bank[1].u_sram.u_macro/A_DIN[34] 0.6331 ns (at most 0.5952)
+
+The partition ECO judged slew on the flow's extraction at nominal RC, where
+that pin read inside its limit, while sign-off scales ground and coupling
+capacitance by 1.12 at the slow corner. The ECO now reads the flow's SPEF
+scaled the same way. A first attempt extracted again inside the ECO session,
+after which the router refused the wires (``DRT-1010 Unsupported
+non-orthogonal wire``), so the scaling is done on the SPEF text instead. The
+ECO also restarts when its script changes, which the date test had missed.
+In p39 it found the pin and resized its driver:
+
+::
+
+    u_error_bank.g_bank[1].u_sram.u_macro/A_DIN[34]    0.60    0.63   -0.04 (VIOLATED)
+    ECO: place8542 sg13g2_buf_1 to sg13g2_buf_8
+
+p39 ran from global placement with every script of this change and ended in
+SIGNOFF PASS (29 passed), setup +0.051 ns and hold +0.057 ns.
 
 Scan enable
 -----------

@@ -2,32 +2,32 @@ name,figure,value
 symbol_aligner,bench_latency_cycles,12
 symbol_aligner,bench_latency_spread_cycles,0
 symbol_aligner,bench_symbol_cycles,32768
-symbol_aligner,cell_area_um2,183244
+symbol_aligner,cell_area_um2,185920
 symbol_aligner,core_area_um2,6.47999e+06
 symbol_aligner,die_area_um2,6.52836e+06
-symbol_aligner,excepted_endpoints,1374
-symbol_aligner,exceptions,36
-symbol_aligner,hold_slack_ns,0.083309
+symbol_aligner,excepted_endpoints,1370
+symbol_aligner,exceptions,35
+symbol_aligner,hold_slack_ns,0.086027
 symbol_aligner,max_delays_ns,57.0765
 symbol_aligner,period_ns,7.0765
-symbol_aligner,power_mw,227.895
-symbol_aligner,setup_slack_ns,0.264513
+symbol_aligner,power_mw,228.025
+symbol_aligner,setup_slack_ns,-0.026932
 symbol_aligner,synth_cells,8296
-symbol_aligner,timed_endpoints,8363
-symbol_aligner,wire_length_um,777985
+symbol_aligner,timed_endpoints,9729
+symbol_aligner,wire_length_um,809065
 tone_partition,bench_latency_cycles,12
 tone_partition,bench_latency_spread_cycles,0
 tone_partition,bench_symbol_cycles,32768
-tone_partition,cell_area_um2,509224
+tone_partition,cell_area_um2,509240
 tone_partition,core_area_um2,1.33482e+06
 tone_partition,die_area_um2,1.35525e+06
 tone_partition,excepted_endpoints,1852
 tone_partition,exceptions,7
-tone_partition,hold_slack_ns,0.057459
+tone_partition,hold_slack_ns,0.057478
 tone_partition,max_delays_ns,28.5383
 tone_partition,period_ns,7.0765
-tone_partition,power_mw,53.0401
-tone_partition,setup_slack_ns,0.051029
+tone_partition,power_mw,53.0423
+tone_partition,setup_slack_ns,0.05094
 tone_partition,synth_cells,33165
 tone_partition,timed_endpoints,19909
-tone_partition,wire_length_um,1.52126e+06
+tone_partition,wire_length_um,1.52127e+06

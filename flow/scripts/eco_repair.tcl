@@ -60,6 +60,10 @@ foreach line [split [read $source] "\n"] {
 close $source
 remove_fillers
 global_route -start_incremental
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
 dict for {name inst} $drivers {
   set master [[$inst getMaster] getName]
   if {![regsub {^sg13g2_buf_[124]$} $master sg13g2_buf_8 stronger]} {
@@ -67,6 +71,30 @@ dict for {name inst} $drivers {
   }
   puts "ECO: $name $master to $stronger"
   replace_cell [get_cells [$inst getName]] $stronger
+}
+
+# SETUP
+# Sign-off's extra capacitance can leave a path short at the slow corner
+# where a weak gate drives a long wire (run t18: -0.027 ns behind a nor2_1,
+# a nand2_1 and an a21oi_1, each at over 1 ns of slew). Gates on such paths
+# are only upsized, with no new buffers, so that few nets are routed again.
+puts "Setup before the change"
+report_worst_slack -max
+repair_timing -setup -setup_margin 0.05 -sequence sizeup -skip_pin_swap -skip_gate_cloning \
+  -skip_buffering -skip_buffer_removal -skip_size_down -skip_vt_swap -skip_crit_vt_swap -verbose
+puts "Setup after the change"
+report_worst_slack -max
+
+# Every net of a cell that was resized, or that legalization moved, loses its
+# wires, so that the router lays them again.
+detailed_placement
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -74,7 +102,7 @@ dict for {name inst} $drivers {
     }
   }
 }
-detailed_placement
+puts "ECO: $changed cells resized or moved"
 global_route -end_incremental
 
 # ROUTING AND FILL
