@@ -231,3 +231,37 @@ Equivalence
 With the new order, t16 passed the top's ``equiv`` (6 of 6 items), which
 had failed on ``u_part0/scan_in[7:0]`` in t15. The run was stopped in its
 DRC step once t17 had started, so its ``rtl`` check did not finish.
+
+Top ECO
+-------
+
+t18, the top on p39's views, passed every sign-off check but one:
+
+::
+
+    fail setup/func/slow_1p08V_125C: -0.026932 ns (at least 0),
+      u_pilot_loop.state[2]$_DFFE_PN0P_/Q to u_pilot_loop.memory_wdata[11]$_SDFF_PP0_/D
+
+The path runs through a ``nor2_1``, a ``nand2_1`` and an ``a21oi_1`` that
+each drive a long wire at over 1 ns of slew. The flow's repair judged it at
+nominal RC, where it passed. The ECO, which the top now runs as the
+partition does, reads the parasitics scaled as sign-off's and upsizes gates
+on paths below 0.05 ns, with no new buffers. On a copy of t18 it resized one
+gate and read +0.08 ns afterwards.
+
+Flat timing (``make flat-timing``) on t18 found a second miss that the
+top's sign-off, which reads the partitions as timing views, cannot see:
+
+::
+
+    setup func slow u_part0  -0.014 ns  tin0_valid -> u_part0/u_delay_regs.delay_c0[6]$_DFF_P_/D
+
+The top balanced each partition's clock pin on placement estimates, and the
+routed pins came out 1.066, 1.190, 1.278 and 1.172 ns (u_part0 to u_part3,
+late arrival), so u_part0's flops clocked 0.39 ns ahead of the block's
+reference register and its tone input lost that time. The ECO now measures
+the four pins on the routed parasitics and puts a ``sg13g2_buf_16`` in front
+of each pin that is more than half a buffer ahead of their mean. On the copy
+of t18 it added one buffer at u_part0 (1.103 ns against a mean of 1.201 ns
+on the scaled parasitics), and flat timing then passed: setup +0.062 ns,
+hold +0.057 ns, and +0.083 ns on the tone input of u_part0.

@@ -73,6 +73,33 @@ dict for {name inst} $drivers {
   replace_cell [get_cells [$inst getName]] $stronger
 }
 
+# PARTITION CLOCK PINS
+# The top balances each partition's clock pin on placement estimates, which
+# differed from the routed wires by up to 0.3 ns on the long branches. Run
+# t18 left u_part0's pin 0.11 ns ahead of the mean of the four, and flat
+# timing then missed the tone input of u_part0 by 0.014 ns. A pin more than
+# half a buffer ahead of the mean gets buffers in front of it.
+set partitions [get_cells -quiet -filter "ref_name == tone_partition" *]
+if {[llength $partitions]} {
+  set arrivals [dict create]
+  foreach cell $partitions {
+    set name [get_full_name $cell]
+    dict set arrivals $name [get_property [get_pins $name/clk_core] arrival_max_rise]
+  }
+  set pin_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set trim_delay 0.1
+  dict for {name arrival} $arrivals {
+    set count [expr {int(round(($pin_mean - $arrival) / $trim_delay))}]
+    puts [format "ECO: %s clock pin at %.3f ns, mean of the pins %.3f ns, %d buffers" $name $arrival $pin_mean $count]
+    lassign [[[$block findInst $name] findITerm clk_core] getAvgXY] found x y
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $name/clk_core] \
+        -buffer_name ${name}_clock_trim_$index -net_name ${name}_clock_trim_net \
+        -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron]) + 5.0}]]
+    }
+  }
+}
+
 # SETUP
 # Sign-off's extra capacitance can leave a path short at the slow corner
 # where a weak gate drives a long wire (run t18: -0.027 ns behind a nor2_1,
