@@ -2,19 +2,19 @@ name,figure,value
 symbol_aligner,bench_latency_cycles,12
 symbol_aligner,bench_latency_spread_cycles,0
 symbol_aligner,bench_symbol_cycles,32768
-symbol_aligner,cell_area_um2,185920
+symbol_aligner,cell_area_um2,185927
 symbol_aligner,core_area_um2,6.47999e+06
 symbol_aligner,die_area_um2,6.52836e+06
 symbol_aligner,excepted_endpoints,1370
 symbol_aligner,exceptions,35
-symbol_aligner,hold_slack_ns,0.086027
+symbol_aligner,hold_slack_ns,0.103167
 symbol_aligner,max_delays_ns,57.0765
 symbol_aligner,period_ns,7.0765
-symbol_aligner,power_mw,228.025
-symbol_aligner,setup_slack_ns,-0.026932
+symbol_aligner,power_mw,228.074
+symbol_aligner,setup_slack_ns,0.286104
 symbol_aligner,synth_cells,8296
 symbol_aligner,timed_endpoints,9729
-symbol_aligner,wire_length_um,809065
+symbol_aligner,wire_length_um,807413
 tone_partition,bench_latency_cycles,12
 tone_partition,bench_latency_spread_cycles,0
 tone_partition,bench_symbol_cycles,32768
