@@ -101,8 +101,8 @@ sg13g2_buf_4 that drives the 20 fF block load takes 0.17 ns. The wire between
 the block pin and the partition pin crosses the side strip, about 50 um since
 the strips were widened to 49.92 um (floorplan notes). We add 0.3 ns to the
 block's budget on both sides, which covers one buffer, the wire and one repair
-buffer. Flat timing of run t15 leaves +0.034 ns on the worst tone input path,
-``tin0_valid`` into ``u_part0``.
+buffer. Flat timing of the release run leaves +0.057 ns on the worst tone
+input path, ``tin1_valid`` into ``u_part1``.
 
 A chain or position hop runs from a register in one partition to a register in
 the next, or between the top's chain master and P0, across a channel of at
@@ -297,12 +297,7 @@ report, and the specification (section Clock tree) says why and which one the
 top uses.
 
 Sign-off ran every timing check of both modes at the slow, typical and fast
-corners on runs p36 and t15, with the port limits above, and passed at both
-levels. Those runs had the earlier chain order, with the top's flops first,
-and ``scan_en`` still held at 1 in ``shift``. Not run yet with these
-constraints:
-
-* ``scan_en`` as a timed input in ``shift``, at both levels
-* the new chain order, with ``u_part0`` fed from the block's ``scan_in`` and
-  the return hop from ``u_part3``, in both modes
-* the hand-off SDCs that ``make handoff`` writes
+corners in the release run at ``ff48a6e``, with these constraints, the new
+chain order and ``scan_en`` timed in ``shift``, and passed at both levels.
+The stand-alone SDCs that ``make handoff`` writes were read back in the same
+run and gave the same slack at both levels.

@@ -11,13 +11,14 @@ and has no backpressure on its tone ports. What is seen at its ports is
 specified in the interface specification, and this note gives what we expect
 from the chip around it.
 
-Unless a table says otherwise, the figures come from the partition's run p36
-and the top's run t15, both at commit ``5e93f7f``. The partition passes
-sign-off. The top ends in SIGNOFF OPEN, so the block is not signed off (see
-Open items). Two changes follow those runs: scan chains 0 to 7 now pass
-through the partitions before the top's flops, and ``scan_en`` is timed in
-shift instead of being held. The scan figures below are therefore from p36
-and t15 in the old order, and the next runs will replace them.
+Unless a table says otherwise, the figures come from the release run at
+commit ``ff48a6e`` (release 1.0, recorded in the run record of release 1.0).
+It built both levels from a fresh checkout to GDS, ECOs included, ran
+``make signoff`` (the sign-off command on each level and the project's own
+checks), ``signoff run --release`` on each level, and ``make handoff`` with
+its read-back. Both levels end in SIGNOFF PASS, with and without
+``--release``, and every own check passes. A clean build at ``1c12ada``,
+which differs only in the run table, gave the same figures.
 
 Outline
 -------
@@ -35,19 +36,21 @@ Outline
      - 1,799.04 x 3,628.80
      - 6.528
      - 4.80 um west and east, 3.78 um north and south
-     - t15
+     - ``ff48a6e``
    * - ``tone_partition``
      - 1,699.20 x 797.58
      - 1.355
      - as the block
-     - p36
+     - ``ff48a6e``
 
 The block is 2.02 times as tall as it is wide. From south to north it holds a
 30.24 um strip, the four partitions in R0 with a channel of 26.46 um above
 each, and a top band of 302.40 um. Strips of 49.92 um along the west and east
-edges carry the port buffers, the ``clk_core`` trunk (west) and the NCO and
-scan routes (east). The floorplan notes, section Top, give the stack with
-its coordinates. Two copies take 13.06 mm2 without the space between them.
+edges carry the port buffers, the ``clk_core`` trunk and the partitions'
+clock branches (west), and the NCO route, the scan return hop and the
+``scan_en`` branches (east). The floorplan notes, section Top, give the stack
+with its coordinates. Two copies take 13.06 mm2 without the space between
+them.
 
 Both copies have the same latency of 12 ``clk_core`` edges from the input
 register to the output register (interface specification, section Latency).
@@ -58,7 +61,7 @@ Pins
 ----
 
 Every signal pin is a 0.2 by 0.8 um shape at the die edge. The positions
-below are those of run t15.
+below are the pin centres in the top's ``6_final.def`` of the clean build.
 
 .. list-table::
    :header-rows: 1
@@ -92,23 +95,21 @@ below are those of run t15.
        ``sf_strobe``, ``test_mode``, ``scan_en``
      - north
      - Metal2
-     - one row at a 1.92 um pitch, in this order, from x = 751.68
+     - one row at a 1.92 um pitch, in this order, from x = 744.00
    * - scan
      - ``scan_in[9:0]``, ``scan_out[9:0]``
      - north
      - Metal2
-     - in the same row after ``scan_en``. In t15 ``scan_out[7:0]`` were on
-       the south edge at x = 867.36 to 870.72, and the row ended at
-       x = 1,045.44
+     - in the same row after ``scan_en``, ``scan_in[0]`` to ``scan_in[9]``
+       from x = 1,016.64, then ``scan_out[0]`` to ``scan_out[9]`` from
+       x = 1,035.84 to 1,053.12
    * - NCO
      - ``nco_valid``, ``nco_ready``, ``nco_word[23:0]``
      - south
      - Metal2
      - 1.92 um pitch from x = 1,709.28 to 1,757.28
 
-With ``scan_out[7:0]`` moved north, the north row grows from 154 to 162 pins
-at the same pitch and stays centred on the edge, so its pins move by about
-7.7 um. The new positions will be taken from the next routed run.
+The north row holds 162 pins and is centred on the edge.
 
 ``ring_id`` is a strap, and the two copies need different values, because a
 node takes the requests whose ``dst`` equals its ``ring_id``.
@@ -123,7 +124,8 @@ Power
 
 The supply pins are the top's horizontal TopMetal2 straps, which run the full
 width of the die. A macro grid joins them to each partition's TopMetal1
-straps with vias, and the partitions reach their SRAMs through Metal5.
+straps with vias, and the partitions reach their SRAMs through Metal5. The
+straps below are those of the top's ``6_final.def``.
 
 .. list-table::
    :header-rows: 1
@@ -164,20 +166,22 @@ block's pins is outside this budget.
      - sign-off, every pin shape an ideal supply
    * - partition
      - 2.0%
-     - VDD 0.186%, VSS 0.164% (p36)
-     - 0.054% (p36)
+     - VDD 0.185%, VSS 0.160%
+     - 0.053% (0.641 mV)
    * - top
      - 1.0%
-     - VDD 0.351%, VSS 0.207% (t15, partitions at 42.5 mW each)
-     - 0.052% (t15)
+     - VDD 0.193%, VSS 0.279% (partitions at 42.52 mW each)
+     - 0.061% (0.728 mV)
 
 The project's IR script feeds the partition where the top's TopMetal2
-straps cross its TopMetal1 pins and at the ends of those pins. Feeding the
-top at its strap ends alone is the harder case of the two columns.
+straps cross its TopMetal1 pins and at the ends of those pins, and the top at
+its strap ends alone, which is the harder case of the two columns. It draws
+each partition at the power of the partition's own analysis at the slow
+corner. Sign-off reports its drop as a share of 1.2 V.
 
-The workload draws 227.9 mW a copy at the typical corner (t15 sign-off,
-each partition counted with the 53.0 mW of its own run p36). The activity
-comes from a simulation without cell delays, so glitch power is not included.
+The workload draws 228.1 mW a copy at the typical corner (top sign-off, each
+partition counted with the 53.04 mW of its own sign-off). The activity comes
+from a simulation without cell delays, so glitch power is not included.
 
 Clocks
 ------
@@ -198,33 +202,39 @@ phase relation between them in functional mode.
    * - ``clk_core``
      - 7.0765
      - 50
-     - 2.552, 1.636, 1.133
-     - 2.313 to 2.829 ns over all 14,464 flip-flops, partitions included,
-       skew 0.52 ns
+     - 2.536, 1.627, 1.128
+     - 2.372 to 2.806 ns over all 14,464 flip-flops, partitions included,
+       skew 0.434 ns
    * - ``clk_ring``
      - 50
      - 50
-     - 0.523, 0.332, 0.222
+     - 0.515, 0.326, 0.219
      - not measured
    * - ``clk_afe``
      - 28.300
      - 50
-     - 0.761, 0.475, 0.314
+     - 0.715, 0.447, 0.296
      - not measured
 
-The mean arrivals are those of sign-off on t15, over the top's registers
+The mean arrivals are those of the top's sign-off, over the top's registers
 (the partitions are macros there), with the ``sg13g2_buf_2`` driver that the
 constraints put on every input. The insertion range of ``clk_core`` is from
-the project's clock skew script on t15, against limits of 5.1 ns and 0.8 ns.
-Inside each partition the insertion is 1.56 to 1.63 ns and the skew 0.24 ns.
+the project's clock skew script, against limits of 5.1 ns and 0.8 ns. Inside
+each partition the latest flip-flop is 1.56 to 1.61 ns from the partition's
+clock pin, and the skew is 0.23 ns.
+
 The top balances its registers to the partitions' mean register latency of
-1.481 ns from the partition's clock pin (p36), which is measured on the
-routed partition without a driving cell and written beside its slow timing
-view.
+1.485 ns from the partition's clock pin, which is measured on the routed
+partition without a driving cell and written beside its slow timing view.
+The top's ECO then times the four partition clock pins on the routed
+parasitics, with the capacitance scaled as at sign-off, and puts an
+``sg13g2_buf_16`` in front of any pin that is more than half a buffer ahead
+of their mean. In the clean build it buffered ``u_part0``, whose pin arrived
+at 1.096 ns against a mean of 1.198 ns.
 
 Port budgets count from the mean register arrival, so the insertion delay is
 not part of them. For the chip, the ``clk_core`` pin of each copy is a clock
-sink with about 2.55 ns of insertion at the slow corner, and the chip's tree
+sink with about 2.54 ns of insertion at the slow corner, and the chip's tree
 should be balanced to that. The ``clk_afe`` period is that of 35.328 MHz plus
 200 ppm, rounded down. Setup uncertainty is 0.21 ns and hold uncertainty
 0.05 ns in both modes, with 5% OCV on cells and nets.
@@ -304,7 +314,8 @@ included, is driven by ``sg13g2_buf_2``. Outputs carry 10 fF, or 20 fF on
      - ``clk_core``
      - held at 0
      - 10.0 input
-     - p36 and t15 still held it at 1 in ``shift``
+     - timed at every scan flip-flop of the three clocks and at every bank
+       clock gate
    * - ``test_mode``
      -
      - held at 0
@@ -320,7 +331,10 @@ included, is driven by ``sg13g2_buf_2``. Outputs carry 10 fF, or 20 fF on
 The ``func`` figures are the requirement's for the tone, strobe, ring and NCO
 ports, and a fifth of the period for the others. In ``shift`` every port gets
 a fifth of 50 ns. A partition's own budgets add 0.3 ns for the top's port
-buffer and wire (timing constraints note, section Partition budgets).
+buffer and wire (timing constraints note, section Partition budgets). Flat
+timing of the clean build leaves +0.057 ns on the worst tone input path
+(``tin1_valid`` into ``u_part1``), and +0.103 to +0.247 ns on the other three
+partitions' tone inputs.
 
 Resets
 ------
@@ -345,10 +359,11 @@ Resets), so the clocks must run while a reset is asserted.
        partitions and 64 at the top
      - ``tout_valid`` is low. Tones are dropped until init is done and then
        until the first ``tin_sym``. The ring node answers the access in
-       progress, and every request during the reset, with status error. An
-       NCO word already offered stays on ``nco_word`` until it is taken.
-       Every register returns to its reset value, so software must enable
-       the loop, the NCO and the accumulator again
+       progress with status error, and every request until the release has
+       passed the core's synchronizer and then the node's. An NCO word
+       already offered stays on ``nco_word`` until it is taken. Every
+       register returns to its reset value, so software must enable the
+       loop, the NCO and the accumulator again
      - 200 ns
    * - ``rst_ring_n``
      - the ring node and its end of the handshake
@@ -364,12 +379,14 @@ Resets), so the clocks must run while a reset is asserted.
        on
      - 200 ns
 
-No port accepts a transfer while the logic behind it is in reset. The
-testbench notes record that a ring request sent in the first four
-``clk_ring`` cycles after a ring reset may be lost, and the bench's ring peer
-sends it again. The interface specification does not state this yet, so the
-chip's ring software should wait four ``clk_ring`` cycles after releasing
-``rst_ring_n`` before it sends requests to the block.
+No port accepts a transfer while the logic behind it is in reset. After a
+ring reset the node needs four more ``clk_ring`` cycles once its
+synchronizer has taken the release. In the first two it loses any frame, and
+in the next two it answers a request for itself with status error. The chip's
+ring software must therefore send no request that reaches the block before
+the fifth ``clk_ring`` edge after the release, or resend a request that gets
+no answer or an error answer (interface specification, section Ring access
+after a ring reset).
 
 While ``rst_ring_n`` is low the node forwards nothing, so the ring is broken
 for the other nodes too.
@@ -378,15 +395,15 @@ Scan and test
 -------------
 
 Every flip-flop is a scan flip-flop (``sg13g2_sdfrbpq_1``), and the flow
-stitches ten chains after placement. Chains 0 to 7 now take this order:
+stitches ten chains after global placement. Chains 0 to 7 take this order:
 
-#. ``scan_in[i]`` on the north edge, straight into ``u_part0``'s
-   ``scan_in[i]``, as the RTL connects it
+#. ``scan_in[i]`` on the north edge, through the top's port buffer into
+   ``u_part0``'s ``scan_in[i]``, as the RTL connects it
 #. the segments of ``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3``,
    each entering at the partition's north edge, ending on a lockup latch and
    leaving at its south edge
 #. the return hop from ``u_part3``, along the south strip and up the east
-   strip into the top band, buffered every 600 um and timed in ``shift``
+   strip into the top band, about 4.2 mm
 #. the i-th column of the top's ``clk_core`` flops, from south to north
 #. a lockup latch, then ``scan_out[i]`` on the north edge beside
    ``scan_in``
@@ -394,11 +411,25 @@ stitches ten chains after placement. Chains 0 to 7 now take this order:
 Chains 8 (``clk_ring``) and 9 (``clk_afe``) hold only top flops, start and end
 on the north edge and have no lockup latch. A lockup latch is
 ``sg13g2_dllrq_1``, transparent while its clock is low, with its reset tied
-inactive. Each chain 0 to 7 has five of them.
+inactive. Each chain 0 to 7 has five of them, 40 in all. Each latch is placed
+beside the last flop of its segment and clocked from that flop's leaf net (or
+from a copy of the leaf buffer where the leaf already drove eight pins), and
+an output buffer beside it (``sg13g2_buf_8``, one of them upsized to
+``sg13g2_buf_16`` by repair) drives the wire to the next segment. The clock
+skew script puts the partition's latches at 1.554 to 1.658 ns from its clock
+pin, inside the spread of its flip-flops (1.428 to 1.656 ns), and the top's
+at 2.562 to 2.590 ns from the block pin, against a flip-flop mean of
+2.645 ns.
 
-The lengths below are from the stitched netlists of p36 and t15, in the old
-order (top flops first). The new order keeps the same split into
-columns, so we expect about the same figures. The latches add no shift cycle.
+Stitching buffers the return hop with an ``sg13g2_buf_4`` every 600 um, 64
+on the eight hops. Repair after placement and after the clock tree upsized
+them to ``sg13g2_buf_8`` and ``sg13g2_buf_16`` and removed 30, so 2 to 6
+remain on each hop in the routed top, 34 in all.
+
+The lengths below are from ``scan_chains.txt`` of both levels in the clean
+build. A partition segment is the same in every partition, and the top
+segment is the whole chain less four partition segments. The latches add no
+shift cycle.
 
 .. list-table::
    :header-rows: 1
@@ -446,8 +477,8 @@ columns, so we expect about the same figures. The latches add no shift cycle.
      - 32
 
 A full load of the longest chain takes 1,812 shift cycles, about 91 us at
-20 MHz. The scan shift simulation passed on every chain of p36 and t15 in the
-old order.
+20 MHz. The scan shift simulation passed on every chain of both levels (2,812
+cycles at the block, 1,416 in the stand-alone partition).
 
 .. list-table::
    :header-rows: 1
@@ -474,6 +505,25 @@ In the shift simulation the scan inputs change on the falling edge, and
 0 to 7 comes from a latch that opens on the falling edge. The shift
 constraints, with ``scan_en`` free, also time capture at 20 MHz. There is no
 at-speed capture mode, no ATPG has been run and no fault coverage measured.
+
+Flat timing of the clean build in ``shift``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - paths
+     - setup, slow (ns)
+     - hold, slow and fast (ns)
+   * - every path of the block
+     - +14.048 (``scan_lockup_0`` to ``scan_out[0]``)
+     - +0.131 and +0.057
+   * - ``scan_en`` to every scan flop and clock gate
+     - +35.083
+     - +0.973 and +0.339
+   * - return hop, ``u_part3``'s latches to the top's first flops
+     - +21.788
+     - included above
 
 The block has 18 SRAM macros and no memory BIST at its ports. Each wrapper
 ties the macro's BIST port inactive and ``A_DLY`` high:
@@ -511,12 +561,71 @@ software must load the tone table again.
 Scheduled SRAM clock offsets
 ----------------------------
 
-Every SRAM clock pin is scheduled early, inside the block, to widen its read
-path and reduce the hold needed at its inputs. The offset table (SRAM clock
-offsets) lists all 18 pins with their offsets and slacks. In t15 they are
-0.421 to 0.437 ns early in the partitions and 0.486 and 0.491 ns at the top,
-against a limit of 1.2 ns, and they are left out of the skew figures above.
-The chip needs to do nothing for them.
+Every SRAM clock pin is scheduled early, inside the block, to close the hold
+of the SRAM's inputs. The offset table (SRAM clock offsets) lists all 18 pins
+with their offsets and slacks. In the clean build they are 0.421 to
+0.459 ns early in the partitions and 0.475 and 0.486 ns at the top, at the
+slow corner, against a limit of 1.2 ns, and they are left out of the skew
+figures above. With each pin moved back to its register mean, the hold of
+its write data, mask or address would fall to -0.164 to -0.351 ns at the slow
+corner and -0.112 to -0.173 ns at the fast one. As built it is +0.131 ns
+or more at the slow corner and +0.057 ns or more at the fast one. The chip
+needs to do nothing for them.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels to ``build/handoff`` from
+their routed databases, with ``manifest.tsv`` (every file with its size and
+SHA-256, the commit and the SHA-256 of each routed database) and a
+``README.md``. ``make handoff-check`` reads every file back against the
+manifest, reads each view, and times each level and mode at every corner
+from the views alone. In the release run both passed, with 35 views in the
+manifest; the read-back gave the same setup slack as sign-off at both levels
+(+0.051 ns and +0.286 ns, slow corner).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - view
+     - files, for each level
+     - written from
+   * - GDS
+     - ``LEVEL.gds``
+     - the flow's final GDS with filler cells, the top's with the partitions
+       and SRAMs merged
+   * - abstract
+     - ``LEVEL.lef``
+     - the routed database
+   * - timing model
+     - ``LEVEL_CORNER.lib``
+     - the routed database without driving cells, one corner a session
+   * - mean register latency
+     - ``tone_partition_latency.txt`` (slow),
+       ``symbol_aligner_CORNER_latency.txt``
+     - the session that wrote the timing model
+   * - netlist
+     - ``LEVEL.v``
+     - the routed database, antenna diodes included, filler cells left out
+   * - parasitics
+     - ``LEVEL_CORNER.spef``
+     - OpenRCX on the routed database
+   * - constraints
+     - ``LEVEL.MODE.CORNER.sdc``
+     - the committed constraints of the mode
+
+The corners are slow (1.08 V, 125 C, capacitance times 1.12), typical (1.2 V,
+25 C, nominal) and fast (1.32 V, -40 C, capacitance times 0.88, with the
+kit's SRAM views at -55 C), and the modes ``func`` and ``shift``. The
+committed SDCs source a script of the sign-off installation to place each
+port delay at the mean register arrival, so they can be read only where
+sign-off is installed. The hand-off SDCs stand alone instead: every port
+delay is written out as the budget plus that corner's arrival at the
+register nearest the mean, so there is one file for each mode and corner.
+The partition's timing models are timed on the nominal extraction at every
+corner and the top's on the extraction of their corner. The models list
+``VDD`` and ``VSS`` as plain input pins.
 
 What was not checked
 --------------------
@@ -525,46 +634,35 @@ What was not checked
   coupling analysis.
 * Electromigration, on signal, clock and supply wires.
 * Dynamic IR drop. Only the static drop is computed.
-* Metal density. Neither GDS of p36 and t15 contains metal fill (no shapes
-  on the kit's fill datatype), and sign-off ran DRC without density.
+* Metal density. Neither GDS of the clean build contains metal fill (no
+  shapes on the kit's fill datatype), and sign-off ran DRC without density.
 * Antennas at the partitions' inputs, seen from the top, because the
   partition's abstract has no gate areas.
 * Extraction corners. The kit's extraction rules are nominal, and sign-off
   takes max and min RC as their capacitance times 1.12 and 0.88.
 * Corners beyond slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
   (1.32 V, -40 C). The fast SRAM views are characterized at -55 C.
-* Shift mode with ``scan_en`` timed, and the new chain order, at either level.
 * The crossings beyond their structure. Gray coding, pulse widths and the
   stability of held data are left to the testbench, and sign-off did not
-  search the crossings in ``shift``.
+  search along the scan chains, because it takes ``scan_en`` and
+  ``scan_in`` as 0.
 * Removal from the reset pins. They have no port budget, only the
   ``set_max_delay`` bound.
 * The inside of the kit's SRAM macros, which DRC and LVS take as black boxes.
 * Glitch power, and power at any corner but typical.
 * Routing of the chip over the block, and the two copies placed together.
+* The hand-off views were read back in OpenROAD and STA only.
 
 Open items
 ----------
 
-* The block is not signed off. The top's equivalence checks (``equiv`` and
-  ``rtl``) are open on ``u_part0/scan_in[7:0]``, which the old chain order
-  drove from the top's lockup latches. In the new order the block's
-  ``scan_in`` drives them as in the RTL, and the next top run will show
-  whether both checks close.
-* The new chain order and the timed ``scan_en`` have not been through
-  layout or sign-off yet, so the scan pin positions, chain lengths
-  and shift figures above are from p36 and t15 in the old order.
-* The block's hand-off views (LEF abstract, Liberty, netlist, SPEF and a
-  stand-alone SDC) have not been written from t15. The committed SDCs take
-  their reference from a script of the sign-off installation, so they are
-  not usable outside it.
 * The partition is 38% above its cell estimate, and ``LINES`` stays at 8.
-* Six partition mutants survive the p36 sign-off. The testbench notes argue
-  that none of them changes behaviour at the block's ports.
-* The partition's lockup latches are listed as open because they are not
-  balanced into the tree. On p36 the clock skew script shows them at 1.66 ns
-  against a flop mean of 1.62 ns, and the flow is changing how they are
-  clocked.
+* Five partition mutants survive the partition's sign-off in the clean build
+  (28 of 30 caught over all modules, 17 of 20 in control logic), with the
+  partition's chain testbench counted. A release counts the block's own
+  testbench alone, and then mutant 100 survives too and the control score is
+  80%. The testbench notes argue that none of the six changes behaviour at
+  the block's ports. The top's sign-off caught all 30 and all 20.
 * The documents do not say whether the two copies steer one sample-clock
   synthesizer or one each. Each NCO word is an absolute offset that replaces
   the previous one, so the words of two copies would overwrite each other at

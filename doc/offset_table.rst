@@ -11,7 +11,7 @@ SRAMs with the top's flip-flops, timed flat.
 Each pin is timed on the routed database with sign-off's extraction (capacitance scaled by 1.12 at
 the slow corner and 0.88 at the fast one), as built and again with its clock at the register mean.
 For the second, the wire delay into the pin is raised by the pin's offset at that corner, which
-moves that pin alone. The fast-corner offsets are 0.196 to 0.220 ns. The checks are the read path
+moves that pin alone. The fast-corner offsets are 0.194 to 0.219 ns. The checks are the read path
 from the SRAM's outputs (setup at the slow corner) and the paths into its inputs (setup at the slow
 corner, hold at both). Each slack is given as built and at the mean, in that order.
 
@@ -39,32 +39,32 @@ Partition
      - Input hold, fast (ns)
      - Closes
    * - ``u_coef_bank.g_bank[0].u_sram.u_macro/A_CLK``
-     - +0.427
-     - +1.438 / +0.989
-     - +2.639 / +3.045
-     - +0.264 / -0.185
-     - +0.103 / -0.111
-     - input hold (slow), ``u_bank_access.aux_banks[0]$_DFF_PN0_/Q`` to ``A_BM[63]`` and input hold (fast), ``u_lms_update.coef_word[3]$_DFF_P_/Q`` to ``A_DIN[35]``
+     - +0.450
+     - +1.438 / +0.966
+     - +2.619 / +3.046
+     - +0.217 / -0.255
+     - +0.064 / -0.159
+     - input hold (slow and fast), ``u_lms_update.coef_word[16]$_DFF_P_/Q`` to ``A_DIN[48]``
    * - ``u_coef_bank.g_bank[1].u_sram.u_macro/A_CLK``
-     - +0.437
-     - +1.462 / +1.003
-     - +2.564 / +2.979
-     - +0.109 / -0.349
-     - +0.047 / -0.174
+     - +0.458
+     - +1.461 / +0.980
+     - +2.654 / +3.090
+     - +0.131 / -0.350
+     - +0.057 / -0.172
      - input hold (slow and fast), ``u_lms_update.coef_word[3]$_DFF_P_/Q`` to ``A_DIN[35]``
    * - ``u_error_bank.g_bank[0].u_sram.u_macro/A_CLK``
      - +0.424
-     - +1.369 / +0.923
-     - +2.759 / +3.162
-     - +0.297 / -0.149
-     - +0.091 / -0.118
-     - input hold (slow and fast), ``u_error_accum.sum_word[27]$_SDFF_PP0_/Q`` to ``A_DIN[27]``
+     - +1.371 / +0.926
+     - +2.806 / +3.208
+     - +0.278 / -0.167
+     - +0.087 / -0.120
+     - input hold (slow and fast), ``u_error_accum.sum_word[15]$_SDFF_PP0_/Q`` to ``A_DIN[15]``
    * - ``u_error_bank.g_bank[1].u_sram.u_macro/A_CLK``
-     - +0.437
-     - +1.443 / +0.985
-     - +2.543 / +2.958
-     - +0.239 / -0.219
-     - +0.071 / -0.143
+     - +0.435
+     - +1.448 / +0.992
+     - +2.849 / +3.262
+     - +0.234 / -0.222
+     - +0.070 / -0.143
      - input hold (slow and fast), ``u_error_accum.sum_word[31]$_SDFF_PP0_/Q`` to ``A_DIN[31]``
 
 Top
@@ -81,128 +81,128 @@ Top
      - Input hold, fast (ns)
      - Closes
    * - ``u_part0/u_coef_bank.g_bank[0].u_sram.u_macro/A_CLK``
-     - +0.424
-     - +1.438 / +0.992
-     - +2.675 / +3.078
-     - +0.292 / -0.154
-     - +0.103 / -0.108
-     - input hold (slow), ``u_part0/u_bank_access.aux_banks[0]$_DFF_PN0_/Q`` to ``A_BM[63]`` and input hold (fast), ``u_part0/u_lms_update.coef_word[3]$_DFF_P_/Q`` to ``A_DIN[35]``
+     - +0.451
+     - +1.438 / +0.965
+     - +2.645 / +3.074
+     - +0.218 / -0.256
+     - +0.064 / -0.160
+     - input hold (slow and fast), ``u_part0/u_lms_update.coef_word[16]$_DFF_P_/Q`` to ``A_DIN[48]``
    * - ``u_part0/u_coef_bank.g_bank[1].u_sram.u_macro/A_CLK``
-     - +0.433
-     - +1.462 / +1.007
-     - +2.601 / +3.013
-     - +0.110 / -0.346
-     - +0.047 / -0.171
+     - +0.459
+     - +1.461 / +0.979
+     - +2.681 / +3.117
+     - +0.131 / -0.351
+     - +0.057 / -0.173
      - input hold (slow and fast), ``u_part0/u_lms_update.coef_word[3]$_DFF_P_/Q`` to ``A_DIN[35]``
    * - ``u_part0/u_error_bank.g_bank[0].u_sram.u_macro/A_CLK``
-     - +0.421
-     - +1.369 / +0.927
-     - +2.795 / +3.195
-     - +0.297 / -0.146
-     - +0.091 / -0.115
-     - input hold (slow and fast), ``u_part0/u_error_accum.sum_word[27]$_SDFF_PP0_/Q`` to ``A_DIN[27]``
+     - +0.425
+     - +1.371 / +0.925
+     - +2.832 / +3.236
+     - +0.278 / -0.168
+     - +0.087 / -0.121
+     - input hold (slow and fast), ``u_part0/u_error_accum.sum_word[15]$_SDFF_PP0_/Q`` to ``A_DIN[15]``
    * - ``u_part0/u_error_bank.g_bank[1].u_sram.u_macro/A_CLK``
-     - +0.433
-     - +1.443 / +0.988
-     - +2.579 / +2.991
-     - +0.239 / -0.216
-     - +0.071 / -0.140
+     - +0.436
+     - +1.448 / +0.990
+     - +2.892 / +3.307
+     - +0.234 / -0.224
+     - +0.070 / -0.144
      - input hold (slow and fast), ``u_part0/u_error_accum.sum_word[31]$_SDFF_PP0_/Q`` to ``A_DIN[31]``
    * - ``u_part1/u_coef_bank.g_bank[0].u_sram.u_macro/A_CLK``
-     - +0.424
-     - +1.438 / +0.992
-     - +2.673 / +3.076
-     - +0.289 / -0.156
-     - +0.103 / -0.108
-     - input hold (slow), ``u_part1/u_bank_access.aux_banks[0]$_DFF_PN0_/Q`` to ``A_BM[63]`` and input hold (fast), ``u_part1/u_lms_update.coef_word[3]$_DFF_P_/Q`` to ``A_DIN[35]``
+     - +0.447
+     - +1.438 / +0.969
+     - +2.650 / +3.075
+     - +0.218 / -0.252
+     - +0.064 / -0.156
+     - input hold (slow and fast), ``u_part1/u_lms_update.coef_word[16]$_DFF_P_/Q`` to ``A_DIN[48]``
    * - ``u_part1/u_coef_bank.g_bank[1].u_sram.u_macro/A_CLK``
-     - +0.433
-     - +1.462 / +1.007
-     - +2.598 / +3.010
-     - +0.110 / -0.346
-     - +0.047 / -0.171
+     - +0.455
+     - +1.461 / +0.983
+     - +2.686 / +3.119
+     - +0.131 / -0.347
+     - +0.057 / -0.169
      - input hold (slow and fast), ``u_part1/u_lms_update.coef_word[3]$_DFF_P_/Q`` to ``A_DIN[35]``
    * - ``u_part1/u_error_bank.g_bank[0].u_sram.u_macro/A_CLK``
      - +0.421
-     - +1.369 / +0.927
-     - +2.793 / +3.193
-     - +0.297 / -0.146
-     - +0.091 / -0.115
-     - input hold (slow and fast), ``u_part1/u_error_accum.sum_word[27]$_SDFF_PP0_/Q`` to ``A_DIN[27]``
+     - +1.371 / +0.930
+     - +2.838 / +3.238
+     - +0.278 / -0.164
+     - +0.087 / -0.117
+     - input hold (slow and fast), ``u_part1/u_error_accum.sum_word[15]$_SDFF_PP0_/Q`` to ``A_DIN[15]``
    * - ``u_part1/u_error_bank.g_bank[1].u_sram.u_macro/A_CLK``
-     - +0.433
-     - +1.443 / +0.988
-     - +2.577 / +2.988
-     - +0.239 / -0.216
-     - +0.071 / -0.140
+     - +0.432
+     - +1.448 / +0.995
+     - +2.898 / +3.308
+     - +0.234 / -0.219
+     - +0.070 / -0.140
      - input hold (slow and fast), ``u_part1/u_error_accum.sum_word[31]$_SDFF_PP0_/Q`` to ``A_DIN[31]``
    * - ``u_part2/u_coef_bank.g_bank[0].u_sram.u_macro/A_CLK``
-     - +0.428
-     - +1.438 / +0.988
-     - +2.662 / +3.069
-     - +0.288 / -0.161
-     - +0.103 / -0.112
-     - input hold (slow), ``u_part2/u_bank_access.aux_banks[0]$_DFF_PN0_/Q`` to ``A_BM[63]`` and input hold (fast), ``u_part2/u_lms_update.coef_word[3]$_DFF_P_/Q`` to ``A_DIN[35]``
+     - +0.451
+     - +1.438 / +0.965
+     - +2.640 / +3.068
+     - +0.218 / -0.256
+     - +0.064 / -0.160
+     - input hold (slow and fast), ``u_part2/u_lms_update.coef_word[16]$_DFF_P_/Q`` to ``A_DIN[48]``
    * - ``u_part2/u_coef_bank.g_bank[1].u_sram.u_macro/A_CLK``
-     - +0.437
-     - +1.462 / +1.003
-     - +2.587 / +3.003
-     - +0.110 / -0.350
-     - +0.047 / -0.175
+     - +0.458
+     - +1.461 / +0.979
+     - +2.676 / +3.112
+     - +0.131 / -0.351
+     - +0.057 / -0.173
      - input hold (slow and fast), ``u_part2/u_lms_update.coef_word[3]$_DFF_P_/Q`` to ``A_DIN[35]``
    * - ``u_part2/u_error_bank.g_bank[0].u_sram.u_macro/A_CLK``
-     - +0.425
-     - +1.369 / +0.923
-     - +2.782 / +3.185
-     - +0.297 / -0.150
-     - +0.091 / -0.119
-     - input hold (slow and fast), ``u_part2/u_error_accum.sum_word[27]$_SDFF_PP0_/Q`` to ``A_DIN[27]``
+     - +0.424
+     - +1.371 / +0.926
+     - +2.828 / +3.231
+     - +0.278 / -0.168
+     - +0.087 / -0.121
+     - input hold (slow and fast), ``u_part2/u_error_accum.sum_word[15]$_SDFF_PP0_/Q`` to ``A_DIN[15]``
    * - ``u_part2/u_error_bank.g_bank[1].u_sram.u_macro/A_CLK``
-     - +0.437
-     - +1.443 / +0.984
-     - +2.566 / +2.981
-     - +0.239 / -0.220
-     - +0.071 / -0.144
+     - +0.435
+     - +1.448 / +0.991
+     - +2.888 / +3.301
+     - +0.234 / -0.223
+     - +0.070 / -0.143
      - input hold (slow and fast), ``u_part2/u_error_accum.sum_word[31]$_SDFF_PP0_/Q`` to ``A_DIN[31]``
    * - ``u_part3/u_coef_bank.g_bank[0].u_sram.u_macro/A_CLK``
-     - +0.428
-     - +1.438 / +0.988
-     - +2.662 / +3.069
-     - +0.288 / -0.161
-     - +0.103 / -0.112
-     - input hold (slow), ``u_part3/u_bank_access.aux_banks[0]$_DFF_PN0_/Q`` to ``A_BM[63]`` and input hold (fast), ``u_part3/u_lms_update.coef_word[3]$_DFF_P_/Q`` to ``A_DIN[35]``
+     - +0.451
+     - +1.438 / +0.965
+     - +2.640 / +3.069
+     - +0.218 / -0.256
+     - +0.064 / -0.159
+     - input hold (slow and fast), ``u_part3/u_lms_update.coef_word[16]$_DFF_P_/Q`` to ``A_DIN[48]``
    * - ``u_part3/u_coef_bank.g_bank[1].u_sram.u_macro/A_CLK``
-     - +0.437
-     - +1.462 / +1.003
-     - +2.588 / +3.003
-     - +0.110 / -0.350
-     - +0.047 / -0.175
+     - +0.458
+     - +1.461 / +0.979
+     - +2.676 / +3.112
+     - +0.131 / -0.351
+     - +0.057 / -0.173
      - input hold (slow and fast), ``u_part3/u_lms_update.coef_word[3]$_DFF_P_/Q`` to ``A_DIN[35]``
    * - ``u_part3/u_error_bank.g_bank[0].u_sram.u_macro/A_CLK``
-     - +0.425
-     - +1.369 / +0.923
-     - +2.782 / +3.185
-     - +0.297 / -0.150
-     - +0.091 / -0.119
-     - input hold (slow and fast), ``u_part3/u_error_accum.sum_word[27]$_SDFF_PP0_/Q`` to ``A_DIN[27]``
+     - +0.424
+     - +1.371 / +0.926
+     - +2.828 / +3.231
+     - +0.278 / -0.168
+     - +0.087 / -0.121
+     - input hold (slow and fast), ``u_part3/u_error_accum.sum_word[15]$_SDFF_PP0_/Q`` to ``A_DIN[15]``
    * - ``u_part3/u_error_bank.g_bank[1].u_sram.u_macro/A_CLK``
-     - +0.437
-     - +1.443 / +0.984
-     - +2.566 / +2.981
-     - +0.239 / -0.220
-     - +0.071 / -0.144
+     - +0.435
+     - +1.448 / +0.991
+     - +2.888 / +3.302
+     - +0.234 / -0.223
+     - +0.070 / -0.143
      - input hold (slow and fast), ``u_part3/u_error_accum.sum_word[31]$_SDFF_PP0_/Q`` to ``A_DIN[31]``
    * - ``u_pilot_loop.u_state.u_macro/A_CLK``
-     - +0.491
-     - +1.531 / +1.016
-     - +4.406 / +4.872
-     - +0.212 / -0.303
-     - +0.083 / -0.148
-     - input hold (slow and fast), ``u_pilot_loop.memory_wmask[62]$_SDFF_PP1_/Q`` to ``A_BM[56]``
-   * - ``u_tone_table.u_table.u_macro/A_CLK``
      - +0.486
-     - +1.569 / +1.059
-     - +5.032 / +5.493
-     - +0.340 / -0.170
-     - +0.101 / -0.123
-     - input hold (slow), ``u_tone_table.memory_wdata[19]$_DFFE_PP_/Q`` to ``A_DIN[19]`` and input hold (fast), ``u_tone_table.memory_address[2]$_DFFE_PP_/Q`` to ``A_ADDR[2]``
+     - +1.514 / +1.003
+     - +4.428 / +4.891
+     - +0.247 / -0.264
+     - +0.115 / -0.112
+     - input hold (slow and fast), ``u_pilot_loop.memory_wdata[50]$_SDFF_PP0_/Q`` to ``A_DIN[50]``
+   * - ``u_tone_table.u_table.u_macro/A_CLK``
+     - +0.475
+     - +1.456 / +0.958
+     - +5.111 / +5.562
+     - +0.328 / -0.170
+     - +0.103 / -0.119
+     - input hold (slow and fast), ``u_tone_table.memory_wdata[24]$_DFFE_PP_/Q`` to ``A_DIN[24]``

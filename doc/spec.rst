@@ -391,17 +391,17 @@ the top's lockup latches, and equivalence failed on those eight pins
 (runs t10 to t15).
 
 The return hop leaves P3's scan outputs southwards, runs east along the
-south strip and north up the east strip into the band, with an
-sg13g2_buf_4 every 600 um. It is about 4.2 mm long. The chain then takes
+south strip and north up the east strip into the band. Stitching places an
+sg13g2_buf_4 every 600 um, which repair then resizes or removes, so that two
+to six buffers a hop remain. It is about 4.2 mm long. The chain then takes
 its column of the band's flops from south to north and ends at the north
 edge. The hop carries data only in shift, but the kit's Liberty checks the
 scan data pin whatever the scan enable, so it is timed in both modes.
 
-A partition has 3,324 flops, so each of its eight segments holds 415 or 416
-(run p36). With the top's column, chains 0 to 7 held 1,805 to 1,812 flops,
-and chains 8 and 9 held 164 and 32 (run t15). Those figures are from the
-earlier order, with the top's flops first, and will change slightly with the
-new one.
+A partition has 3,324 flops, so each of its eight segments holds 415 or 416.
+With the top's column, chains 0 to 7 hold 1,805 to 1,812 flops, and chains
+8 and 9 hold 164 and 32 (release run at ``ff48a6e``, the same as in the
+earlier order).
 
 A lockup latch (sg13g2_dllrq_1), transparent while the clock is low, ends
 every partition segment and every chain 0 to 7 at the top, 40 latches in

@@ -56,3 +56,5 @@ p38,tone_partition,sign-off,complete,0.051,0.00,0.057,0,0,509224,,,,scan_order_e
 t17,symbol_aligner,sign-off,complete,0.092,0.00,0.099,0,0,185907,,,,scan_order_enable.rst
 p39,tone_partition,sign-off,complete,0.051,0.00,0.057,0,0,509240,,,,scan_order_enable.rst
 t18,symbol_aligner,sign-off,complete,-0.027,-0.03,0.086,0,0,185920,,,,scan_order_enable.rst
+p40,tone_partition,sign-off,complete,0.051,0.00,0.057,0,0,509257,52.9,,,release_1_0.rst
+t19,symbol_aligner,sign-off,complete,0.286,0.00,0.103,0,0,185927,,,,release_1_0.rst
