@@ -1,7 +1,10 @@
 #!/bin/sh
 # Runs from the project root once both levels are routed. These faults need
 # the routed databases, so they run with the sign-off checks and not in CI.
-work=build/checks/faults_layout
+# FAULTS_FLOW and FAULTS_WORK can point it at other routed results and
+# another work folder.
+flow=${FAULTS_FLOW:-build/flow}
+work=${FAULTS_WORK:-build/checks/faults_layout}
 . tests/faults/common.sh
 
 rm -rf $work
@@ -10,8 +13,9 @@ mkdir -p $work
 # TIMING CHECKS
 # The database faults are planted in the routed partition. Flat timing needs
 # the top's routed results as well.
-routed=build/flow/tone_partition/results/6_final.odb
+routed=$flow/tone_partition/results/6_final.odb
 for fault in late_sram_clock:offsets:'offset u_coef_bank.*FAIL' \
+  unread_sram:offsets:'path u_error_bank.*no read setup path.*FAIL' \
   late_register_clock:skew:'tone_partition insertion .*FAIL' \
   more_hold_cells:hold:'tone_partition hold area .*FAIL'; do
   name=${fault%%:*}
@@ -20,7 +24,7 @@ for fault in late_sram_clock:offsets:'offset u_coef_bank.*FAIL' \
   check=${check%%:*}
   if ODB=$routed FAULT_ODB=$work/$name.odb openroad -exit -no_init tests/faults/$name.tcl > $work/$name.build.log 2>&1; then
     expect_failure $name "$says" python3 scripts/timing/timing.py $check --level tone_partition \
-      --odb $work/$name.odb --out $work/$name
+      --flow $flow --odb $work/$name.odb --out $work/$name
   else
     echo "$name: could not be planted in $routed"
     missed=$((missed + 1))
@@ -31,7 +35,7 @@ mkdir -p $work/short_core_period
 cp -r constraints $work/short_core_period/constraints
 if patch -s -p1 -d $work/short_core_period < tests/faults/short_core_period.patch; then
   expect_failure short_core_period 'setup func slow .*FAIL' python3 scripts/timing/timing.py flat \
-    --constraints $work/short_core_period/constraints --out $work/short_core_period
+    --flow $flow --constraints $work/short_core_period/constraints --out $work/short_core_period
 else
   echo "short_core_period: patch does not apply"
   missed=$((missed + 1))
