@@ -1,0 +1,91 @@
+ECO 1: short gap between symbols
+================================
+
+Release 1.0 required at least 16 idle cycles between the last tone of one
+symbol and the first of the next, and with fewer it left the outputs and the
+earlier symbol's last corrections undefined without flagging the stream. An
+FFT that moves its window after a loop step can shorten one gap, and since the
+canceller combines tone k of every line in one cycle, one undefined output
+spoils that tone on all 32 lines of the group.
+
+Release 1.1 defines the case at the ports. A start that the input register
+captures fewer than 16 idle cycles after the last tone of a good symbol sets
+``STATUS.seq_error`` and drops every bank write of that symbol that would land
+after the edge following the start. The new symbol is processed as after a
+long gap, so every accepted tone is output. The interface specification,
+section Short gap, gives for each gap which sums, clears and corrections land.
+Longer gaps, and a start after a broken symbol, behave as in release 1.0.
+
+Change
+------
+
+The partition already carries a tag and a write permission down every stage.
+A good symbol is contiguous, so stage c16 holds one of its writing tones
+exactly while fewer than 16 idle cycles have followed its last tone. The ECO
+adds that term, together with the registered start, to the break and to the
+kill of the pipeline's write permissions. It is a few gates from register to
+register, with no new flop and no port path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - file
+     - change
+   * - ``rtl/part/pipe_control.sv``
+     - ``write_tail``: ``write_ok[16]`` with the current symbol's tag
+   * - ``rtl/part/part_input.sv``
+     - ``short_gap`` (registered start and ``write_tail``) added to
+       ``break_seen`` and ``kill_symbol``
+   * - ``rtl/part/tone_partition.sv``
+     - connects ``write_tail``
+   * - ``model/``
+     - the model drops the earlier symbol's late writes at a short gap, the
+       unit tests check the outcome by gap and line, and ``make_cases.py``
+       writes the case ``short_gap``
+   * - ``tb/``
+     - the bench models the drop exactly and has the runs below
+
+Build
+-----
+
+The released ``rtl/``, ``tb/`` and ``model/`` stay as they are, so ``make``
+still builds release 1.0. The change is ``short_gap.patch`` in this folder,
+and ``make eco-src`` copies the three folders to ``build/eco/src`` and applies
+the patch there. The ECO's design files (``designs/*_eco.json``) and sign-off
+configurations (``signoff/*_eco.toml``) read that copy. The cases are
+regenerated with the patched generator, as ``tests/cases/README.rst`` says.
+
+Tests
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - test
+     - what it checks
+   * - model unit tests
+     - ``python3 -m pytest build/eco/src/model/test_model.py``: sums and
+       corrections of group 127 for every gap from 0 to 17, a short gap after
+       a data symbol, with ``acc_en`` 0, inside a window, after a broken
+       symbol and before a bad start
+   * - ``short_gap``
+     - replay of ``tests/cases/short_gap``, gaps of 12, 1, 15 and 5 at W = 1
+   * - ``short_gap_sweep``
+     - every gap from 0 to 17 after a window's last sync symbol at W = 0 and
+       W = 1, with ``seq_error`` and group 127 of every line and partition
+       checked after each gap
+   * - ``short_gap_cases``
+     - data symbols, ``acc_en`` 0, bank reads served in or waiting through a
+       gap, a broken symbol and a bad start, the loop and NCO, a ``WINDOW``
+       write and core resets near a short gap
+
+The bench runs are in the ``plusargs`` of both ECO design files. The fault
+``tests/faults/eco_release_rtl.patch`` turns ``build/eco/src/rtl`` back into
+release 1.0, and the three runs must then fail::
+
+    make eco-src
+    patch -p1 < tests/faults/eco_release_rtl.patch
+    signoff run signoff/symbol_aligner_eco.toml --only design,bench --out build/signoff/eco-fault
+    make eco-src
