@@ -209,3 +209,5 @@ include mk/timing.mk
 include mk/ir.mk
 include mk/signoff.mk
 include mk/handoff.mk
+include mk/eco.mk
+include mk/eco_checks.mk

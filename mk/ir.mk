@@ -5,11 +5,15 @@
 
 PDK_ROOT ?= /opt/pdk
 LEVEL ?= tone_partition
-IR_DIR ?= build/ir_drop/$(LEVEL)
-IR_RESULTS = build/flow/$(LEVEL)/results
+IR_FLOW ?= build/flow
+IR_OUT ?= build/ir_drop
+IR_DIR ?= $(IR_OUT)/$(LEVEL)
+IR_RESULTS = $(IR_FLOW)/$(LEVEL)/results
 IR_ODB ?= $(IR_RESULTS)/6_final.odb
 IR_SPEF ?= $(IR_RESULTS)/6_final.spef
 IR_SDC ?= $(IR_RESULTS)/6_final.sdc
+IR_SIGNOFF_PART ?= build/signoff/tone_partition
+IR_SIGNOFF_TOP ?= build/signoff/symbol_aligner
 IR_SIGNOFF ?= build/signoff/$(LEVEL)
 IR_ACTIVITY ?= $(IR_SIGNOFF)/activity/activity.tcl
 IR_SUPPLY = 1.08
@@ -26,11 +30,11 @@ ir_blocks_tone_partition =
 
 ir_libs_symbol_aligner = $(ir_stdcell) $(call ir_sram,RM_IHPSG13_1P_256x32_c2_bm_bist) \
   $(call ir_sram,RM_IHPSG13_1P_64x64_c2_bm_bist) \
-  build/flow/tone_partition/views/tone_partition_slow.lib
+  $(IR_FLOW)/tone_partition/views/tone_partition_slow.lib
 ir_step_symbol_aligner = 0
-ir_blocks_symbol_aligner = tone_partition build/ir_drop/tone_partition/power_w.txt
+ir_blocks_symbol_aligner = tone_partition $(IR_OUT)/tone_partition/power_w.txt
 
-.PHONY: ir-drop ir-checks
+.PHONY: ir-drop ir-drop-part ir-drop-top ir-checks
 ir-drop:
 	mkdir -p $(IR_DIR)
 	DESIGN=$(LEVEL) OUT=$(IR_DIR) ODB=$(IR_ODB) SPEF=$(IR_SPEF) SDC=$(IR_SDC) \
@@ -39,6 +43,12 @@ ir-drop:
 	  LIMITS=signoff/$(LEVEL).limits.toml \
 	  openroad -no_init -no_splash -threads 4 -log $(IR_DIR)/ir_drop.log -exit scripts/ir_drop/ir_drop.tcl
 
+ir-drop-part:
+	$(MAKE) --no-print-directory ir-drop LEVEL=tone_partition IR_SIGNOFF=$(IR_SIGNOFF_PART)
+
+ir-drop-top:
+	$(MAKE) --no-print-directory ir-drop LEVEL=symbol_aligner IR_SIGNOFF=$(IR_SIGNOFF_TOP)
+
 ir-checks:
-	$(MAKE) --no-print-directory ir-drop LEVEL=tone_partition
-	$(MAKE) --no-print-directory ir-drop LEVEL=symbol_aligner
+	$(MAKE) --no-print-directory ir-drop-part
+	$(MAKE) --no-print-directory ir-drop-top

@@ -1,11 +1,13 @@
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, then the sign-off command on each
-# level and the project's own checks. Every step runs even when an earlier one
-# failed, and the target fails if any of them did.
+# level and the project's own checks. The ECO of release 1.1 follows on the
+# routed release, with its own sign-off and checks. Every step runs even when
+# an earlier one failed, and the target fails if any of them did.
 
 SIGNOFF_OUT = build/signoff
 
-.PHONY: signoff signoff-part signoff-top floorplan-final faults-layout offset-doc
+.PHONY: signoff signoff-part signoff-top floorplan-final floorplan-final-part floorplan-final-top
+.PHONY: faults-layout offset-doc
 
 signoff-part:
 	signoff run signoff/tone_partition.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/tone_partition
@@ -13,11 +15,19 @@ signoff-part:
 signoff-top:
 	signoff run signoff/symbol_aligner.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/symbol_aligner
 
+FLOORPLAN_FLOW ?= build/flow
+floorplan_final = DESIGN=$(1) ODB=$(FLOORPLAN_FLOW)/$(1)/results/6_final.odb \
+  openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
+
 floorplan-final:
-	DESIGN=tone_partition ODB=build/flow/tone_partition/results/6_final.odb \
-	  openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
-	DESIGN=symbol_aligner ODB=build/flow/symbol_aligner/results/6_final.odb \
-	  openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
+	$(call floorplan_final,tone_partition)
+	$(call floorplan_final,symbol_aligner)
+
+floorplan-final-part:
+	$(call floorplan_final,tone_partition)
+
+floorplan-final-top:
+	$(call floorplan_final,symbol_aligner)
 
 faults-layout:
 	sh tests/faults/layout.sh
@@ -30,7 +40,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory final-top || status=1; \
 	for step in signoff-part signoff-top scan-shift timing-checks ir-checks fourstate \
-	  floorplan-final faults-layout; do \
+	  floorplan-final faults-layout eco1 signoff-part-eco signoff-top-eco eco-checks; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	exit $$status

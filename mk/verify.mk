@@ -2,7 +2,7 @@
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: cases model-test bench bench-part fourstate early floorplan-check faults ci
+.PHONY: cases model-test model-test-eco bench bench-part bench-eco fourstate early floorplan-check faults ci
 
 cases:
 	python3 model/make_cases.py
@@ -10,11 +10,20 @@ cases:
 model-test:
 	python3 -m pytest -q model
 
+model-test-eco: eco-src
+	python3 -m pytest -q $(ECO_SRC)/model
+
 bench:
 	signoff run signoff/symbol_aligner.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench-top
 
 bench-part:
 	signoff run signoff/tone_partition.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench-part
+
+# The ECO's patched bench on the patched RTL, at both levels. Its planted
+# fault puts the release RTL back, which the short-gap run must catch.
+bench-eco: eco-src
+	signoff run signoff/symbol_aligner_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants,faults --out build/signoff/bench-top-eco
+	signoff run signoff/tone_partition_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants,faults --out build/signoff/bench-part-eco
 
 fourstate:
 	bash tests/fourstate/run.sh
@@ -31,4 +40,4 @@ floorplan-check: ci-place
 faults: ci-place
 	bash tests/faults/run.sh
 
-ci: model-test bench bench-part fourstate early floorplan-check faults
+ci: model-test model-test-eco bench bench-part bench-eco fourstate early early-eco floorplan-check faults

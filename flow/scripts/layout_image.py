@@ -29,5 +29,21 @@ while not layer.at_end():
         view.set_layer_properties(layer, properties)
     layer.next()
 
+# MARKS
+layout = view.cellview(0).layout()
+top = view.cellview(0).cell
+mark_layer = layout.layer(pya.LayerInfo(1000, 0, "MARK"))
+half = int(6.0 / layout.dbu)
+for line in open(marks):
+    x, y = (float(value) / layout.dbu for value in line.split())
+    top.shapes(mark_layer).insert(pya.Box(int(x) - half, int(y) - half, int(x) + half, int(y) + half))
+if not top.shapes(mark_layer).is_empty():
+    properties = pya.LayerPropertiesNode()
+    properties.source = "1000/0@1"
+    properties.fill_color = 0xff0000
+    properties.frame_color = 0xff0000
+    properties.dither_pattern = 0
+    view.insert_layer(view.end_layers(), properties)
+
 view.zoom_fit()
 view.save_image(image, int(width), int(height))

@@ -14,7 +14,7 @@ HERE = Path(__file__).resolve().parent
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 CELL_LIBERTY = KIT / "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 SRAM_LIBERTY = KIT / "sg13g2_sram/lib"
-HARD_BLOCKS = {"tone_partition": ROOT / "build/flow/tone_partition/results/6_final.v"}
+HARD_BLOCKS = ["tone_partition"]
 
 COMPARED_BITS = 1000
 HALF_PERIOD = 25                    # ns, 20 MHz shift on every clock
@@ -270,6 +270,8 @@ def check_chain(chain, index, stimulus, response):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("design")
+    parser.add_argument("--flow", type=Path, default=ROOT / "build/flow",
+                        help="ORFS build folders, default: build/flow")
     parser.add_argument("--netlist", type=Path, help="default: the design's 6_final.v")
     parser.add_argument("--chains", type=Path, help="default: scan_chains.txt beside it")
     parser.add_argument("--work", type=Path, help="default: build/scan_shift/DESIGN")
@@ -277,14 +279,15 @@ def main():
                         help="netlist of a hardened block, default: its 6_final.v")
     arguments = parser.parse_args()
 
-    results = ROOT / "build/flow" / arguments.design / "results"
+    flow = arguments.flow.absolute()
+    results = flow / arguments.design / "results"
     netlist = (arguments.netlist or results / "6_final.v").absolute()
     chain_file = (arguments.chains or results / "scan_chains.txt").absolute()
     work = (arguments.work or ROOT / "build/scan_shift" / arguments.design).absolute()
     start = time.time()
 
     try:
-        blocks = dict(HARD_BLOCKS)
+        blocks = {block: flow / block / "results/6_final.v" for block in HARD_BLOCKS}
         for setting in arguments.block:
             name, _, path = setting.partition("=")
             if not path:
