@@ -9,10 +9,26 @@ HANDOFF_OUT ?= build/handoff
 HANDOFF_JOBS ?= 4
 handoff = python3 flow/scripts/handoff/handoff.py --flow $(HANDOFF_FLOW) --out $(HANDOFF_OUT) --jobs $(HANDOFF_JOBS)
 
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-check handoff-eco handoff-eco-check
 
+# make handoff writes release 1.0 and then release 1.1 beside it.
 handoff:
 	$(handoff) build
+	$(handoff_eco) build
 
 handoff-check:
 	$(handoff) check
+	$(handoff_eco) check
+
+# Release 1.1 is the ECO'd block. Its views go to a folder of their own inside
+# release 1.0's, which the release's own build leaves as it is.
+HANDOFF_ECO_FLOW ?= $(ECO_FLOW)
+HANDOFF_ECO_OUT ?= $(HANDOFF_OUT)/release_1_1
+handoff_eco = python3 flow/scripts/handoff/handoff.py --flow $(HANDOFF_ECO_FLOW) --out $(HANDOFF_ECO_OUT) \
+  --jobs $(HANDOFF_JOBS) --release 1.1 --patch $(ECO_PATCH)
+
+handoff-eco:
+	$(handoff_eco) build
+
+handoff-eco-check:
+	$(handoff_eco) check

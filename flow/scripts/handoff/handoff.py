@@ -173,6 +173,10 @@ def sha256(path):
 def write_manifest(args):
     lines = [f"# commit\t{args.commit}", f"# tree\t{'dirty' if args.dirty else 'clean'}",
              f"# flow\t{args.flow}"]
+    if args.release:
+        lines.append(f"# release\t{args.release}")
+    if args.patch:
+        lines.append(f"# patch\t{args.patch.relative_to(ROOT)}\t{sha256(args.patch)}")
     for level in LEVELS:
         database = results(args, level) / "6_final.odb"
         lines.append(f"# database\t{level}\t{sha256(database)}")
@@ -207,13 +211,29 @@ def sram_rows(args):
 
 def write_readme(args):
     tree = "dirty" if args.dirty else "clean"
-    text = f"""# Hand-off views of the symbol aligner
-
-The symbol aligner is handed off as two levels, the partition `tone_partition`
-(instantiated four times in the top) and the top `symbol_aligner`. These views
+    title, partition_views = "", "`make abstract-part`"
+    origin = f"""These views
 were built by `make handoff` from the routed databases in {args.flow}, at
 commit {args.commit} ({tree} tree). manifest.tsv lists every file with its
-size and SHA-256, and `make handoff-check` reads each of them back.
+size and SHA-256, and `make handoff-check` reads each of them back."""
+
+    # An ECO's views name the patch that its RTL adds to the release's.
+    if args.patch:
+        title = f", release {args.release}" if args.release else ""
+        partition_views = "the ECO's routed partition"
+        origin = f"""These views
+were built by `make handoff-eco` from the ECO's routed databases in
+{args.flow}, at commit {args.commit} ({tree} tree). Their RTL is the
+release's with {args.patch.relative_to(ROOT)} applied, whose SHA-256 is
+{sha256(args.patch)}.
+The top's layout is the release's, with the ECO's partition merged into its
+GDS. manifest.tsv lists every file with its size and SHA-256, and
+`make handoff-eco-check` reads each of them back."""
+
+    text = f"""# Hand-off views of the symbol aligner{title}
+
+The symbol aligner is handed off as two levels, the partition `tone_partition`
+(instantiated four times in the top) and the top `symbol_aligner`. {origin}
 
 | view | files | written from |
 |---|---|---|
@@ -249,7 +269,7 @@ as sign-off does. Resistance is nominal at every corner.
   out as physical cells, because the parasitics have their pins. Only filler
   cells are left out.
 - The timing models were written without driving cells. The partition's come
-  from `make abstract-part` and were timed on the nominal extraction at every
+  from {partition_views} and were timed on the nominal extraction at every
   corner. The top's were timed on the extraction of their corner.
 - write_timing_model lists VDD and VSS as plain input pins.
 - The GDS has filler cells and no metal fill.
@@ -284,6 +304,8 @@ def check(args):
         if not path.is_file() or str(path.stat().st_size) != size or sha256(path) != digest:
             raise Failed(f"{name} differs from the manifest")
     lines = [f"manifest: {len(rows)} files as listed, commit {header['commit'][:12]}, {header['tree']} tree"]
+    if "release" in header:
+        lines[0] += f", release {header['release']}"
 
     sessions = [(f"check.views.{level}.{corner}", *tcl("check_views.tcl", HANDOFF_LEVEL=level, HANDOFF_CORNER=corner))
                 for level in LEVELS for corner in CORNERS]
@@ -345,9 +367,15 @@ def main():
     parser.add_argument("--flow", type=pathlib.Path, default=pathlib.Path("build/flow"))
     parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path("build/handoff"))
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--release", help="release name for the manifest and README")
+    parser.add_argument("--patch", type=pathlib.Path, help="RTL patch of an ECO, named with its SHA-256")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds a session")
     args = parser.parse_args()
     args.flow, args.out = args.flow.absolute(), args.out.absolute()
+    if args.patch:
+        args.patch = args.patch.absolute()
+        if not args.patch.is_file() or not args.patch.is_relative_to(ROOT):
+            parser.error(f"--patch {args.patch} is no file of the project")
     try:
         args.commit, args.dirty = commit()
         return {"build": build, "check": check}[args.action](args)
