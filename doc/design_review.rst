@@ -245,3 +245,114 @@ and chains 8 and 9.
        in groups of eight loads, with a branch to each partition pin.
      - shift-mode sign-off at both levels and corners, flat timing in
        ``shift``
+
+ECO 1: short gap between symbols
+--------------------------------
+
+Release 1.0 left the outputs and the last corrections of a symbol undefined
+when the next symbol started fewer than 16 idle cycles after it, and an FFT
+that moves its window after a loop step can shorten one gap. The ECO defines
+the case (interface specification, section Short gap). The change was read
+once against the requirements, the changed plan, the released RTL and the
+interface specification by a reader who had no part in it. The reading traced
+every gap from 0 to 17 idle cycles through the pipeline's tags and write
+permissions. Below, the earlier symbol's last tone is in the input register
+at edge a, the gap is G idle cycles and the new ``tin_sym`` tone is in the
+input register at edge b = a + G + 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E1
+     - The rule spoke of bank writes of the earlier symbol still in flight,
+       but the mechanism ORs the write permissions, which every tone of a
+       good symbol holds whatever its class and ``acc_en``. After a data
+       symbol with G = 13 a chain read is served in the gap, because no
+       write is pending, and ``seq_error`` is still set at b + 1.
+     - serious
+     - The rule is a gap rule. A start fewer than 16 idle cycles after the
+       last tone of a good symbol sets ``seq_error`` and drops that symbol's
+       unregistered writes, whatever its class.
+     - short_gap_cases (a read of P1 served in a gap of 13 after a data
+       symbol), short_gap_sweep (P2 with ``acc_en`` 0 at every gap)
+   * - E2
+     - An OR over stages 1 to 17 fires up to G = 16, which release 1.0
+       allows. With W = 0 and the updater on, G = 16 lost the update of
+       ``C[7][127]`` that release 1.0 lands at b + 2, with no read near it,
+       and flagged an error on a legal stream.
+     - serious
+     - The start is qualified by stage 16 alone (``write_ok[16]`` and its
+       tag), which holds a tone of a good, contiguous symbol exactly when
+       G <= 15.
+     - short_gap_sweep (G = 15, 16 and 17 at W = 0 and W = 1)
+   * - E3
+     - Not every write of the earlier symbol stops. Writes registered at
+       edge b land at b + 1. With W = 0 and G = 12 the correction of line 2
+       and the sum clear of line 4 still land, and with G = 0 and W >= 1 the
+       term of line 0's tone 4094 still lands.
+     - serious
+     - The outcome is stated by stage: writes registered at the start edge
+       land one edge later and every later write is dropped. The
+       specification and the model give for each G which lines' terms,
+       clears and updates land. The SRAM enable and write pins stay free of
+       logic.
+     - short_gap_sweep (group 127 of every line against the model after
+       each gap), short_gap, model checks
+   * - E4
+     - The planned test of one gap and the next never reached a gap where a
+       read meets a write (odd G <= 11 after a window's last sync symbol on
+       the coefficient bank, G = 1 between two sync symbols on the error
+       bank), so defined outputs would have gone unchecked.
+     - minor
+     - The bench sweeps G = 0 to 17 after a window's last sync symbol for
+       W = 0 and W = 1, the latter with G = 1 between two sync symbols.
+     - short_gap_sweep, which fails on release 1.0's RTL
+       (``tests/faults/eco_release_rtl.patch``)
+   * - E5
+     - "Symbol start" was open. The port-side ``symbol_start`` already
+       limits the tone-valid paths (+0.057 ns flat), would add a cone of 19
+       loads to that port path with no repair step in the ECO, and fires one
+       edge early, so at G = 0 the last tone's writes escape.
+     - minor
+     - The registered start (``in_valid & in_sym``) is used, from register
+       to register, with no new flop.
+     - ECO sign-off timing, flat timing of the ECO'd block, G = 0 of
+       short_gap_sweep
+   * - E6
+     - The frozen-layout exception listed only the ECO's own cells, but the
+       resynthesised cone removes or resizes release cells, which the frozen
+       placement check counts.
+     - minor
+     - ``except`` names new, removed and resized cells, each with its
+       reason.
+     - ECO sign-off ``frozen`` check
+
+The reading found no fault in these cases: defined outputs for G = 0 to 15
+once the later writes are dropped, the LMS state across windows (a correction
+that lands implies that its sum clear landed, and the next window restarts
+its sums), a chain bank access waiting in the gap (``busy`` follows the
+accumulating and updating stages, so it still waits), sync code and class
+timing, a bad start after a short gap, and a short broken symbol followed by
+another start. Each of them is run in short_gap_sweep or short_gap_cases.
+
+The reading did not trace these cases, which the bench now covers:
+
+* A core reset a few cycles either side of a short gap: short_gap_cases
+  asserts it 3 beats before the last tone, 4 cycles into a gap of 10 and
+  3 beats after the start, and checks the entries and ``seq_error`` of the
+  first symbol after init.
+* The pilot loop and the NCO word across a short gap: short_gap_cases runs
+  the loop on all 32 lines in every full symbol, each followed by a short
+  gap, and checks the delays through the outputs and every NCO word.
+* The ``WINDOW`` broadcast against stages c13 to c15: short_gap_cases writes
+  ``WINDOW`` just before a gap of 2. The bench cannot time the broadcast
+  from the ring, so the terms formed around it are read back rather than
+  predicted, and everything else is checked exactly.
+* Scan shift through the new cells: the scan shift simulation on the ECO's
+  partition netlist.

@@ -126,12 +126,12 @@ backpressure. Between symbols ``tin_valid`` is low, and the upstream FFT
 leaves ``35328 - LINES * 4096`` idle cycles there (2,560 at ``LINES`` = 8).
 The four partitions' streams arrive aligned, tone for tone.
 
-The stream must leave at least 16 idle cycles between the last tone of one
-symbol and the first of the next, because the last bank writes of a symbol
-land up to seven cycles after its last output. With a shorter gap the first
-tones of the next symbol can meet those writes in the banks, and their
-outputs and the previous symbol's last corrections are then not defined. The
-sequence check does not detect this case.
+A tone that the input register captures at edge k writes its sum at edge
+k + 17 (Error accumulator) and, when it updates its group's correction, the
+correction at edge k + 19 (Sign-LMS updater). Its output leaves at edge
+k + 12, so the last writes of a symbol land up to seven cycles after its last
+output. With a gap of 16 or more idle cycles every write of a symbol lands
+before the next symbol's first bank access. A shorter gap is defined below.
 
 Latency
 ~~~~~~~
@@ -164,12 +164,108 @@ The input stage tracks the expected line and tone of the current symbol. A
 * a line number of ``LINES`` or more
 
 A break sets the sticky bit ``STATUS.seq_error`` and marks the symbol broken
-until the next ``tin_sym``. A ``tin_sym`` tone that is line 0 of tone 0 starts
+until the next ``tin_sym``. A short gap (below) sets the bit too, but breaks
+neither symbol. A ``tin_sym`` tone that is line 0 of tone 0 starts
 a good symbol, even right after a break. In a broken symbol every tone is
 still rotated, corrected and output, but no accumulator or updater bank write
 lands from the cycle of the break to the end of the symbol. This includes
 writes of tones that entered before the break and had not yet landed. Sums
 and corrections written before that cycle keep their new values.
+
+Short gap
+~~~~~~~~~
+
+Release 1.0 (commit ``ff48a6e``) required at least 16 idle cycles between
+symbols. With fewer it left the outputs and the earlier symbol's last
+corrections undefined, and it did not detect the case. Release 1.1 defines it
+as follows.
+
+A *short gap* is a start (an accepted ``tin_sym`` tone) that the input
+register captures fewer than 16 idle cycles after the last tone of a good
+symbol. With that last tone captured at edge a and G idle cycles (0 to 15)
+after it, the start is captured at edge b = a + G + 1. A short gap:
+
+* sets ``STATUS.seq_error`` at edge b + 1, whatever the earlier symbol's class
+  and ``CTRL``, so also after a data symbol and with ``acc_en`` at 0
+* drops every bank write of the earlier symbol that would land after edge
+  b + 1. The writes that land at edge b + 1 or earlier keep their values
+* leaves the new symbol as it is. A ``tin_sym`` on line 0 of tone 0 starts a
+  good symbol, which is processed exactly as after a long gap, and any other
+  ``tin_sym`` is a break of the new symbol as before. Every accepted tone is
+  output, with its latency of 12 edges
+
+Count the earlier symbol's tones back from its last one, so that the tone of
+line l and tone k is d = LINES (4095 - k) + (LINES - 1 - l) places before it.
+Its sum write lands exactly when d >= 15 - G, and its correction write exactly
+when d >= 17 - G. Only group 127 is written by dropped writes. At ``LINES`` =
+8 the writes that a short gap drops are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - G
+     - sum writes dropped (a term, or the clear of an update)
+     - correction updates dropped (tone 4095)
+   * - 0 to 6
+     - tone 4095 of every line, tone 4094 of lines G + 1 to 7
+     - every line
+   * - 7
+     - tone 4095 of every line
+     - every line
+   * - 8, 9
+     - tone 4095 of lines G - 7 to 7
+     - every line
+   * - 10 to 14
+     - tone 4095 of lines G - 7 to 7
+     - lines G - 9 to 7
+   * - 15
+     - none
+     - lines 6 and 7
+   * - 16 or more
+     - none
+     - none
+
+Afterwards, for each line l of group 127:
+
+* ``ESUM[l][127]`` holds the line's last sum write that landed: the sum
+  through tone 4093 when both of its last terms were dropped, through tone
+  4094 when only the term of tone 4095 was dropped, and otherwise the value
+  that tone 4095 wrote (0 when it updated the correction).
+* ``C[l][127]`` holds the updated correction when its write landed, and
+  otherwise the correction that the earlier symbol used. A correction that
+  lands always has its sum clear landed too. For G = 8 to 15 the lines
+  G - 9 and G - 8 (those from 0 to 7) have their sum cleared but keep their
+  correction, so that group skips one update.
+* An update that landed applies from the new symbol on.
+
+The top's window count goes on as usual, with the earlier symbol counted in
+its window. A term dropped from a sync symbol that is not the last of its
+window is missing from that window's sum, and the next sync symbol of the
+window adds to the sum as it stands. The first sync symbol of the next window
+starts every sum from zero, so a sum that kept its value because its clear
+was dropped does not carry over. With ``lms_en`` at 0 the dropped terms are
+missing from the running sums.
+
+A start after a broken symbol is no short gap, whatever the gap. It sets no
+error bit unless it is a break itself, and drops no write, because the break
+has already stopped the broken symbol's writes. A gap of 16 or more idle
+cycles, and a start after a broken symbol, behave exactly as in release 1.0.
+
+A symbol that has no bank write pending, a data symbol or any symbol with
+``acc_en`` at 0, leaves G - 12 cycles in a gap of 13 to 15 in which no
+accepted tone is in c0 to c12, and a bank access that waits for the gap is
+served there (Service of requests). After a sync symbol with ``acc_en`` at 1
+the accumulator holds the earlier symbol's tones until the new symbol's first
+tone has entered, so a waiting bank access is served only after the new
+symbol.
+
+The new symbol loads the pending delays at its start as after a long gap. The
+pilot loop starts when partition 0's input reaches tone
+``LOOP_PILOT_TONE + 5``, whatever the gap. A loop that has not finished at a
+short gap, which needs a pilot tone near the end of the symbol, writes the
+remaining ``DELAY_PENDING`` registers after the start, and those apply from
+the symbol after (Delay registers).
 
 Datapath
 ~~~~~~~~
