@@ -189,9 +189,12 @@ read on c14 and written on c17, three cycles later. The updater's correction
 write on c19 is thirteen cycles after the coefficient read on c6. The error
 write lands before the next read of the same entry, ``LINES`` cycles after the
 first, for ``LINES`` of 6 and 8. The correction is written at the last tone of
-its group, so the next read of that entry comes in the next symbol, and the
-stream's gap of at least 16 idle cycles between symbols keeps it clear of the
-write.
+its group, so the next read of that entry comes in the next symbol, and a
+gap of at least 16 idle cycles between symbols keeps it clear of the write.
+Release 1.0 left a shorter gap undefined. From release 1.1 a start fewer than
+16 idle cycles after a good symbol drops that symbol's bank writes that have
+not yet reached the write stage (Special cases, Short gap), so no write can
+meet a read of the next symbol.
 
 Two entries share a 64-bit word. Every write from the accumulator, the updater
 and the chain uses the bit mask, so that only the entry's half of the word
@@ -1055,6 +1058,15 @@ Sequence breaks
    break to the end of the symbol, including writes of tones that entered
    before it. Tones 0 to 15 of the next symbol take their quadrants from
    ``TT_WORD0``, so a truncated symbol cannot leave a stale table word behind.
+
+Short gap (release 1.1)
+   A start that the input register captures fewer than 16 idle cycles after
+   the last tone of a good symbol sets ``seq_error`` and drops every bank
+   write of that symbol that is not yet registered at that edge; writes
+   already registered land one edge later. The new symbol is taken as after a
+   long gap. The interface specification, section Short gap, lists for each
+   gap from 0 to 15 which sums, clears and corrections land. A gap of 16 or
+   more, and a start after a broken symbol, behave as in release 1.0.
 
 Init
    After a core reset each partition writes every correction to 1.0 and every
