@@ -9,5 +9,8 @@ also leaves out buffers and ties. Overflow and DRC are given from global and
 detailed routing on.
 
 The ``rtl`` column names the state of the RTL: ``draft`` for versions before
-the partition and top RTL were complete, ``complete`` after. A run that
+the partition and top RTL were complete, ``complete`` after. ``eco 1`` is
+release 1.0's RTL with the patch of ECO 1 (``eco/``); those rows are ECO
+stages on the routed release, and their DRC column counts the router's
+violations left. A run that
 decided something has a record of its own, named in the last column.

@@ -58,3 +58,9 @@ p39,tone_partition,sign-off,complete,0.051,0.00,0.057,0,0,509240,,,,scan_order_e
 t18,symbol_aligner,sign-off,complete,-0.027,-0.03,0.086,0,0,185920,,,,scan_order_enable.rst
 p40,tone_partition,sign-off,complete,0.051,0.00,0.057,0,0,509257,52.9,,,release_1_0.rst
 t19,symbol_aligner,sign-off,complete,0.286,0.00,0.103,0,0,185927,,,,release_1_0.rst
+e1,tone_partition,ECO route,eco 1,,,,,,,,,,eco_1_short_gap.rst
+e2,tone_partition,ECO route,eco 1,,,,,0,,,,,eco_1_short_gap.rst
+e3,tone_partition,ECO route,eco 1,,,,,,,,,,eco_1_short_gap.rst
+e4,tone_partition,ECO route stopped,eco 1,,,,,76,,,,,eco_1_short_gap.rst
+e5,tone_partition,sign-off,eco 1,0.050,0.00,0.058,0,0,509625,,,,eco_1_short_gap.rst
+te1,symbol_aligner,sign-off,eco 1,0.238,0.00,0.103,0,0,185927,,,,eco_1_short_gap.rst

@@ -15,6 +15,22 @@ symbol_aligner,setup_slack_ns,0.286104
 symbol_aligner,synth_cells,8296
 symbol_aligner,timed_endpoints,9729
 symbol_aligner,wire_length_um,807413
+symbol_aligner_eco,bench_latency_cycles,12
+symbol_aligner_eco,bench_latency_spread_cycles,0
+symbol_aligner_eco,bench_symbol_cycles,32768
+symbol_aligner_eco,cell_area_um2,185927
+symbol_aligner_eco,core_area_um2,6.47999e+06
+symbol_aligner_eco,die_area_um2,6.52836e+06
+symbol_aligner_eco,excepted_endpoints,1370
+symbol_aligner_eco,exceptions,35
+symbol_aligner_eco,hold_slack_ns,0.103167
+symbol_aligner_eco,max_delays_ns,57.0765
+symbol_aligner_eco,period_ns,7.0765
+symbol_aligner_eco,power_mw,228.181
+symbol_aligner_eco,setup_slack_ns,0.237945
+symbol_aligner_eco,synth_cells,8296
+symbol_aligner_eco,timed_endpoints,9729
+symbol_aligner_eco,wire_length_um,807413
 tone_partition,bench_latency_cycles,12
 tone_partition,bench_latency_spread_cycles,0
 tone_partition,bench_symbol_cycles,32768
@@ -31,3 +47,19 @@ tone_partition,setup_slack_ns,0.05094
 tone_partition,synth_cells,33165
 tone_partition,timed_endpoints,19909
 tone_partition,wire_length_um,1.52127e+06
+tone_partition_eco,bench_latency_cycles,12
+tone_partition_eco,bench_latency_spread_cycles,0
+tone_partition_eco,bench_symbol_cycles,32768
+tone_partition_eco,cell_area_um2,509625
+tone_partition_eco,core_area_um2,1.33482e+06
+tone_partition_eco,die_area_um2,1.35525e+06
+tone_partition_eco,excepted_endpoints,1852
+tone_partition_eco,exceptions,7
+tone_partition_eco,hold_slack_ns,0.058211
+tone_partition_eco,max_delays_ns,28.5383
+tone_partition_eco,period_ns,7.0765
+tone_partition_eco,power_mw,53.0693
+tone_partition_eco,setup_slack_ns,0.050484
+tone_partition_eco,synth_cells,33398
+tone_partition_eco,timed_endpoints,19909
+tone_partition_eco,wire_length_um,1.5286e+06
