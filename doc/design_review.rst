@@ -356,3 +356,14 @@ The reading did not trace these cases, which the bench now covers:
   predicted, and everything else is checked exactly.
 * Scan shift through the new cells: the scan shift simulation on the ECO's
   partition netlist.
+
+Found after the ECO's layout, and left as it is:
+
+* The registered start is the output of the flop ``u_input.in_sym``, which
+  also drives the partition's output ``pos_sym`` through an output buffer.
+  The ECO's two gates on that net (``eco1_37``, ``eco1_72``) are from
+  register to register, but they load a net on a port path: the slow view's
+  clock-to-output arc of ``pos_sym`` grew from 2.888 to 2.936 ns, and the
+  top's worst setup path (``pos_sym`` to ``u_superframe_counter``) from
+  +0.286 to +0.238 ns. It still meets timing, and sign-off and flat timing
+  pass (the ECO's run record).

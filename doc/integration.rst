@@ -20,6 +20,41 @@ its read-back. Both levels end in SIGNOFF PASS, with and without
 ``--release``, and every own check passes. A clean build at ``1c12ada``,
 which differs only in the run table, gave the same figures.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one functional ECO, ECO 1, made on the
+routed release layout from the clean run at commit ``d254afc`` (the ECO's
+run record). It is not signed off: the partition's ECO rerouted 306 nets
+against a goal of at most 250, and the top's level check stays open with
+it. Every other check of both ECO sign-off runs and every own check passed.
+For chip integration it changes this:
+
+* Behaviour. A start that the input register captures fewer than 16 idle
+  cycles after the last tone of a good symbol sets ``STATUS.seq_error`` and
+  drops every bank write of that symbol that is not yet registered; the
+  writes already registered land one edge later. Every output stays defined
+  for every gap from 0 to 15, ``tout_valid`` follows the accepted tones 12
+  edges later as before, and a gap of 16 or more, or a start after a broken
+  symbol, behaves as in release 1.0. The interface specification, section
+  Short gap, gives for each gap which sums, clears and corrections land.
+  Software that polls ``seq_error`` sees it set on such a gap.
+* Layout. The top's layout, pins, outline, supplies and clock tree are as
+  released, and so are the partition's pins, outline, placement of every
+  release cell and clock tree. The partition gained 83 cells and two antenna
+  diodes and lost 45 cells; its GDS and the top's merged GDS are new.
+* Timing. The partition's views are new. Its setup and hold slack moved by
+  under 1 ps. The arc from ``clk_core`` to the partition's output
+  ``pos_sym`` is 48 ps slower at the slow corner, since the ECO's gates load
+  the flop that drives it; the top's setup slack fell from +0.286 to
+  +0.238 ns, and its hold slack is unchanged at +0.103 ns.
+* Power. The workload power rose from 228.07 to 228.18 mW at the top.
+* Hand-off. ``make handoff`` writes release 1.1's views to
+  ``build/handoff/release_1_1``, with the same files and a manifest of their
+  own, beside release 1.0's.
+
+Unless a table says otherwise, the figures below are release 1.0's.
+
 Outline
 -------
 

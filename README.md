@@ -11,14 +11,47 @@ interleaved lines each) under a top level (`symbol_aligner`).
 
 <img src="doc/images/symbol_aligner_routed.png" width="160" alt="routed block: top band at the north, four partitions below">
 
-**Status: both levels are signed off.** One clean `make signoff` at commit
-`ff48a6e`, from a fresh clone with an empty `build/` on 8 threads, ended in
-**SIGNOFF PASS** for `tone_partition` (30 checks passed) and for
+**Release 1.0 is signed off at both levels.** One clean `make signoff` at
+commit `ff48a6e`, from a fresh clone with an empty `build/` on 8 threads,
+ended in **SIGNOFF PASS** for `tone_partition` (30 checks passed) and for
 `symbol_aligner` (31 passed), with every own check passing and
 `signoff/pending` empty. `signoff run --release` then passed on both levels,
 and `make handoff` wrote the hand-off views and read them back. **Release 1.0
-is commit `ff48a6e` (tag `v1.0`) and that run** (`runs/release_1_0.rst`).
-The figures below come from it. The RTL is frozen at `88ac742`.
+is commit `ff48a6e` and that run** (`runs/release_1_0.rst`); the repository
+carries no tag for it. The table below comes from that run. The RTL of
+release 1.0 is frozen at `88ac742`.
+
+**Release 1.1 (ECO 1, short gap between symbols) is not signed off: one goal
+is missed.** Release 1.1 adds to release 1.0 a functional ECO, made on the
+routed release layout: a start fewer than 16 idle cycles after a good symbol
+sets `STATUS.seq_error` and drops that symbol's late bank writes, so every
+output stays defined (interface specification, section Short gap; `eco/`).
+The clean run at commit `d254afc` (`runs/eco_1_short_gap.rst`) rebuilt and
+signed off release 1.0 as above, applied the ECO and signed off both ECO
+configurations: every check of both passed except the partition's goal of at
+most 250 rerouted nets (306, after four routing attempts), which also leaves
+the top's level check open; the `record` rows of both were then written by
+`--record` runs on the same build. Every own check passed on the ECO'd
+block, and `make handoff` wrote release 1.1's views beside release 1.0's.
+The short-gap runs pass on the ECO and fail on release 1.0's RTL.
+
+| release 1.1 figure | release 1.0 | release 1.1 | source |
+|---|---|---|---|
+| cells added, removed, resized, moved in the partition | | 83 (goal at most 90), 45, 0, 0 | sign-off `frozen` |
+| nets rerouted in the partition | | **306 (goal at most 250, missed)** | sign-off `frozen` |
+| cells added and nets rerouted at the top | | 0 and 0 (goals 0) | sign-off `frozen` |
+| partition setup, slow, both modes | +0.0509 ns | +0.0505 ns | sign-off |
+| partition hold, fast, both modes | +0.0575 ns | +0.0582 ns | sign-off |
+| top setup, slow, func | +0.286 ns | +0.238 ns (`pos_sym` arc 48 ps slower) | sign-off |
+| top hold, fast | +0.103 ns | +0.103 ns | sign-off |
+| block setup and hold, flat | +0.057 and +0.057 ns | +0.057 and +0.058 ns | own flat timing |
+| power, workload, partition and block | 53.04 and 228.07 mW | 53.07 and 228.18 mW | sign-off |
+| mutants caught, partition and top, all and control | 93.3% and 85%, 100% and 100% | the same | sign-off |
+
+<img src="doc/images/tone_partition_eco1.png" width="480" alt="ECO'd partition, the ECO's cells in red">
+
+The ECO'd partition, with the ECO's 83 cells in red (`make eco1-image`, from
+the clean run's database).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -75,6 +108,20 @@ Closed:
   modes and three corners, with a manifest, read back by
   `make handoff-check`.
 - Release 1.0 (`runs/release_1_0.rst`).
+- ECO 1 for release 1.1, apart from the items below: the patch of the RTL,
+  model and bench in `eco/`, applied by make to a copy under `build/eco/src`
+  (release 1.0's `rtl/`, `tb/` and `model/` are unchanged); the case
+  `tests/cases/short_gap`; three bench runs (`short_gap`, `short_gap_sweep`,
+  `short_gap_cases`) that fail on release 1.0's RTL
+  (`tests/faults/eco_release_rtl.patch`, run by sign-off's `faults` check);
+  the scripted functional ECO on the routed release partition
+  (`flow/scripts/eco/`); the top re-merged and timed with the ECO'd views;
+  the ECO configurations `signoff/*_eco.toml` with frozen tables and goals;
+  the own checks on the ECO'd block (`make eco-checks`); release 1.1's
+  hand-off views; the review cases E1 to E6 (`doc/design_review.rst`); the
+  interface specification's section Short gap.
+- The unread-SRAM fault of the offset check is in `tests/faults/`
+  (`unread_sram.tcl`, run by `make faults-layout`).
 - The project's own checks, each seen to fail on a planted fault
   (`tests/faults/`): scan shift simulation through every chain, flat timing
   across the hierarchy (with `scan_en` in shift), skew and insertion, the SRAM
@@ -82,6 +129,26 @@ Closed:
   check, and the four-state simulation.
 
 Open:
+- Release 1.1 is not signed off. The partition's ECO rerouted 306 nets
+  against its goal of at most 250, after four routing attempts
+  (`runs/eco_1_short_gap.rst`): about 200 nets change pins, and the router
+  moves some 110 release nets beside the new cells, whose pins lie under
+  release wires. The goal is open in `signoff/pending`, and so is the top's
+  `levels` check, which reads the partition's run as not passed for that
+  reason alone. `make signoff` therefore exits non-zero; every other check
+  of both ECO runs and every own check passes.
+- The ECO's gates load the flop of the registered start, which also drives
+  the output `pos_sym`: that port's arc is 48 ps slower, and the top's setup
+  slack fell from +0.286 to +0.238 ns (`doc/design_review.rst`).
+- Weak points of the ECO's bench: after each gap only group 127 of every
+  line is read back and compared with the model, not every C and ESUM entry;
+  the terms formed around a `WINDOW` write are read back rather than
+  predicted; a pilot tone late in the symbol before a short gap is not run;
+  and a hand-made mutant that drops the tag compare from `write_tail`
+  survives (argued in the bench notes to change no behaviour, since a good
+  symbol is contiguous).
+- `signoff run --release` was not run on the ECO configurations, since they
+  do not pass.
 - The partition is 38% above its cell estimate. The excess is in the
   datapath shared by all lines, so `LINES` = 6 would save only about 3% and
   the block would carry 24 lines instead of 32. `LINES` stays at 8
@@ -108,13 +175,16 @@ NumPy and pytest. Only the IHP SG13G2 kit is used.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs pytest, then `make ci` |
-| `make ci` | model checks, sign-off lock, design, bench, coverage and mutants at both levels, the four-state simulation, the partition through placement with its checks, `signoff --early` on both levels, the floorplan check and the planted faults that need only the placed partition |
+| `make ci` | model checks of release 1.0 and of the patched model, sign-off lock, design, bench, coverage and mutants at both levels for release 1.0 and for the ECO (with its planted fault), the four-state simulation, the partition through placement with its checks, `signoff --early` on both levels and on the ECO's partition netlist, the floorplan check and the planted faults that need only the placed partition; 1,383 s (23 minutes) at `d254afc` from a clean clone with an empty HOME, on a machine shared with an 8-thread build |
 | `make final-part`, `make final-top` | each level to GDS with its ECO (the top builds the partition and its views first) |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each level, and every own check; about 70 minutes on 8 threads, outside CI |
-| `make handoff`, `make handoff-check` | the hand-off views in `build/handoff/` with their manifest, and their read-back |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each level, every own check, then ECO 1 with its two sign-off runs and the own checks on the ECO'd block; 130 minutes on 8 threads in the clean run at `d254afc`, on a shared machine, outside CI |
+| `make handoff`, `make handoff-check` | the hand-off views of release 1.0 in `build/handoff/` and of release 1.1 in `build/handoff/release_1_1/`, each with its manifest, and their read-back |
 | `make scan-shift`, `make timing-checks`, `make ir-checks`, `make floorplan-final`, `make faults-layout` | the own checks on the routed levels |
 | `make scan-timing-part STAGE=6_final`, `make scan-timing-top STAGE=6_final` | shift-mode timing of `scan_en`, the lockup latches and the hops between segments |
 | `make cases` | regenerates `tests/cases/` from the model |
+| `make eco1` | release 1.1: the patched synthesis, the functional ECO on the routed release partition, its views, and the top's GDS merged again |
+| `make signoff-part-eco`, `make signoff-top-eco`, `make eco-checks` | the ECO's sign-off at each level and the own checks on the ECO'd block |
+| `make eco1-image` | the ECO'd partition's picture with the ECO's cells in red |
 
 `build/` holds every result and may be a link to a cache folder. A stage is
 run again when the content of the scripts and settings that it reads
