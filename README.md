@@ -141,7 +141,9 @@ Open:
   the output `pos_sym`: that port's arc is 48 ps slower, and the top's setup
   slack fell from +0.286 to +0.238 ns (`doc/design_review.rst`).
 - Weak points of the ECO's bench: after each gap only group 127 of every
-  line is read back and compared with the model, not every C and ESUM entry;
+  line is read back and compared with the model, not every C and ESUM entry
+  (a read of all 8,192 entries at the end of each sweep and of the cases
+  run was tried, and ran past the runs' watchdogs);
   the terms formed around a `WINDOW` write are read back rather than
   predicted; a pilot tone late in the symbol before a short gap is not run;
   and a hand-made mutant that drops the tag compare from `write_tail`
@@ -149,6 +151,10 @@ Open:
   symbol is contiguous).
 - `signoff run --release` was not run on the ECO configurations, since they
   do not pass.
+- CI (`make ci`) took 23 and 24 minutes in two clean runs, each beside an
+  8-thread build, against the 20 minutes aimed at. The ECO's bench with its
+  mutants at both levels adds about 14 of them. CI was not timed on an idle
+  machine.
 - The partition is 38% above its cell estimate. The excess is in the
   datapath shared by all lines, so `LINES` = 6 would save only about 3% and
   the block would carry 24 lines instead of 32. `LINES` stays at 8
@@ -175,7 +181,7 @@ NumPy and pytest. Only the IHP SG13G2 kit is used.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs pytest, then `make ci` |
-| `make ci` | model checks of release 1.0 and of the patched model, sign-off lock, design, bench, coverage and mutants at both levels for release 1.0 and for the ECO (with its planted fault), the four-state simulation, the partition through placement with its checks, `signoff --early` on both levels and on the ECO's partition netlist, the floorplan check and the planted faults that need only the placed partition; 1,383 s (23 minutes) at `d254afc` from a clean clone with an empty HOME, on a machine shared with an 8-thread build |
+| `make ci` | model checks of release 1.0 and of the patched model, sign-off lock, design, bench, coverage and mutants at both levels for release 1.0 and for the ECO (with its planted fault), the four-state simulation, the partition through placement with its checks, `signoff --early` on both levels and on the ECO's partition netlist, the floorplan check and the planted faults that need only the placed partition; 1,383 s at `d254afc` and 1,456 s at `2eac776` (23 and 24 minutes) from a clean clone with an empty HOME, each on a machine shared with an 8-thread build, so over the 20 minutes aimed at |
 | `make final-part`, `make final-top` | each level to GDS with its ECO (the top builds the partition and its views first) |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each level, every own check, then ECO 1 with its two sign-off runs and the own checks on the ECO'd block; 130 minutes on 8 threads in the clean run at `d254afc`, on a shared machine, outside CI |
 | `make handoff`, `make handoff-check` | the hand-off views of release 1.0 in `build/handoff/` and of release 1.1 in `build/handoff/release_1_1/`, each with its manifest, and their read-back |
