@@ -100,6 +100,22 @@ The ECO's own lines (``build/eco/flow/tone_partition/logs``):
     [INFO DRT-0199]   Number of violations = 0.
     [INFO ANT-0002] Found 0 net violations.
 
+A second clean run, from a fresh clone of commit ``2eac776`` (the record
+rows committed, flow unchanged), started at 20:38 beside a CI run and gave
+the same figures to the last digit, with these verdicts:
+
+::
+
+    SIGNOFF PASS tone_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS symbol_aligner: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF OPEN tone_partition_eco (not signed off): 31 passed; open: goals; not applicable: rebuilt, levels
+    SIGNOFF OPEN symbol_aligner_eco (not signed off): 32 passed; open: levels; not applicable: rebuilt
+
+Every own check on the ECO'd block passed again. With the open items listed
+as pending, the sign-off command exited 0, so ``make signoff`` exited 0 after
+8,167 s; ``make handoff`` and ``make handoff-check`` passed on both releases
+(manifests at ``2eac776``), ending at 22:56.
+
 Changes, from sign-off's frozen check
 -------------------------------------
 

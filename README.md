@@ -33,7 +33,12 @@ most 250 rerouted nets (306, after four routing attempts), which also leaves
 the top's level check open; the `record` rows of both were then written by
 `--record` runs on the same build. Every own check passed on the ECO'd
 block, and `make handoff` wrote release 1.1's views beside release 1.0's.
-The short-gap runs pass on the ECO and fail on release 1.0's RTL.
+The short-gap runs pass on the ECO and fail on release 1.0's RTL. A second
+clean run, at commit `2eac776` with the record rows committed, gave the same
+figures and verdicts SIGNOFF PASS (both release 1.0 levels), SIGNOFF OPEN
+`tone_partition_eco` (31 passed, open: goals) and SIGNOFF OPEN
+`symbol_aligner_eco` (32 passed, open: levels), with every own check
+passing and `make handoff-check` passing on both releases.
 
 | release 1.1 figure | release 1.0 | release 1.1 | source |
 |---|---|---|---|
@@ -135,8 +140,11 @@ Open:
   moves some 110 release nets beside the new cells, whose pins lie under
   release wires. The goal is open in `signoff/pending`, and so is the top's
   `levels` check, which reads the partition's run as not passed for that
-  reason alone. `make signoff` therefore exits non-zero; every other check
-  of both ECO runs and every own check passes.
+  reason alone. Every other check of both ECO runs and every own check
+  passes. With both items listed as pending the sign-off command ends the
+  two ECO runs in SIGNOFF OPEN and exits 0, so `make signoff` exits 0 (8,167
+  s in the run at `2eac776`); its verdict lines, not its exit code, say that
+  release 1.1 is not signed off.
 - The ECO's gates load the flop of the registered start, which also drives
   the output `pos_sym`: that port's arc is 48 ps slower, and the top's setup
   slack fell from +0.286 to +0.238 ns (`doc/design_review.rst`).
