@@ -78,8 +78,10 @@ Tests
        checked after each gap
    * - ``short_gap_cases``
      - data symbols, ``acc_en`` 0, bank reads served in or waiting through a
-       gap, a broken symbol and a bad start, the loop and NCO, a ``WINDOW``
-       write and core resets near a short gap
+       gap, a broken symbol and a bad start, the loop and NCO, a pilot tone
+       at 4090 whose loop runs into a gap of 4 (each line keeps the old or
+       the new delay through the follower), a ``WINDOW`` write and core
+       resets near a short gap
 
 The bench runs are in the ``plusargs`` of both ECO design files. The fault
 ``tests/faults/eco_release_rtl.patch`` turns ``build/eco/src/rtl`` back into

@@ -6,68 +6,19 @@ synth = "build/eco/flow/tone_partition/results/1_2_yosys.v"
 odb = "build/eco/flow/tone_partition/results/6_final.odb"
 gds = "build/eco/flow/tone_partition/results/6_final.gds"
 
-# The ECO starts from the routed release database of the same make run.
+# The ECO starts from the routed release database of the same make run. It
+# removes, resizes and moves no release cell: its two new gates (eco1_0 and
+# eco1_1) are not changes to the kept items, and sign-off fails an except
+# name that matches no change, so no except list is given.
 [frozen]
 start = "build/flow/tone_partition/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The ECO's own cells (eco1_*) are new and change no release cell, so only
-# the release cells that it removes are listed. Each drove only the old cones
-# of the changed registers (their old kill and break terms, 43 gates) or the
-# buffers on those cones' inputs (place8338, place8339), and drives nothing
-# once the registers take the new cones. No release cell is resized.
-except = [
-  "_45622_",
-  "_45623_",
-  "_45624_",
-  "_45625_",
-  "_45626_",
-  "_45627_",
-  "_45628_",
-  "_45629_",
-  "_45630_",
-  "_45631_",
-  "_45632_",
-  "_45634_",
-  "_45635_",
-  "_45636_",
-  "_45638_",
-  "_45639_",
-  "_45640_",
-  "_45641_",
-  "_45643_",
-  "_45644_",
-  "_45645_",
-  "_45647_",
-  "_45652_",
-  "_45671_",
-  "_45674_",
-  "_45677_",
-  "_45680_",
-  "_45683_",
-  "_45686_",
-  "_45690_",
-  "_45694_",
-  "_45697_",
-  "_45700_",
-  "_45703_",
-  "_45706_",
-  "_45709_",
-  "_45712_",
-  "_45715_",
-  "_48037_",
-  "_48038_",
-  "_48039_",
-  "_48040_",
-  "_48041_",
-  "place8339",
-  "place8338"
-]
-reason = "release gates of the changed registers' old cones, which drive nothing after the ECO and are removed"
 
-# Targets of the ECO, from its plan: 75 gates of the resynthesised cones, up
-# to three buffers for the fanout of the new kill term and a margin of twelve
-# for antenna diodes; 75 new nets, 20 rewired register inputs and about 90
-# nets of removed gates routed again.
+# Targets of the ECO, set before its first run from the plan of copying the
+# changed cones: 75 gates of the resynthesised cones, up to three buffers for
+# the fanout of the new kill term and a margin of twelve for antenna diodes;
+# 75 new nets, 20 rewired register inputs and about 90 nets of removed gates
+# routed again. They are kept for the patch at one shared net.
 [[goal]]
 figure = "cells_added"
 max = 90

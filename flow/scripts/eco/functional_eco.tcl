@@ -15,9 +15,9 @@ foreach inst [$block getInsts] {
 }
 
 # PATCH
-# The changed registers' cones are taken from the resynthesised netlist, as
-# functional_patch.py finds them, and built here from release nets where the
-# release has the same structure.
+# functional_patch.py compares the resynthesised netlist with the release
+# and writes the edits: new gates on a release net that the changed
+# registers share, and copies of the cones that this leaves wrong.
 write_verilog -remove_cells [find_physical_only_masters] $results/6_0_release.v
 exec python3 $::env(ECO_PATCH_SCRIPT) \
   --release $results/6_0_release.v \

@@ -3,11 +3,16 @@
 
 No tool computes a functional patch, so it is found here by simulation. Both
 netlists are simulated on the same random values of their registers, macro
-outputs and input ports, which are matched by instance and port name. An
-endpoint (a register, clock gate or macro input) whose function differs is
-rewired to a copy of the new netlist's cone, built from release nets of
-equal function where such nets exist and from new gates elsewhere. Gates of
-the release that no longer drive anything are removed.
+outputs and input ports, which are matched by instance and port name. The
+endpoints (register, clock gate and macro inputs) whose function differs are
+first put right, where possible, at one release net that they share: that
+net's loads move to a new two-input gate of the net and a net of the new
+netlist. Each endpoint still wrong after that is rewired to a copy of the new
+netlist's cone, built from release nets of equal structure or simulated
+function where such nets exist and from new gates elsewhere. Gates of the
+release that no longer drive anything are removed. A final simulation of
+every endpoint must match the new netlist, and sign-off's equivalence check
+proves the result.
 
 The output is a Tcl script of odb commands, which the ECO stage sources, and
 a list of the cells that it adds, removes and rewires.
@@ -415,6 +420,288 @@ def structure(netlist, interned):
     return key
 
 
+# CONES
+def is_output(netlist, master, pin):
+    return netlist.cells[master]['pins'].get(pin.split('[')[0], {}).get('direction') == 'output'
+
+
+def fanin(netlist, nets):
+    """Nets in the fan-in of nets, as far as registers, macros and ports."""
+    found = set()
+    stack = [netlist.net(net) for net in nets]
+    while stack:
+        net = stack.pop()
+        if net in found or net in ('0', '1'):
+            continue
+        found.add(net)
+        if leaf_key(netlist, net) is not None:
+            continue
+        instance, _ = netlist.driver[net]
+        master, pins = netlist.instances[instance]
+        for pin, other in pins.items():
+            if not is_output(netlist, master, pin):
+                stack.append(netlist.net(other))
+    return found
+
+
+def fanout(netlist, net):
+    """Logic nets that net reaches, itself included."""
+    found = {net}
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        for instance, _ in netlist.loads.get(current, []):
+            master, pins = netlist.instances[instance]
+            if netlist.cells[master]['kind'] != 'logic':
+                continue
+            for pin, other in pins.items():
+                other = netlist.net(other)
+                if is_output(netlist, master, pin) and other not in found:
+                    found.add(other)
+                    stack.append(other)
+    return found
+
+
+def forced(netlist, functions, base, overrides, cone):
+    """Values with some nets forced, evaluated again inside their fan-out."""
+    values = dict(overrides)
+
+    def value(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in values:
+                stack.pop()
+                continue
+            if current not in cone:
+                values[current] = base(current)
+                stack.pop()
+                continue
+            instance, pin = netlist.driver[current]
+            master, pins = netlist.instances[instance]
+            inputs = {input_pin: netlist.net(input_net) for input_pin, input_net in pins.items()
+                      if netlist.cells[master]['pins'].get(input_pin, {}).get('direction') == 'input'}
+            waiting = [input_net for input_net in inputs.values() if input_net not in values]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            values[current] = functions[(master, pin)]({input_pin: values[input_net]
+                                                         for input_pin, input_net in inputs.items()})
+            stack.pop()
+        return values[net]
+
+    return value
+
+
+def informative(value):
+    """Equal signatures prove little for a net that is almost constant."""
+    ones = bin(value).count('1')
+    return 64 <= ones <= BITS - 64
+
+
+# TWO-INPUT GATES OF A RECTIFIED NET
+# (form, term inverted): master and pins for the net X and the term T.
+RECTIFY_GATES = {
+    ('or', False): ('sg13g2_or2', 'A', 'B', 'X'),       # X | T
+    ('or', True): ('sg13g2_nand2b', 'A_N', 'B', 'Y'),   # X | ~T
+    ('and', False): ('sg13g2_and2', 'A', 'B', 'X'),     # X & T
+    ('and', True): ('sg13g2_nor2b', 'B_N', 'A', 'Y'),   # X & ~T
+}
+
+
+class Builder:
+    """New gates on the release netlist, reusing its nets where it can."""
+
+    def __init__(self, release, new, new_value, release_synthesis, cells, functions, args):
+        self.release = release
+        self.new = new
+        self.release_synthesis = release_synthesis
+        self.cells = cells
+        self.functions = functions
+        self.args = args
+        self.new_value = new_value
+        self.created = []   # (instance, master, {pin: net})
+        self.new_nets = []
+        self.refresh()
+
+    def refresh(self):
+        """Reuse tables of the release as patched so far."""
+        release = self.release
+        self.release_value = simulate(release, self.functions)
+        interned = {}
+        release_key = structure(release, interned)
+        self.new_key = structure(self.new, interned)
+        self.by_key = {}
+        self.by_signature = {}
+        if self.args.reuse != 'none':
+            for net in sorted(release.driver):
+                self.by_key.setdefault(release_key(net), net)
+        if self.args.reuse == 'function':
+            for net in sorted(release.driver):
+                signature = self.release_value(net)
+                if informative(signature):
+                    self.by_signature.setdefault(signature, net)
+        self.realized = {}
+
+    def reused(self, net):
+        if self.new_key(net) in self.by_key:
+            return self.by_key[self.new_key(net)]
+        signature = self.new_value(net)
+        if informative(signature):
+            return self.by_signature.get(signature)
+        return None
+
+    def realize(self, net):
+        if net in self.realized:
+            return self.realized[net]
+        new = self.new
+        if net in ('0', '1'):
+            raise SystemExit(f'functional_patch: a constant {net} feeds the changed logic')
+        key = leaf_key(new, net)
+        if key is not None:
+            if key.startswith('port:'):
+                target = net
+            else:
+                instance, pin = new.driver[net]
+                identity = new.identity[instance]
+                if identity not in self.release.instance_of:
+                    raise SystemExit(f'functional_patch: leaf {identity} is not in the release')
+                target = self.release.net(self.release.instances[self.release.instance_of[identity]][1][pin])
+            self.realized[net] = target
+            return target
+        if self.reused(net) is not None:
+            self.realized[net] = self.reused(net)
+            return self.realized[net]
+        instance, pin = new.driver[net]
+        master, pins = new.instances[instance]
+        if master.startswith('sg13g2_buf_'):
+            # The ECO stage buffers the new nets for their placed loads.
+            self.realized[net] = self.realize(new.net(pins['A']))
+            return self.realized[net]
+        connections = {}
+        for input_pin, input_net in pins.items():
+            if self.cells[master]['pins'].get(input_pin, {}).get('direction') == 'input':
+                connections[input_pin] = self.realize(new.net(input_net))
+        output = self.new_gate(master, connections, pin)
+        self.realized[net] = output
+        return output
+
+    def new_gate(self, master, connections, pin):
+        name = f'{self.args.prefix}{len(self.created)}'
+        output = f'{self.args.prefix}net_{len(self.new_nets)}'
+        self.new_nets.append(output)
+        connections = dict(connections)
+        connections[pin] = output
+        self.created.append((name, master, connections))
+        return output
+
+    def cost(self, net):
+        """Gates that realize would add for net."""
+        new = self.new
+        seen = set()
+        stack = [net]
+        count = 0
+        while stack:
+            current = stack.pop()
+            if current in seen or current in self.realized or current in ('0', '1'):
+                continue
+            seen.add(current)
+            if leaf_key(new, current) is not None or self.reused(current) is not None:
+                continue
+            instance, _ = new.driver[current]
+            master, pins = new.instances[instance]
+            if not master.startswith('sg13g2_buf_'):
+                count += 1
+            for input_pin, input_net in pins.items():
+                if not is_output(new, master, input_pin):
+                    stack.append(new.net(input_net))
+        return count
+
+    def best_rectification(self, changed, new_ends, new_value):
+        """The release net whose new gate puts most changed endpoints right.
+
+        For each release net in the changed endpoints' fan-in, the endpoints
+        that it reaches are simulated with the net forced low and high. Where
+        every pattern has a value that gives the new netlist's endpoint
+        values, the net can be rectified, and a net of the new netlist (or
+        its complement) that covers the required value, combined with the old
+        one by an AND or an OR, is looked for.
+        """
+        release = self.release
+        value = self.release_value
+        release_ends = endpoints(release)
+        ends_by_net = defaultdict(list)
+        for end, net in release_ends.items():
+            ends_by_net[net].append(end)
+        outputs = {release.net(port) for port, direction in release.ports.items() if direction == 'output'}
+        changed_set = set(changed)
+        candidates = sorted(net for net in fanin(release, [release_ends[end] for end in changed])
+                            if leaf_key(release, net) is None and net not in outputs)
+        terms = sorted(net for net in fanin(self.new, [new_ends[end] for end in changed])
+                       if informative(new_value(net)))
+        term_values = [(term, new_value(term)) for term in terms]
+        costs = {}
+        best = None
+        for net in candidates:
+            cone = fanout(release, net)
+            reached = [end for other in cone for end in ends_by_net.get(other, [])]
+            fixed = sorted(end for end in reached if end in changed_set)
+            if not fixed or (best and len(fixed) < -best[0][0]):
+                continue
+            ok = []
+            for level in (0, MASK):
+                evaluate = forced(release, self.functions, value, {net: level}, cone)
+                good = MASK
+                for end in reached:
+                    ignored = end[0] == 'port' and any(fnmatch.fnmatchcase(end[1], pattern)
+                                                       for pattern in self.args.ignore_ports)
+                    target = value(release_ends[end]) if ignored or end not in new_ends else new_value(new_ends[end])
+                    good &= ~(evaluate(release_ends[end]) ^ target) & MASK
+                ok.append(good)
+            if ok[0] | ok[1] != MASK:
+                continue
+            high = ok[1] & ~ok[0] & MASK
+            low = ok[0] & ~ok[1] & MASK
+            old = value(net)
+            for term, term_value in term_values:
+                for invert in (False, True):
+                    t = term_value ^ MASK if invert else term_value
+                    for form in ('or', 'and'):
+                        result = old | t if form == 'or' else old & t
+                        if high & ~result or low & result:
+                            continue
+                        if term not in costs:
+                            costs[term] = self.cost(term)
+                        rank = (-len(fixed), costs[term], len(release.loads.get(net, [])), net, term, form, invert)
+                        if best is None or rank < best[0]:
+                            best = (rank, (net, term, form, invert, fixed))
+        return best[1] if best else None
+
+    def rectify(self, net, term, form, invert):
+        """Move net's loads to a new gate of net and term."""
+        release = self.release
+        family, net_pin, term_pin, out_pin = RECTIFY_GATES[(form, invert)]
+        # The new gate drives the old net's loads, so it takes the old
+        # driver's strength where the family has it.
+        driver_master = release.instances[release.driver[net][0]][0]
+        strength = re.search(r'_(\d+)$', driver_master)
+        strength = int(strength.group(1)) if strength else 1
+        master = max((name for name in self.cells if re.fullmatch(family + r'_\d+', name)
+                      and int(name.rsplit('_', 1)[1]) <= strength),
+                     key=lambda name: int(name.rsplit('_', 1)[1]), default=f'{family}_1')
+        loads = list(release.loads.get(net, []))
+        first = len(self.created)
+        gate = self.new_gate(master, {net_pin: net, term_pin: self.realize(term)}, out_pin)
+        for name, master, connections in self.created[first:]:
+            release.instances[name] = (master, dict(connections))
+        for instance, pin in loads:
+            release.instances[instance][1][pin] = gate
+        release.build()
+        release.name_registers(self.release_synthesis)
+        self.refresh()
+        return gate, loads
+
+
 # PATCH
 def main():
     parser = argparse.ArgumentParser()
@@ -425,7 +712,10 @@ def main():
     parser.add_argument('--prefix', default='eco_')
     parser.add_argument('--changed', nargs='*', default=[], help='registers known to change, from the RTL')
     parser.add_argument('--ignore-ports', nargs='*', default=[], help='output ports that the flow rewires (scan)')
-    parser.add_argument('--reuse', choices=['none', 'structure'], default='structure')
+    parser.add_argument('--reuse', choices=['none', 'structure', 'function'], default='function',
+                        help='release nets that new cones may use: none, equal structure, or also equal simulated function')
+    parser.add_argument('--no-rectify', dest='rectify', action='store_false',
+                        help='copy every changed cone, without patching release nets in place')
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--list', required=True)
     args = parser.parse_args()
@@ -465,70 +755,38 @@ def main():
     if not changed:
         raise SystemExit('functional_patch: no endpoint differs, so there is nothing to patch')
 
-    # Release nets by function. Nets that are almost constant on the random
-    # values are not matched, since equal signatures prove little there.
-    # Release nets by structure. The new netlist is keyed in the same table,
-    # so that a key found in both is a net that the release already has.
-    interned = {}
-    release_key = structure(release, interned)
-    new_key = structure(new, interned)
-    by_key = {}
-    if args.reuse == 'structure':
-        for net in sorted(release.driver):
-            by_key.setdefault(release_key(net), net)
+    builder = Builder(release, new, new_value, release_synthesis, cells, functions, args)
 
-    created = []   # (instance, master, {pin: net})
-    new_nets = []
-    realized = {}
+    # RECTIFICATION
+    # Where the change reaches several registers through one release net,
+    # that net's loads move to a new two-input gate of the net and one net of
+    # the new netlist. The registers' release cones and their wires stay.
+    patched = []
+    while changed and args.rectify:
+        choice = builder.best_rectification(changed, new_ends, new_value)
+        if choice is None:
+            break
+        net, term, form, invert, fixed = choice
+        gate, loads = builder.rectify(net, term, form, invert)
+        patched.extend((instance, pin, net, gate) for instance, pin in loads)
+        release_ends = endpoints(release)
+        changed = [end for end in changed
+                   if builder.release_value(release_ends[end]) != new_value(new_ends[end])]
+        print(f'functional_patch: {net} takes {"~" if invert else ""}{term} by {form}, '
+              f'{len(fixed)} endpoints, {len(changed)} left')
 
-    def realize(net):
-        if net in realized:
-            return realized[net]
-        signature = new_value(net)
-        if net in ('0', '1'):
-            raise SystemExit(f'functional_patch: a constant {net} feeds the changed logic')
-        key = leaf_key(new, net)
-        if key is not None:
-            if key.startswith('port:'):
-                target = net
-            else:
-                instance, pin = new.driver[net]
-                identity = new.identity[instance]
-                if identity not in release.instance_of:
-                    raise SystemExit(f'functional_patch: leaf {identity} is not in the release')
-                target = release.instances[release.instance_of[identity]][1][pin]
-                target = release.net(target)
-            realized[net] = target
-            return target
-        if new_key(net) in by_key:
-            realized[net] = by_key[new_key(net)]
-            return realized[net]
-        instance, pin = new.driver[net]
-        master, pins = new.instances[instance]
-        if master.startswith('sg13g2_buf_'):
-            # The ECO stage buffers the new nets for their placed loads.
-            realized[net] = realize(new.net(pins['A']))
-            return realized[net]
-        connections = {}
-        for input_pin, input_net in pins.items():
-            if cells[master]['pins'].get(input_pin, {}).get('direction') == 'input':
-                connections[input_pin] = realize(new.net(input_net))
-        name = f'{args.prefix}{len(created)}'
-        output = f'{args.prefix}net_{len(new_nets)}'
-        new_nets.append(output)
-        connections[pin] = output
-        created.append((name, master, connections))
-        realized[net] = output
-        return output
-
+    # CONE COPIES
     rewired = []
     for end in changed:
-        target = realize(new_ends[end])
+        target = builder.realize(new_ends[end])
         rewired.append((end, release_ends[end], target))
+    created = builder.created
+    new_nets = builder.new_nets
 
     # Release gates that drive nothing once the endpoints are rewired.
     rewired = [((release.instance_of[identity], pin), old, target) if identity != 'port' else ((identity, pin), old, target)
                for (identity, pin), old, target in rewired]
+    rewired_all = rewired + [((instance, pin), old, target) for instance, pin, old, target in patched]
     loads = {net: list(items) for net, items in release.loads.items()}
     for (instance, pin), old, target in rewired:
         loads[old] = [load for load in loads.get(old, []) if load != (instance, pin)]
@@ -588,7 +846,7 @@ def main():
             tcl.write(f'set inst [odb::dbInst_create $block [$db findMaster {master}] {{{name}}}]\n')
             for pin, net in sorted(connections.items()):
                 tcl.write(f'[$inst findITerm {pin}] connect [eco_net {{{net}}}]\n')
-        for (instance, pin), old, target in rewired:
+        for (instance, pin), old, target in rewired_all:
             tcl.write(f'set iterm [[eco_inst {{{instance}}}] findITerm {pin}]\n')
             tcl.write('$iterm disconnect\n')
             tcl.write(f'$iterm connect [eco_net {{{target}}}]\n')
@@ -599,9 +857,9 @@ def main():
             listing.write(f'added {name} {master}\n')
         for instance in removed:
             listing.write(f'removed {instance}\n')
-        for (instance, pin), old, target in rewired:
+        for (instance, pin), old, target in rewired_all:
             listing.write(f'rewired {instance}/{pin} {old} {target}\n')
-    print(f'functional_patch: {len(created)} cells added, {len(removed)} removed, {len(rewired)} pins rewired')
+    print(f'functional_patch: {len(created)} cells added, {len(removed)} removed, {len(rewired_all)} pins rewired')
 
 
 if __name__ == '__main__':
