@@ -82,6 +82,11 @@ Tests
        at 4090 whose loop runs into a gap of 4 (each line keeps the old or
        the new delay through the follower), a ``WINDOW`` write and core
        resets near a short gap
+   * - ``make eco-proof``
+     - SymbiYosys proof, from reset and without a bound, that
+       ``write_ok[16]`` is never high with a tag other than the current
+       symbol's, so the tag compare of ``write_tail`` changes no reachable
+       state; ``make eco-proof-fault`` shows it failing on release 1.0's RTL
 
 The bench runs are in the ``plusargs`` of both ECO design files. The fault
 ``tests/faults/eco_release_rtl.patch`` turns ``build/eco/src/rtl`` back into

@@ -43,3 +43,35 @@ eco-checks:
 	  $(MAKE) --no-print-directory $$step $(eco_settings) || status=1; \
 	done; \
 	exit $$status
+
+# SHORT-GAP PROOF
+# From reset, write_ok[16] is never high with a tag other than the current
+# symbol's, so the tag compare in write_tail changes no reachable state.
+ECO_PROOF = build/eco/proof
+ECO_PROOF_SBY = tests/eco_proof/write_tail.sby
+
+.PHONY: eco-proof eco-proof-fault
+
+eco-proof: eco-src
+	mkdir -p $(ECO_PROOF)
+	ECO_PROOF_RTL=$(CURDIR)/$(ECO_SRC)/rtl sby -f -j 2 --prefix $(ECO_PROOF)/write_tail $(ECO_PROOF_SBY) \
+	  prove induction cover
+
+# Release 1.0 breaks the property only after a full symbol of 32,768 tones.
+# That trace is too deep for a bounded search, and pdr found none in 30
+# minutes, so the fault run checks two things instead. Induction must fail on
+# that RTL, and a replay of one symbol and a gap of 5 must fail the assertion.
+ECO_PROOF_RELEASE = $(ECO_PROOF)/release
+eco-proof-fault: eco-src
+	rm -rf $(ECO_PROOF_RELEASE)
+	mkdir -p $(ECO_PROOF_RELEASE)
+	cp -r $(ECO_SRC)/rtl $(ECO_PROOF_RELEASE)/
+	patch -d $(ECO_PROOF_RELEASE) -p4 -s < tests/faults/eco_release_rtl.patch
+	! ECO_PROOF_RTL=$(CURDIR)/$(ECO_PROOF_RELEASE)/rtl sby -f --prefix $(ECO_PROOF_RELEASE)/write_tail $(ECO_PROOF_SBY) \
+	  release
+	grep 'Assert failed in write_tail_proof' $(ECO_PROOF_RELEASE)/write_tail_release/logfile.txt
+	! yosys -q -l $(ECO_PROOF_RELEASE)/replay.log -p "read_slang -D ECO_RELEASE_RTL --top write_tail_replay \
+	  $(ECO_PROOF_RELEASE)/rtl/part/part_input.sv $(ECO_PROOF_RELEASE)/rtl/part/pipe_control.sv \
+	  tests/eco_proof/write_tail_proof.sv tests/eco_proof/write_tail_replay.sv; \
+	  prep -top write_tail_replay; chformal -lower; sim -clock clk -n 32900 -zinit -assert"
+	grep 'Assertion .* failed' $(ECO_PROOF_RELEASE)/replay.log

@@ -40,4 +40,5 @@ floorplan-check: ci-place
 faults: ci-place
 	bash tests/faults/run.sh
 
-ci: model-test model-test-eco bench bench-part bench-eco fourstate early early-eco floorplan-check faults
+ci: model-test model-test-eco bench bench-part bench-eco eco-proof eco-proof-fault fourstate early early-eco \
+  floorplan-check faults
