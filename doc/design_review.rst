@@ -329,8 +329,10 @@ input register at edge b = a + G + 1.
        resynthesised cone removes or resizes release cells, which the frozen
        placement check counts.
      - minor
-     - ``except`` names new, removed and resized cells, each with its
-       reason.
+     - ``except`` names the removed and resized cells, each with its
+       reason. The patch that release 1.1 uses removes and resizes no release
+       cell, and sign-off fails an ``except`` name that matches no change
+       (new cells are not changes to the kept items), so the list is empty.
      - ECO sign-off ``frozen`` check
 
 The reading found no fault in these cases: defined outputs for G = 0 to 15
@@ -357,13 +359,14 @@ The reading did not trace these cases, which the bench now covers:
 * Scan shift through the new cells: the scan shift simulation on the ECO's
   partition netlist.
 
-Found after the ECO's layout, and left as it is:
+Found after the ECO's first layout, and fixed:
 
-* The registered start is the output of the flop ``u_input.in_sym``, which
-  also drives the partition's output ``pos_sym`` through an output buffer.
-  The ECO's two gates on that net (``eco1_37``, ``eco1_72``) are from
-  register to register, but they load a net on a port path: the slow view's
-  clock-to-output arc of ``pos_sym`` grew from 2.888 to 2.936 ns, and the
-  top's worst setup path (``pos_sym`` to ``u_superframe_counter``) from
-  +0.286 to +0.238 ns. It still meets timing, and sign-off and flat timing
-  pass (the ECO's run record).
+* The first patch copied the changed registers' cones and loaded the flop
+  ``u_input.in_sym``, which also drives the partition's output ``pos_sym``
+  through an output buffer. Its gates were from register to register, but
+  they loaded a net on a port path: the slow view's clock-to-output arc of
+  ``pos_sym`` grew from 2.888 to 2.936 ns, and the top's setup slack from
+  +0.286 to +0.238 ns. The patch that release 1.1 uses adds one AND gate on
+  the release's inverted ``in_symbol`` and one NAND3 of release nets, reads
+  the start from the gate after the input register, and loads no port path.
+  The top's setup slack is back at +0.286 ns (the ECO's run record).

@@ -24,11 +24,10 @@ Release 1.1
 -----------
 
 Release 1.1 is release 1.0 with one functional ECO, ECO 1, made on the
-routed release layout from the clean run at commit ``d254afc`` (the ECO's
-run record). It is not signed off: the partition's ECO rerouted 306 nets
-against a goal of at most 250, and the top's level check stays open with
-it. Every other check of both ECO sign-off runs and every own check passed.
-For chip integration it changes this:
+routed release layout. It is signed off at both levels: the clean run at
+commit ``234ab83`` (the ECO's run record) ended in SIGNOFF PASS for both ECO
+configurations, and every own check passed on the ECO'd block. For chip
+integration it changes this:
 
 * Behaviour. A start that the input register captures fewer than 16 idle
   cycles after the last tone of a good symbol sets ``STATUS.seq_error`` and
@@ -41,14 +40,12 @@ For chip integration it changes this:
   Software that polls ``seq_error`` sees it set on such a gap.
 * Layout. The top's layout, pins, outline, supplies and clock tree are as
   released, and so are the partition's pins, outline, placement of every
-  release cell and clock tree. The partition gained 83 cells and two antenna
-  diodes and lost 45 cells; its GDS and the top's merged GDS are new.
-* Timing. The partition's views are new. Its setup and hold slack moved by
-  under 1 ps. The arc from ``clk_core`` to the partition's output
-  ``pos_sym`` is 48 ps slower at the slow corner, since the ECO's gates load
-  the flop that drives it; the top's setup slack fell from +0.286 to
-  +0.238 ns, and its hold slack is unchanged at +0.103 ns.
-* Power. The workload power rose from 228.07 to 228.18 mW at the top.
+  release cell and clock tree. The partition gained two cells (a NAND3 and
+  an AND2) and lost none, and 23 of its nets were routed again; its GDS and
+  the top's merged GDS are new.
+* Timing. The partition's views are new. Its setup and hold slack and the
+  top's moved by under 1 ps (top setup +0.286 ns, hold +0.103 ns).
+* Power. The workload power is 228.14 mW at the top, against 228.07 mW.
 * Hand-off. ``make handoff`` writes release 1.1's views to
   ``build/handoff/release_1_1``, with the same files and a manifest of their
   own, beside release 1.0's.

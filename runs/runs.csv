@@ -64,3 +64,7 @@ e3,tone_partition,ECO route,eco 1,,,,,,,,,,eco_1_short_gap.rst
 e4,tone_partition,ECO route stopped,eco 1,,,,,76,,,,,eco_1_short_gap.rst
 e5,tone_partition,sign-off,eco 1,0.050,0.00,0.058,0,0,509625,,,,eco_1_short_gap.rst
 te1,symbol_aligner,sign-off,eco 1,0.238,0.00,0.103,0,0,185927,,,,eco_1_short_gap.rst
+e6,tone_partition,sign-off,eco 1,0.051,0.00,0.058,0,0,509275,,,,eco_1_short_gap.rst
+te2,symbol_aligner,sign-off,eco 1,0.286,0.00,0.103,0,0,185927,,,,eco_1_short_gap.rst
+e7,tone_partition,sign-off,eco 1,0.051,0.00,0.058,0,0,509275,52.9,,,eco_1_short_gap.rst
+te3,symbol_aligner,sign-off,eco 1,0.286,0.00,0.103,0,0,185927,,,,eco_1_short_gap.rst

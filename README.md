@@ -21,42 +21,42 @@ is commit `ff48a6e` and that run** (`runs/release_1_0.rst`); the repository
 carries no tag for it. The table below comes from that run. The RTL of
 release 1.0 is frozen at `88ac742`.
 
-**Release 1.1 (ECO 1, short gap between symbols) is not signed off: one goal
-is missed.** Release 1.1 adds to release 1.0 a functional ECO, made on the
+**Release 1.1 (ECO 1, short gap between symbols) is signed off at both
+levels.** Release 1.1 adds to release 1.0 a functional ECO, made on the
 routed release layout: a start fewer than 16 idle cycles after a good symbol
 sets `STATUS.seq_error` and drops that symbol's late bank writes, so every
 output stays defined (interface specification, section Short gap; `eco/`).
-The clean run at commit `d254afc` (`runs/eco_1_short_gap.rst`) rebuilt and
-signed off release 1.0 as above, applied the ECO and signed off both ECO
-configurations: every check of both passed except the partition's goal of at
-most 250 rerouted nets (306, after four routing attempts), which also leaves
-the top's level check open; the `record` rows of both were then written by
-`--record` runs on the same build. Every own check passed on the ECO'd
-block, and `make handoff` wrote release 1.1's views beside release 1.0's.
-The short-gap runs pass on the ECO and fail on release 1.0's RTL. A second
-clean run, at commit `2eac776` with the record rows committed, gave the same
-figures and verdicts SIGNOFF PASS (both release 1.0 levels), SIGNOFF OPEN
-`tone_partition_eco` (31 passed, open: goals) and SIGNOFF OPEN
-`symbol_aligner_eco` (32 passed, open: levels), with every own check
-passing and `make handoff-check` passing on both releases.
+The ECO finds the one release net that every changed register reads (the
+inverted `in_symbol` of the kill and break terms) and puts a new AND gate
+with the short-gap term in front of its loads: two cells and 23 rerouted
+nets, where the first patch, which copied the changed cones, needed 83 cells
+and rerouted 306 nets against the goal of 250. The clean run at commit
+`234ab83` (`runs/eco_1_short_gap.rst`) rebuilt and signed off release 1.0,
+applied the ECO and ended in **SIGNOFF PASS** for `tone_partition_eco` and
+`symbol_aligner_eco`, with every own check passing on the ECO'd block and
+`make handoff` writing release 1.1's views beside release 1.0's. The
+short-gap runs pass on the ECO and fail on release 1.0's RTL, and
+`signoff run --release` passed on both ECO configurations (runs e6 and te2,
+on the same configurations and patch). The table's release 1.1 figures come
+from the clean run at `234ab83`.
 
 | release 1.1 figure | release 1.0 | release 1.1 | source |
 |---|---|---|---|
-| cells added, removed, resized, moved in the partition | | 83 (goal at most 90), 45, 0, 0 | sign-off `frozen` |
-| nets rerouted in the partition | | **306 (goal at most 250, missed)** | sign-off `frozen` |
+| cells added, removed, resized, moved in the partition | | 2 (goal at most 90), 0, 0, 0 | sign-off `frozen` |
+| nets rerouted in the partition | | 23 (goal at most 250) | sign-off `frozen` |
 | cells added and nets rerouted at the top | | 0 and 0 (goals 0) | sign-off `frozen` |
-| partition setup, slow, both modes | +0.0509 ns | +0.0505 ns | sign-off |
-| partition hold, fast, both modes | +0.0575 ns | +0.0582 ns | sign-off |
-| top setup, slow, func | +0.286 ns | +0.238 ns (`pos_sym` arc 48 ps slower) | sign-off |
+| partition setup, slow, both modes | +0.0509 ns | +0.0509 ns | sign-off |
+| partition hold, fast, both modes | +0.0575 ns | +0.0578 ns | sign-off |
+| top setup, slow, func | +0.286 ns | +0.286 ns | sign-off |
 | top hold, fast | +0.103 ns | +0.103 ns | sign-off |
-| block setup and hold, flat | +0.057 and +0.057 ns | +0.057 and +0.058 ns | own flat timing |
-| power, workload, partition and block | 53.04 and 228.07 mW | 53.07 and 228.18 mW | sign-off |
+| power, workload, partition and block | 53.04 and 228.07 mW | 53.06 and 228.14 mW | sign-off |
 | mutants caught, partition and top, all and control | 93.3% and 85%, 100% and 100% | the same | sign-off |
 
 <img src="doc/images/tone_partition_eco1.png" width="480" alt="ECO'd partition, the ECO's cells in red">
 
-The ECO'd partition, with the ECO's 83 cells in red (`make eco1-image`, from
-the clean run's database).
+The ECO'd partition, with the ECO's two cells in red in the east half of the
+logic band, near its north row of SRAMs (`make eco1-image`, from the clean
+run's database).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -113,14 +113,15 @@ Closed:
   modes and three corners, with a manifest, read back by
   `make handoff-check`.
 - Release 1.0 (`runs/release_1_0.rst`).
-- ECO 1 for release 1.1, apart from the items below: the patch of the RTL,
+- ECO 1 for release 1.1 (`runs/eco_1_short_gap.rst`): the patch of the RTL,
   model and bench in `eco/`, applied by make to a copy under `build/eco/src`
   (release 1.0's `rtl/`, `tb/` and `model/` are unchanged); the case
   `tests/cases/short_gap`; three bench runs (`short_gap`, `short_gap_sweep`,
   `short_gap_cases`) that fail on release 1.0's RTL
   (`tests/faults/eco_release_rtl.patch`, run by sign-off's `faults` check);
   the scripted functional ECO on the routed release partition
-  (`flow/scripts/eco/`); the top re-merged and timed with the ECO'd views;
+  (`flow/scripts/eco/`), which patches the one release net that the changed
+  registers share and copies cones only where that leaves a register wrong; the top re-merged and timed with the ECO'd views;
   the ECO configurations `signoff/*_eco.toml` with frozen tables and goals;
   the own checks on the ECO'd block (`make eco-checks`); release 1.1's
   hand-off views; the review cases E1 to E6 (`doc/design_review.rst`); the
@@ -134,35 +135,17 @@ Closed:
   check, and the four-state simulation.
 
 Open:
-- Release 1.1 is not signed off. The partition's ECO rerouted 306 nets
-  against its goal of at most 250, after four routing attempts
-  (`runs/eco_1_short_gap.rst`): about 200 nets change pins, and the router
-  moves some 110 release nets beside the new cells, whose pins lie under
-  release wires. The goal is open in `signoff/pending`, and so is the top's
-  `levels` check, which reads the partition's run as not passed for that
-  reason alone. Every other check of both ECO runs and every own check
-  passes. With both items listed as pending the sign-off command ends the
-  two ECO runs in SIGNOFF OPEN and exits 0, so `make signoff` exits 0 (8,167
-  s in the run at `2eac776`); its verdict lines, not its exit code, say that
-  release 1.1 is not signed off.
-- The ECO's gates load the flop of the registered start, which also drives
-  the output `pos_sym`: that port's arc is 48 ps slower, and the top's setup
-  slack fell from +0.286 to +0.238 ns (`doc/design_review.rst`).
 - Weak points of the ECO's bench: after each gap only group 127 of every
-  line is read back and compared with the model, not every C and ESUM entry
-  (a read of all 8,192 entries at the end of each sweep and of the cases
-  run was tried, and ran past the runs' watchdogs);
-  the terms formed around a `WINDOW` write are read back rather than
-  predicted; a pilot tone late in the symbol before a short gap is not run;
-  and a hand-made mutant that drops the tag compare from `write_tail`
-  survives (argued in the bench notes to change no behaviour, since a good
-  symbol is contiguous).
-- `signoff run --release` was not run on the ECO configurations, since they
-  do not pass.
-- CI (`make ci`) took 23 and 24 minutes in two clean runs, each beside an
-  8-thread build, against the 20 minutes aimed at. The ECO's bench with its
-  mutants at both levels adds about 14 of them. CI was not timed on an idle
-  machine.
+  line is read back over the ring and compared with the model, not every C
+  and ESUM entry. Reading all 8,192 entries over the ring takes about 7 s of
+  run time for each check, far past the runs' time limit, and copies of the
+  banks kept by a `bind` on the macros are refused by sign-off's design
+  check as a bench that reaches inside the design. The terms formed around
+  a `WINDOW` write are read back rather than predicted.
+- CI (`make ci`) took 1,322 s (22 minutes) at `a87d6e9`, measured beside a
+  clean `make signoff`, against the 20 minutes aimed at. The ECO's bench, coverage,
+  mutants and planted fault at both levels take about 10 of them. CI was not
+  timed on an idle machine.
 - The partition is 38% above its cell estimate. The excess is in the
   datapath shared by all lines, so `LINES` = 6 would save only about 3% and
   the block would carry 24 lines instead of 32. `LINES` stays at 8
@@ -189,15 +172,16 @@ NumPy and pytest. Only the IHP SG13G2 kit is used.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs pytest, then `make ci` |
-| `make ci` | model checks of release 1.0 and of the patched model, sign-off lock, design, bench, coverage and mutants at both levels for release 1.0 and for the ECO (with its planted fault), the four-state simulation, the partition through placement with its checks, `signoff --early` on both levels and on the ECO's partition netlist, the floorplan check and the planted faults that need only the placed partition; 1,383 s at `d254afc` and 1,456 s at `2eac776` (23 and 24 minutes) from a clean clone with an empty HOME, each on a machine shared with an 8-thread build, so over the 20 minutes aimed at |
+| `make ci` | model checks of release 1.0 and of the patched model, sign-off lock, design, bench, coverage and mutants at both levels for release 1.0 and for the ECO (with its planted fault), the short-gap proof and its fault run, the four-state simulation, the partition through placement with its checks, `signoff --early` on both levels and on the ECO's partition netlist, the floorplan check and the planted faults that need only the placed partition; 1,322 s (22 minutes) at `a87d6e9` from a clean clone with an empty HOME, on a machine that also ran a clean `make signoff` with 8 sign-off jobs, so over the 20 minutes aimed at |
 | `make final-part`, `make final-top` | each level to GDS with its ECO (the top builds the partition and its views first) |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each level, every own check, then ECO 1 with its two sign-off runs and the own checks on the ECO'd block; 130 minutes on 8 threads in the clean run at `d254afc`, on a shared machine, outside CI |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each level, every own check, then ECO 1 with its two sign-off runs and the own checks on the ECO'd block; 7,772 s (130 minutes) on 8 threads in the clean run at `234ab83`, on a shared machine, outside CI |
 | `make handoff`, `make handoff-check` | the hand-off views of release 1.0 in `build/handoff/` and of release 1.1 in `build/handoff/release_1_1/`, each with its manifest, and their read-back |
 | `make scan-shift`, `make timing-checks`, `make ir-checks`, `make floorplan-final`, `make faults-layout` | the own checks on the routed levels |
 | `make scan-timing-part STAGE=6_final`, `make scan-timing-top STAGE=6_final` | shift-mode timing of `scan_en`, the lockup latches and the hops between segments |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make eco1` | release 1.1: the patched synthesis, the functional ECO on the routed release partition, its views, and the top's GDS merged again |
 | `make signoff-part-eco`, `make signoff-top-eco`, `make eco-checks` | the ECO's sign-off at each level and the own checks on the ECO'd block |
+| `make eco-proof`, `make eco-proof-fault` | the proof that the tag compare of `write_tail` changes no reachable state of the patched RTL (a hand-made mutant that drops it survives every bench run), and its failure on release 1.0's RTL |
 | `make eco1-image` | the ECO'd partition's picture with the ECO's cells in red |
 
 `build/` holds every result and may be a link to a cache folder. A stage is
