@@ -226,6 +226,10 @@ the SRAM offsets and their table; hold buffers (partition 0.48%, top
 four-state simulation on the patched RTL; and the floorplan checks of both
 levels (partition utilization 52.9%, 33,307 cells).
 
+The ECO configurations' rows in ``runs/signoff.csv`` were then renewed by
+one ``signoff run --record`` of each on the same build, which ended in
+SIGNOFF PASS for both (record not applicable while it is written).
+
 ``make handoff`` and ``make handoff-check`` then passed on both releases in
 136 s, 35 files in each manifest. The read-back of release 1.1 gave the same
 slack as sign-off, among others:

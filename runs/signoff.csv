@@ -26,8 +26,8 @@ symbol_aligner_eco,exceptions,35
 symbol_aligner_eco,hold_slack_ns,0.103167
 symbol_aligner_eco,max_delays_ns,57.0765
 symbol_aligner_eco,period_ns,7.0765
-symbol_aligner_eco,power_mw,228.181
-symbol_aligner_eco,setup_slack_ns,0.237945
+symbol_aligner_eco,power_mw,228.136
+symbol_aligner_eco,setup_slack_ns,0.285515
 symbol_aligner_eco,synth_cells,8296
 symbol_aligner_eco,timed_endpoints,9729
 symbol_aligner_eco,wire_length_um,807413
@@ -50,16 +50,16 @@ tone_partition,wire_length_um,1.52127e+06
 tone_partition_eco,bench_latency_cycles,12
 tone_partition_eco,bench_latency_spread_cycles,0
 tone_partition_eco,bench_symbol_cycles,32768
-tone_partition_eco,cell_area_um2,509625
+tone_partition_eco,cell_area_um2,509275
 tone_partition_eco,core_area_um2,1.33482e+06
 tone_partition_eco,die_area_um2,1.35525e+06
 tone_partition_eco,excepted_endpoints,1852
 tone_partition_eco,exceptions,7
-tone_partition_eco,hold_slack_ns,0.058211
+tone_partition_eco,hold_slack_ns,0.057772
 tone_partition_eco,max_delays_ns,28.5383
 tone_partition_eco,period_ns,7.0765
-tone_partition_eco,power_mw,53.0693
-tone_partition_eco,setup_slack_ns,0.050484
+tone_partition_eco,power_mw,53.058
+tone_partition_eco,setup_slack_ns,0.050939
 tone_partition_eco,synth_cells,33398
 tone_partition_eco,timed_endpoints,19909
-tone_partition_eco,wire_length_um,1.5286e+06
+tone_partition_eco,wire_length_um,1.52141e+06
