@@ -226,10 +226,6 @@ the SRAM offsets and their table; hold buffers (partition 0.48%, top
 four-state simulation on the patched RTL; and the floorplan checks of both
 levels (partition utilization 52.9%, 33,307 cells).
 
-The ECO configurations' rows in ``runs/signoff.csv`` were then renewed by
-one ``signoff run --record`` of each on the same build, which ended in
-SIGNOFF PASS for both (record not applicable while it is written).
-
 ``make handoff`` and ``make handoff-check`` then passed on both releases in
 136 s, 35 files in each manifest. The read-back of release 1.1 gave the same
 slack as sign-off, among others:
@@ -242,6 +238,10 @@ slack as sign-off, among others:
     symbol_aligner func slow: setup 0.2855 ns (0 failing), hold 0.2466 ns (0 failing), unannotated nets 0
     symbol_aligner func fast: setup 1.5281 ns (0 failing), hold 0.1032 ns (0 failing), unannotated nets 0
     HANDOFF CHECK PASS
+
+The ECO configurations' rows in ``runs/signoff.csv`` were renewed after the hand-off by
+one ``signoff run --record`` of each on the same build, which ended in
+SIGNOFF PASS for both (record not applicable while it is written).
 
 The planted fault ``tests/faults/eco_release_rtl.patch`` puts release 1.0's
 RTL back under the patched bench. Sign-off's ``faults`` check ran it in both
