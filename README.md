@@ -121,11 +121,14 @@ Closed:
   (`tests/faults/eco_release_rtl.patch`, run by sign-off's `faults` check);
   the scripted functional ECO on the routed release partition
   (`flow/scripts/eco/`), which patches the one release net that the changed
-  registers share and copies cones only where that leaves a register wrong; the top re-merged and timed with the ECO'd views;
-  the ECO configurations `signoff/*_eco.toml` with frozen tables and goals;
-  the own checks on the ECO'd block (`make eco-checks`); release 1.1's
-  hand-off views; the review cases E1 to E6 (`doc/design_review.rst`); the
-  interface specification's section Short gap.
+  registers share and copies cones only where that leaves a register wrong;
+  the top re-merged and timed with the ECO'd views; the ECO configurations
+  `signoff/*_eco.toml` with frozen tables and goals, both signed off with
+  `signoff/pending` empty; the own checks on the ECO'd block
+  (`make eco-checks`); the proof that the tag compare of `write_tail`
+  changes no reachable state (`make eco-proof`); release 1.1's hand-off
+  views; the review cases E1 to E6 (`doc/design_review.rst`); the interface
+  specification's section Short gap.
 - The unread-SRAM fault of the offset check is in `tests/faults/`
   (`unread_sram.tcl`, run by `make faults-layout`).
 - The project's own checks, each seen to fail on a planted fault
