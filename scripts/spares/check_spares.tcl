@@ -1,0 +1,629 @@
+# SPARE_LEVEL and SPARE_FLOW are set by check_spares.sh.
+set level $::env(SPARE_LEVEL)
+set results $::env(SPARE_FLOW)/$level/results
+set failures 0
+
+set full_mix {
+  sg13g2_sdfrbpq_1 1  sg13g2_inv_1 2  sg13g2_nand2_1 1  sg13g2_nor2_1 1  sg13g2_nand3_1 1
+  sg13g2_a21oi_1 1  sg13g2_o21ai_1 1  sg13g2_mux2_1 1  sg13g2_xnor2_1 1  sg13g2_buf_4 1
+  sg13g2_tielo 1
+}
+set reduced_mix {
+  sg13g2_buf_4 1  sg13g2_inv_1 2  sg13g2_nand2_1 1  sg13g2_mux2_1 1  sg13g2_tielo 1
+}
+set area_limit 1.5
+set planned [dict create tone_partition "about 27 full" symbol_aligner "about 10 full, 16 reduced"]
+
+proc report {name figure limit verdict} {
+  global failures
+  if {$verdict eq "FAIL"} {
+    incr failures
+  }
+  puts [format "%-16s %-58s %-26s %s" $name $figure $limit $verdict]
+}
+
+proc verdict {ok} {
+  return [expr {$ok ? "PASS" : "FAIL"}]
+}
+
+proc detail {lines} {
+  foreach line [lrange $lines 0 9] {
+    puts "    $line"
+  }
+  if {[llength $lines] > 10} {
+    puts "    ... [expr {[llength $lines] - 10}] more"
+  }
+}
+
+proc give_up {message} {
+  puts "ERROR $message"
+  puts "SPARE FIELD FAIL"
+  exit 1
+}
+
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2.0}]] \
+    [microns [expr {([$box yMin] + [$box yMax]) / 2.0}]]]
+}
+
+proc place_text {x y} {
+  return [format "(%.1f %.1f)" $x $y]
+}
+
+# Rows of a spare record as dicts, after its header is checked. Every line
+# must have the header's fields and a number where the header asks for one.
+proc read_record {file header numeric} {
+  set channel [open $file]
+  set lines [split [string trimright [read $channel] "\n"] "\n"]
+  close $channel
+  set fields [split $header ,]
+  if {[string trim [lindex $lines 0]] ne $header} {
+    give_up "[file tail $file]: header is not $header"
+  }
+  set rows {}
+  set number 1
+  foreach line [lrange $lines 1 end] {
+    incr number
+    set values [split [string trimright $line "\r"] ,]
+    if {[llength $values] != [llength $fields]} {
+      give_up "[file tail $file] line $number: [llength $values] fields, expected [llength $fields]"
+    }
+    set row [dict create]
+    foreach field $fields value $values {
+      set value [string trim $value]
+      if {$field in $numeric && ![string is double -strict $value]} {
+        give_up "[file tail $file] line $number: $field is not a number"
+      }
+      dict set row $field $value
+    }
+    lappend rows $row
+  }
+  return $rows
+}
+
+# READ
+foreach file {6_final.odb spare_islands.csv spare_cells.csv spare_loads.csv} {
+  if {![file readable $results/$file]} {
+    give_up "missing $results/$file"
+  }
+}
+if {[catch {read_db $results/6_final.odb} message]} {
+  give_up "cannot read $results/6_final.odb: $message"
+}
+set block [ord::get_db_block]
+if {$block eq "NULL" || $block eq ""} {
+  give_up "no block in $results/6_final.odb"
+}
+
+set island_rows [read_record $results/spare_islands.csv "island,kind,region,x_um,y_um,domain" {x_um y_um}]
+set cell_rows [read_record $results/spare_cells.csv "instance,cell,island,x_um,y_um" {x_um y_um}]
+set load_rows [read_record $results/spare_loads.csv "island,kind,clock,net,loads,distance_um" {loads distance_um}]
+puts "Spare field of $level, from $results"
+
+# INSTANCES
+# Standard cells are every core cell but fill, decap and tap cells, so tie
+# cells and antenna diodes are counted. SRAMs and partitions are blocks.
+set spares {}
+set cells {}
+set partitions {}
+set own_area 0.0
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    if {![string match RM_IHPSG13_* [$master getName]]} {
+      lappend partitions $inst
+    }
+    continue
+  }
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}
+      || [regexp {fill|decap|tap} [$master getName]]} {
+    continue
+  }
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[string match spare_* [$inst getName]]} {
+    lappend spares $inst
+    set spare_area [expr {$spare_area + $area}]
+    continue
+  }
+  set own_area [expr {$own_area + $area}]
+  if {[$inst getPlacementStatus] ni {NONE UNPLACED}} {
+    lappend cells [list [$inst getName] {*}[centre $inst]]
+  }
+}
+
+# ISLANDS
+set island_kind [dict create]
+set island_domain [dict create]
+foreach row $island_rows {
+  if {[dict get $row kind] ni {full reduced}} {
+    give_up "spare_islands.csv: island [dict get $row island] is of kind [dict get $row kind]"
+  }
+  dict set island_kind [dict get $row island] [dict get $row kind]
+  dict set island_domain [dict get $row island] [dict get $row domain]
+}
+set members [dict create]
+set unnamed {}
+foreach inst $spares {
+  if {[regexp {^spare_([A-Za-z0-9]+)_(\w+)$} [$inst getName] -> island suffix]} {
+    dict lappend members $island $inst
+  } else {
+    lappend unnamed [$inst getName]
+  }
+}
+
+# An island missing from spare_islands.csv is taken as full when it holds a
+# flip-flop; the cross-check below fails it anyway.
+set full {}
+set reduced {}
+dict for {island insts} $members {
+  if {[dict exists $island_kind $island]} {
+    set kind [dict get $island_kind $island]
+  } else {
+    set kind [expr {[lsearch -exact [lmap inst $insts {[$inst getMaster] getName}] sg13g2_sdfrbpq_1] >= 0 ? "full" : "reduced"}]
+  }
+  if {$kind eq "full"} {
+    lappend full $island
+  } else {
+    lappend reduced $island
+  }
+}
+
+# COUNT AND AREA
+report islands "[llength $full] full, [llength $reduced] reduced, [llength $spares] cells" \
+  "plan [dict get $planned $level]" INFO
+set share [expr {$own_area > 0 ? 100.0 * $spare_area / $own_area : 100.0}]
+report spare_area [format "%.0f um2 = %.2f%% of %.0f um2" $spare_area $share $own_area] \
+  "<= $area_limit%" [verdict [expr {$share <= $area_limit}]]
+puts "    spare area: every spare_* cell, its tie cell included"
+puts "    own area: every other core cell, tie cells and antenna diodes included,"
+puts "    without fill, decap and tap cells, SRAMs and partitions"
+
+set incomplete $unnamed
+set complete 0
+dict for {island insts} $members {
+  set mix [expr {$island in $full ? $full_mix : $reduced_mix}]
+  set have [dict create]
+  foreach inst $insts {
+    dict incr have [[$inst getMaster] getName]
+  }
+  set missing {}
+  foreach {master count} $mix {
+    set found [expr {[dict exists $have $master] ? [dict get $have $master] : 0}]
+    if {$found < $count} {
+      lappend missing "$master x[expr {$count - $found}]"
+    }
+  }
+  if {$missing eq ""} {
+    incr complete
+  } else {
+    lappend incomplete "$island lacks [join $missing {, }]"
+  }
+}
+report island_mix "$complete of [dict size $members] islands complete, [llength $unnamed] misnamed spares" \
+  "full or reduced" [verdict [expr {$incomplete eq "" && [dict size $members] > 0}]]
+detail $incomplete
+
+# The records must name exactly the database's spares and islands.
+set mismatches {}
+set listed [dict create]
+foreach row $cell_rows {
+  set name [dict get $row instance]
+  dict set listed $name 1
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || $inst eq "" || ![string match spare_* $name]} {
+    lappend mismatches "$name is in spare_cells.csv, not a spare in the database"
+    continue
+  }
+  if {[[$inst getMaster] getName] ne [dict get $row cell]} {
+    lappend mismatches "$name is [[$inst getMaster] getName], listed as [dict get $row cell]"
+  }
+  if {![regexp "^spare_[dict get $row island]_" $name]} {
+    lappend mismatches "$name listed in island [dict get $row island]"
+  }
+  lassign [centre $inst] x y
+  if {abs($x - [dict get $row x_um]) > 1.0 || abs($y - [dict get $row y_um]) > 1.0} {
+    lappend mismatches "$name is at [place_text $x $y], listed at [place_text [dict get $row x_um] [dict get $row y_um]]"
+  }
+}
+foreach inst $spares {
+  if {![dict exists $listed [$inst getName]]} {
+    lappend mismatches "[$inst getName] is in the database, not in spare_cells.csv"
+  }
+}
+foreach island [dict keys $island_kind] {
+  if {![dict exists $members $island]} {
+    lappend mismatches "island $island is in spare_islands.csv, not in the database"
+  }
+}
+foreach island [dict keys $members] {
+  if {![dict exists $island_kind $island]} {
+    lappend mismatches "island $island is in the database, not in spare_islands.csv"
+  }
+}
+report spare_lists "[llength $cell_rows] cells, [llength $island_rows] islands listed, [llength $mismatches] differences" \
+  "same as database" [verdict [expr {$mismatches eq ""}]]
+detail $mismatches
+
+# INPUTS TIED
+# Each spare input must hang on its own island's tie net, and that net may
+# carry nothing but spares.
+set pins 0
+set tie_nets [dict create]
+set wrong_drivers [dict create]
+set untied {}
+set bad_pins 0
+foreach inst $spares {
+  if {![regexp {^spare_([A-Za-z0-9]+)_} [$inst getName] -> island]} {
+    set island ""
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} {
+      continue
+    }
+    incr pins
+    set pin "[$inst getName]/[$mterm getName]"
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $net eq ""} {
+      lappend untied "$pin is unconnected"
+      incr bad_pins
+      continue
+    }
+    set drivers {}
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        lappend drivers "[[$other getInst] getName]/[[$other getMTerm] getName]"
+      }
+    }
+    if {$drivers ne [list spare_${island}_tielo/L_LO]
+        || [[[$block findInst spare_${island}_tielo] getMaster] getName] ne "sg13g2_tielo"} {
+      dict lappend wrong_drivers "$island [$net getName] [list $drivers]" $pin
+      incr bad_pins
+      continue
+    }
+    dict set tie_nets [$net getName] $net
+  }
+}
+dict for {key pins_on_net} $wrong_drivers {
+  lassign $key island name drivers
+  set driver_text [expr {$drivers eq "" ? "no driver" : "driven by [join $drivers {, }]"}]
+  set count [llength $pins_on_net]
+  set first [lindex $pins_on_net 0]
+  set which [expr {$count == 1 ? $first : "$first and [expr {$count - 1}] more pins"}]
+  lappend untied "$which of island $island on $name, $driver_text"
+}
+dict for {name net} $tie_nets {
+  foreach other [$net getITerms] {
+    if {![string match spare_* [[$other getInst] getName]]} {
+      lappend untied "tie net $name reaches [[$other getInst] getName]/[[$other getMTerm] getName]"
+    }
+  }
+  foreach port [$net getBTerms] {
+    lappend untied "tie net $name reaches port [$port getName]"
+  }
+}
+report inputs_tied "[expr {$pins - $bad_pins}] of $pins pins on [dict size $tie_nets] tie nets" \
+  "own island's L_LO" [verdict [expr {$untied eq "" && $pins > 0}]]
+detail $untied
+
+# OUTPUTS UNLOADED
+set outputs 0
+set loaded {}
+foreach inst $spares {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] eq "INPUT"} {
+      continue
+    }
+    if {[[$inst getMaster] getName] eq "sg13g2_tielo" && [$mterm getName] eq "L_LO"} {
+      continue
+    }
+    incr outputs
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $net eq ""} {
+      continue
+    }
+    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+      lappend loaded "[$inst getName]/[$mterm getName] drives [$net getName]"
+    }
+  }
+}
+report outputs_free "[expr {$outputs - [llength $loaded]}] of $outputs outputs unloaded" \
+  "no other pin" [verdict [expr {$loaded eq "" && $outputs > 0}]]
+detail $loaded
+
+# DISTANCE
+# Regions come from the partitions' boxes at the top: the band north of the
+# northmost partition, and the strips and channels around them.
+set regions {}
+if {$level eq "tone_partition"} {
+  dict set regions band [list cells $cells kinds full limit 200]
+} else {
+  if {$partitions eq ""} {
+    give_up "no partition in the top's database"
+  }
+  set north [microns [tcl::mathfunc::max {*}[lmap inst $partitions {[$inst getBBox] yMax}]]]
+  set south [microns [tcl::mathfunc::min {*}[lmap inst $partitions {[$inst getBBox] yMin}]]]
+  set west [microns [tcl::mathfunc::min {*}[lmap inst $partitions {[$inst getBBox] xMin}]]]
+  set east [microns [tcl::mathfunc::max {*}[lmap inst $partitions {[$inst getBBox] xMax}]]]
+  set by_region [dict create band {} west_strip {} east_strip {} south_strip {} channel {}]
+  foreach cell $cells {
+    lassign $cell name x y
+    if {$y > $north} {
+      dict lappend by_region band $cell
+    } elseif {$x < $west} {
+      dict lappend by_region west_strip $cell
+    } elseif {$x > $east} {
+      dict lappend by_region east_strip $cell
+    } elseif {$y < $south} {
+      dict lappend by_region south_strip $cell
+    } else {
+      dict lappend by_region channel $cell
+    }
+  }
+  puts [format "    band north of %.2f um, partitions span x %.2f to %.2f um, y %.2f to %.2f um" \
+    $north $west $east $south $north]
+  dict for {region region_cells} $by_region {
+    if {$region eq "band"} {
+      dict set regions $region [list cells $region_cells kinds full limit 200]
+    } else {
+      dict set regions $region [list cells $region_cells kinds all limit 100]
+    }
+  }
+}
+
+# Spares of each type. The reserved clock buffer serves its flip-flop only,
+# so it is no BUF4 spare.
+set spare_points [dict create]
+foreach inst $spares {
+  if {[string match *_clkbuf4 [$inst getName]]} {
+    continue
+  }
+  if {![regexp {^spare_([A-Za-z0-9]+)_} [$inst getName] -> island]} {
+    set island ""
+  }
+  set kind [expr {$island in $full ? "full" : "reduced"}]
+  dict lappend spare_points "$kind [[$inst getMaster] getName]" [list [$inst getName] {*}[centre $inst]]
+}
+
+set group_worst [dict create]
+set far {}
+dict for {region settings} $regions {
+  set limit [dict get $settings limit]
+  set region_cells [dict get $settings cells]
+  if {[dict get $settings kinds] eq "full"} {
+    set types [dict keys $full_mix]
+    set kinds {full}
+  } else {
+    set types [dict keys $reduced_mix]
+    set kinds {full reduced}
+  }
+  puts "    $region: [llength $region_cells] cells, limit $limit um"
+  foreach type $types {
+    set points {}
+    foreach kind $kinds {
+      if {[dict exists $spare_points "$kind $type"]} {
+        lappend points {*}[dict get $spare_points "$kind $type"]
+      }
+    }
+    if {$points eq ""} {
+      lappend far "$region: no $type spare"
+      puts [format "      %-18s no spare" $type]
+      continue
+    }
+    if {$region_cells eq ""} {
+      continue
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set worst -1.0
+    foreach cell $region_cells {
+      lassign $cell name x y
+      set best 1e12
+      set index 0
+      foreach sx $xs sy $ys {
+        set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+        if {$distance < $best} {
+          set best $distance
+          set nearest $index
+        }
+        incr index
+      }
+      if {$best > $worst} {
+        set worst $best
+        set worst_cell $cell
+        set worst_spare [lindex $points $nearest]
+      }
+    }
+    lassign $worst_cell cell_name cell_x cell_y
+    lassign $worst_spare spare_name spare_x spare_y
+    set mark [expr {$worst > $limit ? "FAIL" : ""}]
+    puts [format "      %-18s %7.1f um  %s %s to %s %s %s" $type $worst $cell_name \
+      [place_text $cell_x $cell_y] $spare_name [place_text $spare_x $spare_y] $mark]
+    if {$worst > $limit} {
+      lappend far [format "%s %s %.1f um > %d um at %s" $region $type $worst $limit $cell_name]
+    }
+    set group [expr {$region eq "band" ? "band" : "strips and channels"}]
+    if {![dict exists $group_worst $group] || $worst > [dict get $group_worst $group]} {
+      dict set group_worst $group $worst
+    }
+  }
+}
+set worst_text [join [lmap {group worst} $group_worst {format "%.1f um %s" $worst $group}] ", "]
+report distance "worst $worst_text, [llength $far] over" \
+  "200 um band, 100 um others" [verdict [expr {$far eq "" && $worst_text ne ""}]]
+detail $far
+
+# FREE LOADS
+# Loads are input pins and output ports. Antenna diodes are loads but not
+# data pins, since the router puts them on clock leaves too.
+proc is_flop {master} {
+  return [regexp {^sg13g2_s?df} [$master getName]]
+}
+
+# Nearest pin of any kind, and nearest load pin.
+proc pin_distance {net x y} {
+  set any 1e12
+  set load 1e12
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok px py
+    if {$ok} {
+      set distance [expr {abs([microns $px] - $x) + abs([microns $py] - $y)}]
+      set any [expr {min($any, $distance)}]
+      if {[$iterm isInputSignal]} {
+        set load [expr {min($load, $distance)}]
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      set px [microns [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+      set py [microns [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      set any [expr {min($any, $distance)}]
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        set load [expr {min($load, $distance)}]
+      }
+    }
+  }
+  return [list $any $load]
+}
+
+set load_faults {}
+set rows_seen [dict create]
+set clock_distance [dict create]
+foreach row $load_rows {
+  dict with row {}
+  set label "$island $kind $net"
+  dict set rows_seen "$island $kind" 1
+  if {$island ni $full} {
+    lappend load_faults "$label: $island is no full island"
+    continue
+  }
+  set found [$block findNet $net]
+  if {$found eq "NULL" || $found eq ""} {
+    lappend load_faults "$label: no such net"
+    continue
+  }
+  set count 0
+  set clock_pins 0
+  set data_pins 0
+  set reset_pins 0
+  set enable_pins 0
+  foreach iterm [$found getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr count
+    set master [[$iterm getInst] getMaster]
+    set pin [$mterm getName]
+    if {[$mterm getSigType] eq "CLOCK"} {
+      if {[is_flop $master]} {
+        incr clock_pins
+      }
+    } elseif {[$master getType] ne "CORE_ANTENNACELL"} {
+      incr data_pins
+    }
+    if {[is_flop $master] && $pin eq "RESET_B"} {
+      incr reset_pins
+    }
+    if {$pin eq "SCE" && ([is_flop $master] || [string match sg13g2_slgcp* [$master getName]])} {
+      incr enable_pins
+    }
+  }
+  foreach bterm [$found getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      incr count
+    }
+  }
+  if {$count >= 8} {
+    lappend load_faults "$label: $count loads"
+  }
+  switch -- $kind {
+    clock {
+      if {$clock_pins == 0 || $data_pins > 0} {
+        lappend load_faults "$label: $clock_pins flip-flop clock pins, $data_pins data pins"
+      }
+    }
+    reset {
+      if {$reset_pins == 0} {
+        lappend load_faults "$label: no flip-flop RESET_B"
+      }
+    }
+    scan_en {
+      if {$enable_pins == 0} {
+        lappend load_faults "$label: no SCE pin"
+      }
+    }
+    default {
+      lappend load_faults "$label: unknown kind"
+    }
+  }
+
+  # Distances are from the island's flip-flop to the nearest pin, driver
+  # included or not. A record more than 20 um off both is stale.
+  set flop [$block findInst spare_${island}_ff]
+  if {$flop eq "NULL" || $flop eq ""} {
+    foreach inst [dict get $members $island] {
+      if {[is_flop [$inst getMaster]]} {
+        set flop $inst
+      }
+    }
+  }
+  if {$flop eq "NULL" || $flop eq ""} {
+    lappend load_faults "$label: island has no flip-flop"
+    continue
+  }
+  lassign [pin_distance $found {*}[centre $flop]] to_pin to_load
+  if {$distance_um < $to_pin - 20 || $distance_um > $to_load + 20} {
+    lappend load_faults [format "%s: %.1f um to a pin, %.1f um to a load in the database, %.1f um recorded" \
+      $label $to_pin $to_load $distance_um]
+  }
+  if {$kind eq "clock"} {
+    set domain [expr {[dict exists $island_domain $island] ? [dict get $island_domain $island] : ""}]
+    set key [expr {$clock eq $domain ? "domain" : "other"}]
+    if {![dict exists $clock_distance $island $key] || $distance_um < [dict get $clock_distance $island $key]} {
+      dict set clock_distance $island $key $distance_um
+    }
+  }
+}
+
+# The nearest leaf of the island's own clock decides, or of any clock when
+# none of the island's domain is recorded.
+set buffered 0
+foreach island $full {
+  foreach kind {clock reset scan_en} {
+    if {![dict exists $rows_seen "$island $kind"]} {
+      lappend load_faults "$island: no $kind row"
+    }
+  }
+  if {![dict exists $clock_distance $island]} {
+    continue
+  }
+  set leaf [dict get $clock_distance $island]
+  set nearest [expr {[dict exists $leaf domain] ? [dict get $leaf domain] : [dict get $leaf other]}]
+  set buffer [$block findInst spare_${island}_clkbuf4]
+  if {$buffer ne "NULL" && $buffer ne ""} {
+    incr buffered
+  } elseif {$nearest > 100} {
+    lappend load_faults [format "%s: clock leaf %.1f um away and no spare_%s_clkbuf4" $island $nearest $island]
+  }
+}
+report free_loads "[llength $load_rows] rows, [llength $full] full islands, $buffered clock buffers, [llength $load_faults] faults" \
+  "< 8 loads, own kind" [verdict [expr {$load_faults eq ""}]]
+detail $load_faults
+
+if {$failures == 0} {
+  puts "SPARE FIELD PASS"
+  exit 0
+}
+puts "SPARE FIELD FAIL"
+exit 1
