@@ -298,9 +298,13 @@ dict for {key pins_on_net} $wrong_drivers {
   set which [expr {$count == 1 ? $first : "$first and [expr {$count - 1}] more pins"}]
   lappend untied "$which of island $island on $name, $driver_text"
 }
+# Antenna diodes that the router put on a tie net are allowed and counted.
+set diodes 0
 dict for {name net} $tie_nets {
   foreach other [$net getITerms] {
-    if {![string match spare_* [[$other getInst] getName]]} {
+    if {[[[$other getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+      incr diodes
+    } elseif {![string match spare_* [[$other getInst] getName]]} {
       lappend untied "tie net $name reaches [[$other getInst] getName]/[[$other getMTerm] getName]"
     }
   }
@@ -308,7 +312,7 @@ dict for {name net} $tie_nets {
     lappend untied "tie net $name reaches port [$port getName]"
   }
 }
-report inputs_tied "[expr {$pins - $bad_pins}] of $pins pins on [dict size $tie_nets] tie nets" \
+report inputs_tied "[expr {$pins - $bad_pins}] of $pins pins on [dict size $tie_nets] tie nets, $diodes diodes" \
   "own island's L_LO" [verdict [expr {$untied eq "" && $pins > 0}]]
 detail $untied
 
