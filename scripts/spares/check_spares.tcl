@@ -465,10 +465,24 @@ report distance "worst $worst_text, [llength $far] over" \
 detail $far
 
 # FREE LOADS
-# Loads are input pins and output ports. Antenna diodes are loads but not
-# data pins, since the router puts them on clock leaves too.
+# Loads are input pins and output ports. Clock pins, antenna diodes and the
+# inputs of clock-tree buffers are loads but not data pins. Clock-tree
+# buffers include the tree's dummy loads, whose outputs are left open.
 proc is_flop {master} {
   return [regexp {^sg13g2_s?df} [$master getName]]
+}
+
+proc is_tree_buffer {inst} {
+  if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && $net ne "" && [$net getSigType] ne "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # Nearest pin of any kind, and nearest load pin.
@@ -533,7 +547,7 @@ foreach row $load_rows {
       if {[is_flop $master]} {
         incr clock_pins
       }
-    } elseif {[$master getType] ne "CORE_ANTENNACELL"} {
+    } elseif {[$master getType] ne "CORE_ANTENNACELL" && ![is_tree_buffer [$iterm getInst]]} {
       incr data_pins
     }
     if {[is_flop $master] && $pin eq "RESET_B"} {
