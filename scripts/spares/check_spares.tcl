@@ -515,6 +515,8 @@ proc pin_distance {net x y} {
 }
 
 set load_faults {}
+set net_free [dict create]
+set net_islands [dict create]
 set rows_seen [dict create]
 set clock_distance [dict create]
 foreach row $load_rows {
@@ -565,6 +567,8 @@ foreach row $load_rows {
   if {$count >= 8} {
     lappend load_faults "$label: $count loads"
   }
+  dict set net_free $net [expr {8 - $count}]
+  dict lappend net_islands $net $island
   switch -- $kind {
     clock {
       if {$clock_pins == 0 || $data_pins > 0} {
@@ -638,6 +642,19 @@ foreach island $full {
 report free_loads "[llength $load_rows] rows, [llength $full] full islands, $buffered clock buffers, [llength $load_faults] faults" \
   "< 8 loads, own kind" [verdict [expr {$load_faults eq ""}]]
 detail $load_faults
+
+# A free load serves one fix, so a net named by more islands than it has
+# free loads is reported for the fix that uses it.
+set crowded {}
+dict for {net islands} $net_islands {
+  set islands [lsort -unique $islands]
+  set free [dict get $net_free $net]
+  if {[llength $islands] > $free} {
+    lappend crowded "$net: $free free, named by [llength $islands] islands ([join $islands { }])"
+  }
+}
+report shared_loads "[llength $crowded] nets named by more islands than free loads" "" INFO
+detail $crowded
 
 if {$failures == 0} {
   puts "SPARE FIELD PASS"
