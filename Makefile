@@ -212,3 +212,4 @@ include mk/handoff.mk
 include mk/eco.mk
 include mk/eco_checks.mk
 include mk/spare.mk
+include mk/spare_field.mk
