@@ -9,16 +9,18 @@ HANDOFF_OUT ?= build/handoff
 HANDOFF_JOBS ?= 4
 handoff = python3 flow/scripts/handoff/handoff.py --flow $(HANDOFF_FLOW) --out $(HANDOFF_OUT) --jobs $(HANDOFF_JOBS)
 
-.PHONY: handoff handoff-check handoff-eco handoff-eco-check
+.PHONY: handoff handoff-check handoff-eco handoff-eco-check handoff-spare handoff-spare-check
 
-# make handoff writes release 1.0 and then release 1.1 beside it.
+# make handoff writes release 1.0 and then releases 1.1 and 1.2 beside it.
 handoff:
 	$(handoff) build
 	$(handoff_eco) build
+	$(handoff_spare) build
 
 handoff-check:
 	$(handoff) check
 	$(handoff_eco) check
+	$(handoff_spare) check
 
 # Release 1.1 is the ECO'd block. Its views go to a folder of their own inside
 # release 1.0's, which the release's own build leaves as it is.
@@ -32,3 +34,18 @@ handoff-eco:
 
 handoff-eco-check:
 	$(handoff_eco) check
+
+# Release 1.2 is release 1.1 with spare cells at both levels. Its RTL is
+# release 1.1's, so it names the same patch, and each level gains a spare
+# list from the spare stage's records.
+SPARE_FLOW ?= build/spare/flow
+HANDOFF_SPARE_FLOW ?= $(SPARE_FLOW)
+HANDOFF_SPARE_OUT ?= $(HANDOFF_OUT)/release_1_2
+handoff_spare = python3 flow/scripts/handoff/handoff.py --flow $(HANDOFF_SPARE_FLOW) --out $(HANDOFF_SPARE_OUT) \
+  --jobs $(HANDOFF_JOBS) --release 1.2 --patch $(ECO_PATCH) --spares
+
+handoff-spare:
+	$(handoff_spare) build
+
+handoff-spare-check:
+	$(handoff_spare) check

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import concurrent.futures
+import csv
 import hashlib
 import os
 import pathlib
@@ -107,6 +109,197 @@ def commit():
     return head.stdout.strip(), bool(status.stdout.strip())
 
 
+# SPARE LIST
+# A release with spare cells hands off each level's spares from the three
+# records of its spare stage: one row for every cell and every free load of
+# its island, so an island's loads repeat on each of its cells.
+ISLAND_COLUMNS = ["island", "kind", "region", "x_um", "y_um", "domain"]
+CELL_COLUMNS = ["instance", "cell", "island", "x_um", "y_um"]
+LOAD_COLUMNS = ["island", "kind", "clock", "net", "loads", "distance_um"]
+SPARE_COLUMNS = ["instance", "cell", "island", "island_kind", "region", "domain", "x_um", "y_um",
+                 "load_kind", "load_clock", "load_net", "loads", "distance_um"]
+LOAD_FIELDS = ["load_kind", "load_clock", "load_net", "loads", "distance_um"]
+LOAD_KINDS = ["clock", "reset", "scan_en"]
+LOCATION_TOLERANCE = 0.01  # um, the rounding of the records
+
+
+def number(text):
+    try:
+        return float(text)
+    except ValueError:
+        return None
+
+
+def read_table(path, columns):
+    with open(require(path), newline="") as source:
+        reader = csv.DictReader(source)
+        header = reader.fieldnames or []
+        table = list(reader)
+    missing = [column for column in columns if column not in header]
+    if missing:
+        raise Failed(f"{path} has no column {', '.join(missing)}")
+    if not table:
+        raise Failed(f"{path} has no rows")
+    for line, row in enumerate(table, 2):
+        if None in row:
+            raise Failed(f"{path} line {line} has more fields than its header")
+    return [{column: (row[column] or "").strip() for column in columns} for row in table]
+
+
+def netlist_instances(path):
+    """Instance name and cell of every instance in a flat netlist."""
+    text = require(path).read_text()
+    instances = {}
+    for cell, name in re.findall(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", text, re.M):
+        if cell != "module":
+            instances[name.removeprefix("\\")] = cell
+    if not instances:
+        raise Failed(f"{path} has no instances")
+    return instances
+
+
+def spare_rows(args, level):
+    folder = results(args, level)
+    problems = []
+    islands = {}
+    for island in read_table(folder / "spare_islands.csv", ISLAND_COLUMNS):
+        if island["island"] in islands:
+            problems.append(f"island {island['island']} is listed twice in spare_islands.csv")
+        islands[island["island"]] = island
+    loads = {}
+    for load in read_table(folder / "spare_loads.csv", LOAD_COLUMNS):
+        if load["island"] not in islands:
+            problems.append(f"spare_loads.csv names the unknown island {load['island']}")
+        loads.setdefault(load["island"], []).append(load)
+
+    rows, listed = [], set()
+    for cell in read_table(folder / "spare_cells.csv", CELL_COLUMNS):
+        name = cell["instance"]
+        if name in listed:
+            problems.append(f"{name} is listed twice in spare_cells.csv")
+        listed.add(name)
+        island = islands.get(cell["island"])
+        if island is None:
+            problems.append(f"{name} is in the unknown island {cell['island']}")
+            continue
+        spare = {"instance": name, "cell": cell["cell"], "island": cell["island"], "island_kind": island["kind"],
+                 "region": island["region"], "domain": island["domain"], "x_um": cell["x_um"], "y_um": cell["y_um"]}
+        for load in loads.get(cell["island"], [dict.fromkeys(LOAD_COLUMNS, "")]):
+            rows.append(spare | dict(zip(LOAD_FIELDS, (load[column] for column in LOAD_COLUMNS[1:]))))
+    problems += [f"island {name} has no cells" for name in sorted(set(islands) - {row["island"] for row in rows})]
+
+    problems += check_spares(rows, netlist_instances(folder / "6_final.v"), "6_final.v")
+    if problems:
+        fail_spares(level, problems)
+    return rows
+
+
+def check_spares(rows, instances, netlist):
+    """Problems of a spare list, and of its instances against the netlist."""
+    problems, spares, kinds = [], {}, {}
+    for row in rows:
+        name, island = row["instance"], row["island"]
+        if not name.startswith(f"spare_{island}_"):
+            problems.append(f"{name} is not named spare_{island}_<cell>")
+        if row["island_kind"] not in ("full", "reduced"):
+            problems.append(f"island {island} is of the kind '{row['island_kind']}'")
+        if number(row["x_um"]) is None or number(row["y_um"]) is None:
+            problems.append(f"{name} is at '{row['x_um']}, {row['y_um']}'")
+        if spares.setdefault(name, (row["cell"], island, row["x_um"], row["y_um"])) != (
+                row["cell"], island, row["x_um"], row["y_um"]):
+            problems.append(f"{name} is listed with two cells, islands or locations")
+
+        load = [row[column] for column in LOAD_FIELDS]
+        if not any(load):
+            continue
+        kind, clock, net, count, distance = load
+        if (kind not in LOAD_KINDS or not net or not count.isdigit() or int(count) >= 8
+                or number(distance) is None or number(distance) < 0):
+            problems.append(f"island {island} has the free load '{' '.join(load)}'")
+        kinds.setdefault(island, set()).add(kind)
+
+    # Every full island's flip-flop needs a clock, a reset and a scan_en load.
+    for island in sorted({row["island"] for row in rows if row["island_kind"] == "full"}):
+        missing = [kind for kind in LOAD_KINDS if kind not in kinds.get(island, set())]
+        if missing:
+            problems.append(f"full island {island} has no free {' or '.join(missing)} load")
+
+    for name, (cell, *_) in spares.items():
+        if name not in instances:
+            problems.append(f"{name} is listed but is not in {netlist}")
+        elif instances[name] != cell:
+            problems.append(f"{name} is listed as {cell} but is {instances[name]} in {netlist}")
+    for name in sorted(set(instances) - set(spares)):
+        if name.startswith("spare"):
+            problems.append(f"{name} ({instances[name]}) is in {netlist} but is not listed")
+    return list(dict.fromkeys(problems))
+
+
+def fail_spares(level, problems):
+    for problem in problems[:20]:
+        print(f"FAIL {level} spares: {problem}", flush=True)
+    if len(problems) > 20:
+        print(f"FAIL {level} spares: {len(problems) - 20} more", flush=True)
+    raise Failed(f"the spare list of {level} fails, see above")
+
+
+def spare_nets(args, level, rows):
+    path = args.out / "logs" / f"spares.{level}.nets"
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text("".join(f"{net}\n" for net in sorted({row["load_net"] for row in rows if row["load_net"]})))
+    return str(path)
+
+
+def compare_spares(level, rows, records):
+    """The listed cells and nets against the session's reading of the routed database."""
+    placed = {name: (cell, status, float(x), float(y)) for name, cell, status, x, y in field(records, "spare")}
+    nets = dict(field(records, "net"))
+    problems = []
+    for name, row in {row["instance"]: row for row in rows}.items():
+        if name not in placed:
+            problems.append(f"{name} is not in the database")
+            continue
+        cell, status, x, y = placed[name]
+        if cell != row["cell"]:
+            problems.append(f"{name} is listed as {row['cell']} but is {cell} in the database")
+        if status != "1":
+            problems.append(f"{name} is not placed")
+        if abs(x - float(row["x_um"])) > LOCATION_TOLERANCE or abs(y - float(row["y_um"])) > LOCATION_TOLERANCE:
+            problems.append(f"{name} is listed at {row['x_um']}, {row['y_um']} um but its centre is at "
+                            f"{x:.3f}, {y:.3f} um")
+    problems += [f"{name} is in the database but is not listed"
+                 for name in sorted(set(placed) - {row["instance"] for row in rows})]
+    for net in sorted({row["load_net"] for row in rows if row["load_net"]}):
+        if nets.get(net) != "1":
+            problems.append(f"the free load net {net} is not in the database")
+    if problems:
+        fail_spares(level, problems)
+
+
+def write_spares(path, rows):
+    with open(path, "w", newline="") as target:
+        writer = csv.DictWriter(target, SPARE_COLUMNS, lineterminator="\n")
+        writer.writeheader()
+        writer.writerows(rows)
+
+
+def spare_summary(rows):
+    cells = {row["instance"]: row["cell"] for row in rows}
+    islands = {row["island"]: row["island_kind"] for row in rows}
+    loads = {(row["island"], row["load_kind"], row["load_clock"], row["load_net"]): row
+             for row in rows if row["load_kind"]}
+    full = sum(kind == "full" for kind in islands.values())
+    text = f"spare list: {len(cells)} cells in {len(islands)} islands ({full} full, {len(islands) - full} reduced)"
+    for kind in LOAD_KINDS:
+        found = [load for load in loads.values() if load["load_kind"] == kind]
+        if found:
+            distance = max(float(load["distance_um"]) for load in found)
+            sinks = max(int(load["loads"]) for load in found)
+            text += f", {len(found)} free {kind} loads up to {distance:.1f} um and {sinks} sinks"
+    usage = sorted(collections.Counter(cells.values()).items())
+    return text + "; cells: " + ", ".join(f"{count} {cell}" for cell, count in usage)
+
+
 # BUILD
 def build(args):
     for level in LEVELS:
@@ -119,6 +312,7 @@ def build(args):
     merged, partition_gds = results(args, TOP) / "6_final.gds", results(args, PARTITION) / "6_final.gds"
     if merged.stat().st_mtime < partition_gds.stat().st_mtime:
         raise Failed(f"{merged} is older than {partition_gds}, which it merges: run make final-top")
+    spares = {level: spare_rows(args, level) for level in LEVELS} if args.spares else {}
 
     for level in LEVELS:
         shutil.rmtree(args.out / level, ignore_errors=True)
@@ -135,8 +329,16 @@ def build(args):
         shutil.copyfile(view, args.out / PARTITION / view.name)
 
     # Netlists and parasitics first, because the views and the constraints are timed on them
-    run_sessions(args, [(f"extract.{level}.{corner}", *tcl("extract.tcl", HANDOFF_LEVEL=level, HANDOFF_CORNER=corner))
-                        for level in LEVELS for corner in CORNERS])
+    sessions = [(f"extract.{level}.{corner}", *tcl("extract.tcl", HANDOFF_LEVEL=level, HANDOFF_CORNER=corner))
+                for level in LEVELS for corner in CORNERS]
+    sessions += [(f"spares.{level}",
+                  *tcl("spares.tcl", HANDOFF_LEVEL=level, HANDOFF_SPARE_NETS=spare_nets(args, level, rows)))
+                 for level, rows in spares.items()]
+    found = run_sessions(args, sessions)
+    for level, rows in spares.items():
+        compare_spares(level, rows, found[f"spares.{level}"][0])
+        write_spares(args.out / level / f"{level}_spares.csv", rows)
+        print(f"{level}: {spare_summary(rows)}")
 
     sessions = [(f"views.{TOP}.{corner}", *tcl("views.tcl", HANDOFF_LEVEL=TOP, HANDOFF_CORNER=corner))
                 for corner in CORNERS]
@@ -230,6 +432,22 @@ The top's layout is the release's, with the ECO's partition merged into its
 GDS. manifest.tsv lists every file with its size and SHA-256, and
 `make handoff-eco-check` reads each of them back."""
 
+    # Release 1.2 adds spare cells at both levels and keeps release 1.1's RTL.
+    spare_view = ""
+    if args.spares:
+        partition_views = "the spare stage's routed partition"
+        origin = f"""These views
+were built by `make handoff-spare` from the routed databases of the spare
+stage in {args.flow}, at commit {args.commit} ({tree} tree). Both layouts
+are release 1.1's with a field of spare cells added. Their RTL is release
+1.1's, the release's with {args.patch.relative_to(ROOT)} applied, whose
+SHA-256 is {sha256(args.patch)}.
+manifest.tsv lists every file with its size and SHA-256, and
+`make handoff-spare-check` reads each of them back, the spare lists
+included."""
+        spare_view = ("\n| spare list | LEVEL_spares.csv | the spare stage's records, checked against the netlist "
+                      "and the routed database |")
+
     text = f"""# Hand-off views of the symbol aligner{title}
 
 The symbol aligner is handed off as two levels, the partition `tone_partition`
@@ -243,7 +461,7 @@ The symbol aligner is handed off as two levels, the partition `tone_partition`
 | mean register clock latency | tone_partition_latency.txt (slow), symbol_aligner_CORNER_latency.txt | the session that wrote the model |
 | netlist | LEVEL.v | the routed database, antenna diodes included |
 | parasitics | LEVEL_CORNER.spef | OpenRCX on the routed database |
-| constraints | LEVEL.MODE.CORNER.sdc | the committed constraints of the mode |
+| constraints | LEVEL.MODE.CORNER.sdc | the committed constraints of the mode |{spare_view}
 
 ## Corners
 
@@ -285,7 +503,50 @@ GDS, abstracts, netlists and parasitics do not depend on the Liberty.
 | level | macro | Liberty corners in the kit |
 |---|---|---|
 """ + "\n".join(sram_rows(args)) + "\n"
+    if args.spares:
+        text += SPARE_README
     (args.out / "README.md").write_text(text)
+
+
+SPARE_README = """
+## Spare list
+
+Each level's spare list has a row for every spare cell and every free load of
+the cell's island, so the loads of an island repeat on each of its cells. The
+cells of an island without recorded loads (a reduced island) have one row
+each, with the load columns empty. The partition's list is in the
+partition's own coordinates and holds for each of its four instances.
+
+| column | content |
+|---|---|
+| instance | `spare_<island>_<cell>` |
+| cell | the kit cell |
+| island | `p00` to `p26` in the partition, `t00`, `t01` and on (full) and `r00`, `r01` and on (reduced) at the top |
+| island_kind | `full` or `reduced` |
+| region | the area that the island serves (for example `band` or `west_strip`) |
+| domain | the clock of that area |
+| x_um, y_um | the cell's centre |
+| load_kind | `clock`, `reset` or `scan_en` |
+| load_clock | the clock of the load's net |
+| load_net | the net with a free load |
+| loads | its sink pins when the spares were inserted, fewer than 8 |
+| distance_um | Manhattan distance from the island's flip-flop to the nearest pin of that net |
+
+- Every spare input, the flip-flop's D, SCD, SCE, CLK and RESET_B included,
+  is on its island's tie net, driven by the island's `sg13g2_tielo`, and
+  every spare output is unconnected. A constant 1 comes from a spare
+  inverter.
+- A fix on metal alone cuts a spare input from its tie net and wires it.
+  Every cell, fill included, stays where this release put it, and no base
+  layer changes.
+- A flip-flop's clock, reset and scan enable are taken from a listed free
+  load of its island, so that no net exceeds the fanout limit of 8. An
+  island with a `spare_<island>_clkbuf4` has no clock leaf with a free load
+  within about 100 um, and that buffer is reserved to drive the flip-flop's
+  clock from the leaf's parent net.
+- Spare flip-flops are on no scan chain. A used one must join a chain or be
+  accounted for by the scan check.
+"""
 
 
 # CHECK
@@ -351,6 +612,20 @@ def check(args):
                              f"(and {unloaded} drivers without a load), partly annotated {partial}")
                 if loaded != "0" or partial != "0":
                     problems.append(f"{name}: {loaded} loaded nets without parasitics, {partial} partly annotated")
+
+    # The spare list against the handed-off netlist
+    for level in LEVELS if args.spares else []:
+        name = f"{level}/{level}_spares.csv"
+        try:
+            if name not in [row[0] for row in rows]:
+                raise Failed(f"{name} is not in the manifest")
+            spares = read_table(args.out / name, SPARE_COLUMNS)
+            spare_problems = check_spares(spares, netlist_instances(args.out / level / f"{level}.v"), f"{level}.v")
+        except Failed as failure:
+            spare_problems = [str(failure)]
+        problems += [f"{level} spares: {problem}" for problem in spare_problems]
+        if not spare_problems:
+            lines.append(f"{level} {spare_summary(spares)}; every spare of {level}.v listed with its cell")
     for line in lines:
         print(line)
     if problems:
@@ -369,6 +644,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--release", help="release name for the manifest and README")
     parser.add_argument("--patch", type=pathlib.Path, help="RTL patch of an ECO, named with its SHA-256")
+    parser.add_argument("--spares", action="store_true", help="a release with spare cells, with a spare list a level")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds a session")
     args = parser.parse_args()
     args.flow, args.out = args.flow.absolute(), args.out.absolute()
