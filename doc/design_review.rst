@@ -370,3 +370,167 @@ Found after the ECO's first layout, and fixed:
   the release's inverted ``in_symbol`` and one NAND3 of release nets, reads
   the start from the gate after the input register, and loads no port path.
   The top's setup slack is back at +0.286 ns (the ECO's run record).
+
+Release 1.2: spare cells
+------------------------
+
+Release 1.1 has no spare cells, so a logic fault found after tape-out would
+need a new set of base masks. Release 1.2 adds a field of spare cells to both
+levels of the routed release 1.1 layouts, so that such a fault can be fixed
+on metal alone (M5). It changes no RTL, constraint or release cell. The
+change was read once against the requirements, the changed plan, the
+released floorplan, flow settings and run records, the kit's LEF and
+Liberty, and the sign-off command's help and source, by a reader who had no
+part in it. No database with spares existed at the time, so the reading took
+the sink counts of the clock leaves and the cells in the pin gaps from the
+flow settings and floorplan scripts rather than counting them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - S1
+     - The top's own standard-cell area is 186,000 um2, so 1% of it is 10 to
+       11 full islands, not the 4 to 6 that were planned. Six islands in the
+       top band left 282 um to the nearest spare, and the ``tin3_*`` port
+       buffers in the west strip, about 2,900 um south of the band, had no
+       spare within reach, so one distance limit for the whole top failed.
+       Full islands beside every top cell would have passed 1.5%.
+     - serious
+     - About 10 full islands over the top band, and a reduced island (BUF4,
+       two inverters, NAND2, MUX2 and a tie, 58 um2) beside each group of
+       port buffers and the repeaters of each channel, about 16, for about
+       1.4% in all. Each region has a distance limit of its own.
+     - ``make spare-field`` at the top, region by region
+   * - S2
+     - The clock tree's leaves are built with up to 8 sinks
+       (``CTS_CLUSTER_SIZE`` 8), which is also Liberty's fanout limit. A
+       release 1.3 fix that joins a spare flip-flop's clock to the nearest
+       leaf gives it 9 sinks and fails sign-off's fanout check, and the
+       reset and ``scan_en`` nets behave the same. Rebuffering on metal
+       alone would use the island's only BUF4 and put release sinks behind
+       it.
+     - serious
+     - The spare stage records, for each full island, the nearest leaf of
+       each clock with fewer than 8 sinks and the nearest reset and
+       ``scan_en`` nets with a free load, with their distances. An island
+       with no such leaf within about 100 um gets a second BUF4, reserved to
+       clock its flip-flop from the leaf's parent net. The spare-field check
+       holds every recorded load free.
+     - ``make spare-field``, the spare list of each level in the hand-off
+       (``make handoff-check``)
+   * - M1
+     - The pin gaps (core x 800 to 890 um at both edges) are open to cells.
+       The chain-hop registers and lockup latches placed there were about
+       256 um from the nearest island of a plain 9 by 3 grid.
+     - minor
+     - The middle column's north and south islands sit at the band's edges
+       beside the gaps, and the check counts the cells in the gaps.
+     - ``make spare-field``
+   * - M2
+     - An island has 26 input pins, so the partition's tie nets have about
+       700 pins, not 300. Goals set from the old figure, with ECO 1's rate of
+       one moved neighbour for each changed pin, would have failed at about
+       450 rerouted nets.
+     - minor
+     - The plan gives about 330 cells added and about 500 nets rerouted in
+       the partition, and about 220 cells added at the top, and the goals
+       are set from these figures before the first run.
+     - the ``cells_added`` and ``nets_rerouted`` goals of the release 1.2
+       sign-off configurations of both levels
+   * - M3
+     - Without one inner island of the middle row, the band's largest
+       distance is still about 186 um, within 200 um, so the planned fault
+       would not have failed the check.
+     - minor
+     - The planted fault removes an island of the north or south row.
+     - ``make spare-field-fault``
+   * - M4
+     - A scan check that exempts spares by name would pass a used spare
+       flip-flop that release 1.3 leaves off the chains.
+     - minor
+     - An unused spare is a flip-flop whose clock pin is on a tie net and
+       whose output has no load, and the check exempts only those.
+     - the scan check's spare rule and its planted faults
+       (``make spare-scan-faults``)
+   * - M5
+     - The requirements ask that every cell serve the function, and the
+       roughly 550 spare cells serve none in release 1.2.
+     - minor
+     - The spares are there so that a fault found after tape-out can be
+       fixed on metal alone, without new base masks. The plan gives this
+       reason, and so does this table.
+     - this table
+   * - M6
+     - The plan named the flip-flop's scan pins SI and SE. The kit's are SCD
+       and SCE.
+     - minor
+     - Named as in the kit.
+     - ``make spare-field`` (every spare input tied, by the kit's pin names)
+
+The reading found no fault in these cases: equivalence and the RTL checks
+with spares whose outputs are unloaded, the frozen comparison (filler cells
+are not counted, and spare flip-flops appear in the logic and clock tree
+items and match ``spare*``), timing with tied clock and data pins (constant
+pins are skipped, and port budgets use clocked registers only), fanout, slew
+and capacitance on the tie nets (constant pins are exempt), crossings, LVS
+with unconnected output pins, DRC with kit cells, gate-level simulation with
+the flip-flops held in reset, power and IR drop (leakage only), the scan
+shift and four-state simulations, flat timing, skew, the hold-buffer share,
+the utilization band of the floorplan check, and the hand-off read-back.
+
+The reading did not trace these cases. What covers each of them now:
+
+* The sink counts of the clock leaves and the fanouts of the reset and
+  ``scan_en`` nets. The spare stage counts them on the routed release 1.1
+  database as it places the islands and records the nearest free load of
+  each kind for each full island, and ``make spare-field`` holds every
+  recorded load free on the release 1.2 database. The counts are below.
+* Antennas on release 1.3's new wires. Not covered until release 1.3, whose
+  sign-off checks antennas on its own database. The tie nets of release 1.2
+  are repaired and checked like every other net.
+* Density fill and its interaction with a metal-only change. Not covered
+  until release 1.3. The hand-off GDS has no metal fill, as in releases 1.0
+  and 1.1.
+* Detailed-route pin access for the islands. Every spare input is reached by
+  release 1.2's own routing of the tie nets, which sign-off's routing, DRC
+  and LVS items check. Access to the output pins is not covered until
+  release 1.3 wires them.
+* Fast-corner hold of a fix that uses a spare flip-flop. Not covered until
+  release 1.3. The integration notes, section Metal-only fixes, give the
+  skew that a recorded clock load adds against the partition's margins.
+* The slack of the paths that a spare 200 um away would serve. Not covered
+  until release 1.3, whose sign-off times the fix.
+
+Free loads that the spare stage counted on the routed release 1.1
+databases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - level
+     - clock leaves with fewer than 8 sinks
+     - full islands with a reserved BUF4
+     - farthest recorded clock, reset and ``scan_en`` load (um)
+     - most sinks on a recorded load
+   * - ``tone_partition``
+     - |FIG:partition clock leaves with a free load| of
+       |FIG:partition clock leaves|
+     - |FIG:partition islands with a reserved BUF4| of
+       |FIG:partition full islands|
+     - |FIG:partition farthest clock load|,
+       |FIG:partition farthest reset load|,
+       |FIG:partition farthest scan_en load|
+     - |FIG:partition most sinks on a recorded load|
+   * - ``symbol_aligner``
+     - |FIG:top clock leaves with a free load| of |FIG:top clock leaves|
+     - |FIG:top islands with a reserved BUF4| of |FIG:top full islands|
+     - |FIG:top farthest clock load|, |FIG:top farthest reset load|,
+       |FIG:top farthest scan_en load|
+     - |FIG:top most sinks on a recorded load|

@@ -234,3 +234,105 @@ Setup is repaired once at placement. The top's slack rests on partition
 timing views written after a clock tree without repair, so it is an
 estimate. After the tree, repair and routing the partition reaches 52.8%
 (run p36), against the 53% target.
+
+Spare cells
+-----------
+
+Release 1.2 adds a field of spare cells to both levels, so that a logic fault
+found after tape-out can be fixed on metal alone. The spare stage places the
+islands in the routed release 1.1 layouts, in sites that filler cells held,
+with every release cell fixed. Islands stay out of the SRAM keep-outs, the
+tone-pin ends and the ``clk_core`` trunk.
+
+.. image:: images/symbol_aligner_spares.png
+   :width: 30%
+
+.. image:: images/tone_partition_spares.png
+   :width: 60%
+
+Islands
+~~~~~~~
+
+============= ============================================================ ========== ==========
+island        cells                                                        input pins area (um2)
+============= ============================================================ ========== ==========
+full          ``sg13g2_sdfrbpq_1``, 2 x ``sg13g2_inv_1``,                  26         170.55
+              ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_nand3_1``,
+              ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``,
+              ``sg13g2_xnor2_1``, ``sg13g2_buf_4``, ``sg13g2_tielo``
+reduced       ``sg13g2_buf_4``, 2 x ``sg13g2_inv_1``, ``sg13g2_nand2_1``,  8          58.06
+              ``sg13g2_mux2_1``, ``sg13g2_tielo``
+clock buffer  ``sg13g2_buf_4``, reserved in a full island                  1          14.52
+============= ============================================================ ========== ==========
+
+The areas are from the kit's LEF. Every spare input, the flip-flop's D, SCD,
+SCE, CLK and RESET_B included, is on the island's tie net, driven by the
+``L_LO`` output of its ``sg13g2_tielo``, and every output is unconnected. A
+full island gets the reserved clock buffer when no clock leaf with fewer than
+8 sinks lies within about 100 um of its flip-flop. The instances are named
+``spare_<island>_<cell>`` (``spare_p07_mux2``, ``spare_p07_clkbuf4``).
+
+Partition
+~~~~~~~~~
+
+The 27 full islands ``p00`` to ``p26`` stand on a grid of 9 columns by 3
+rows over the logic band, which is 1,689.6 um wide and 552.46 um tall. The
+column pitch is 187.7 um and the row pitch 184.2 um, so no cell of the band is
+farther than 93.9 + 92.1 = 186 um (Manhattan) from the centre of its nearest
+island, against a limit of 200 um.
+
+The middle column's north and south islands are moved to the band's north
+and south edges, beside the pin gaps (core x 800 to 890 um). The chain-hop
+registers and lockup latches in the gaps are then within reach as well, and
+the limit counts them as cells of the band. Each island takes filler sites
+near its grid point.
+
+Without one north or south island of another column, part of the band's
+edge beside it is more than 230 um from the nearest island, so the
+spare-field check fails. Without an inner island of the middle row, the largest distance is
+still about 186 um, because the islands above and below it are one row pitch
+away. The planted fault therefore removes a north or south island.
+
+Top
+~~~
+
+About 10 full islands (``t00`` and on) are spread over the top band, among
+the ring node and register space, the chain master, the NCO crossing and the
+loop filter, so that each clock domain has spares in its own area. Outside
+the band the top holds small groups of cells far apart, and each group gets a
+reduced island (``r00`` and on) beside it:
+
+* each group of tone port buffers in the west and east strips
+* the repeaters of each channel
+
+The routed top has |FIG:top full islands| full and |FIG:top reduced islands|
+reduced islands.
+
+Budget and distances
+~~~~~~~~~~~~~~~~~~~~
+
+The spares of a level may take about 1% of its own standard-cell area
+(SRAMs and partitions aside), and at most 1.5%. The planned counts give:
+
+=============== ============ ===================================== ========== =============================== ================================
+level           own area     planned spares                        planned    measured spares                 measured share
+=============== ============ ===================================== ========== =============================== ================================
+tone_partition  509,275 um2  27 full, 4,605 um2                    0.90%      |FIG:partition spare area|      |FIG:partition spare share|
+symbol_aligner  186,000 um2  10 full and 16 reduced, 2,634 um2     1.42%      |FIG:top spare area|            |FIG:top spare share|
+=============== ============ ===================================== ========== =============================== ================================
+
+The core less the SRAMs is 962,096 um2 in the partition, so 4,605 um2 of
+spares raise its utilization by 0.48 points, from 52.9% to about 53.4%. The
+routed release 1.2 partition is at |FIG:partition utilization with spares|
+with spares and |FIG:partition utilization without spares| without.
+
+Each region is held to its own distance, from every standard cell in it to
+the nearest spare of each type:
+
+=============== ==================================== ========== ==================================
+level           region                               limit      largest, release 1.2
+=============== ==================================== ========== ==================================
+tone_partition  logic band, pin gaps included        200 um     |FIG:partition band distance|
+symbol_aligner  top band                             200 um     |FIG:top band distance|
+symbol_aligner  port buffer and repeater groups      100 um     |FIG:top group distance|
+=============== ==================================== ========== ==================================

@@ -50,6 +50,44 @@ integration it changes this:
   ``build/handoff/release_1_1``, with the same files and a manifest of their
   own, beside release 1.0's.
 
+Release 1.2
+-----------
+
+Release 1.2 is the tape-out base. It is release 1.1 with a field of spare
+cells at both levels, placed by a scripted stage in the routed release 1.1
+layouts, so that a logic fault found after tape-out can be fixed on metal
+alone (section Metal-only fixes). It changes no RTL, constraint or release
+cell. The figures of this section come from the run at commit
+|FIG:release 1.2 run commit|, which ended in
+|FIG:release 1.2 sign-off outcome of both levels|. For chip integration it
+changes this:
+
+* Behaviour. None. Every spare input is tied low, so every spare output is
+  constant, and each spare flip-flop is held in reset with its clock pin
+  tied. The block behaves at its ports exactly as release 1.1.
+* Layout. The pins, outline, supplies and clock tree of both levels are
+  release 1.1's, and so is the placement of every release cell. The
+  partition gained |FIG:partition spare cells| spare cells in
+  |FIG:partition full islands| islands, and the top
+  |FIG:top spare cells| in |FIG:top full islands| full and
+  |FIG:top reduced islands| reduced islands, all in sites that filler cells
+  held. Sign-off counts |FIG:partition nets rerouted| nets rerouted in the
+  partition and |FIG:top nets rerouted| at the top. The floorplan notes,
+  section Spare cells, give the field.
+* Timing. The views of both levels are new. Setup and hold slack are
+  |FIG:partition setup and hold slack, release 1.2| in the partition and
+  |FIG:top setup and hold slack, release 1.2| at the top.
+* Power. The spares draw leakage only. The workload power is
+  |FIG:top workload power, release 1.2| at the top.
+* Hand-off. ``make handoff`` writes release 1.2's views to
+  ``build/handoff/release_1_2`` beside those of releases 1.0 and 1.1, with
+  a manifest of their own and a spare list for each level
+  (``LEVEL_spares.csv``). The list gives each spare's instance, cell,
+  island and location and its island's free loads, and the hand-off checks
+  it both ways against the level's netlist and against the cells, centres
+  and nets of the routed database. ``make handoff-check`` reads the list
+  back with the views.
+
 Unless a table says otherwise, the figures below are release 1.0's.
 
 Outline
@@ -658,6 +696,84 @@ register nearest the mean, so there is one file for each mode and corner.
 The partition's timing models are timed on the nominal extraction at every
 corner and the top's on the extraction of their corner. The models list
 ``VDD`` and ``VSS`` as plain input pins.
+
+Metal-only fixes
+----------------
+
+A logic fault found after tape-out is fixed as release 1.3 on the metal
+masks alone, with the spare cells of release 1.2. The fix may change only
+the metal and via layers from Metal1 up, and in the partitions only their
+signal layers, Metal1 to Metal5. It cuts the spare inputs
+that it uses from their island's tie net and wires them, and the spare
+outputs, to functional nets. Every cell, fill included, stays where
+release 1.2 put it, and every layer below Metal1 stays as it is. Inputs
+that the fix does not use stay on the tie net, and a constant 1 comes from
+a spare inverter with its input tied.
+
+A used spare flip-flop needs a clock, a reset and a scan enable, and each
+must come from a free load that the spare list records for its island. The
+clock tree's leaves, the reset nets and the ``scan_en`` tree are built with
+up to 8 sinks, which is Liberty's fanout limit, so a ninth sink fails
+sign-off's fanout check. The clock is taken in one of two ways:
+
+* from the recorded leaf, which has fewer than 8 sinks, wired to the
+  flip-flop's CLK
+* through the island's reserved BUF4 (``spare_<island>_clkbuf4``), where no
+  such leaf lies within about 100 um. The buffer's input is wired to the
+  leaf's parent net and its output to CLK.
+
+RESET_B goes to the recorded reset net and SCE to the recorded ``scan_en``
+net of the island. The loads were counted when the spares were inserted, so
+a second fix on the same net counts its sinks again.
+
+Either clock connection moves the new flip-flop's clock arrival away from
+that of the registers it talks to. On a leaf, the flip-flop sees the leaf's
+insertion delay plus its own wire, and the added load slows every other sink
+of that leaf. Through the reserved buffer, a BUF4 and its wire take the
+place of the leaf buffer. The partition has +0.051 ns of setup slack at the
+slow corner and +0.057 ns of hold slack at the fast corner, so a fix must
+state the skew that it adds on every path through the new flip-flop and
+through the other sinks of its leaf, and time both at the slow and fast
+corners. The measured spreads are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - level
+     - corner
+     - insertion spread between the sinks of one leaf (ns)
+     - insertion spread over all leaves (ns)
+   * - ``tone_partition``
+     - slow
+     - |FIG:partition leaf spread, slow|
+     - |FIG:partition spread over leaves, slow|
+   * - ``tone_partition``
+     - fast
+     - |FIG:partition leaf spread, fast|
+     - |FIG:partition spread over leaves, fast|
+   * - ``symbol_aligner``
+     - slow
+     - |FIG:top leaf spread, slow|
+     - |FIG:top spread over leaves, slow|
+   * - ``symbol_aligner``
+     - fast
+     - |FIG:top leaf spread, fast|
+     - |FIG:top spread over leaves, fast|
+
+A used spare flip-flop must also join a scan chain or be accounted for by
+the scan check. The check takes a flip-flop as an unused spare only while its
+clock pin is on a tie net and its output has no load, and it fails on any
+other flip-flop that is off the chains. To join a chain, the spare's SCD is
+wired to the output of a chain flip-flop of the same clock and the next
+flip-flop's SCD to the spare's Q, which lengthens that chain by one, and
+the scan shift simulation runs on the new lengths.
+
+A fix on metal alone cannot add antenna diodes, because a diode is a cell,
+so every new wire must meet the antenna rules by its routing. Release 1.2 was
+not checked for this, nor for the fast-corner hold of a spare flip-flop fix,
+nor for density fill around the changed wires (design review, section
+Release 1.2).
 
 What was not checked
 --------------------
