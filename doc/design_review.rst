@@ -383,7 +383,8 @@ released floorplan, flow settings and run records, the kit's LEF and
 Liberty, and the sign-off command's help and source, by a reader who had no
 part in it. No database with spares existed at the time, so the reading took
 the sink counts of the clock leaves and the cells in the pin gaps from the
-flow settings and floorplan scripts rather than counting them.
+flow settings and floorplan scripts rather than counting them. Cases S1 and
+S2 below are this reading's own and not those of the first table.
 
 .. list-table::
    :header-rows: 1
