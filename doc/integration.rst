@@ -723,8 +723,9 @@ sign-off's fanout check. The clock is taken in one of two ways:
   leaf's parent net and its output to CLK.
 
 RESET_B goes to the recorded reset net and SCE to the recorded ``scan_en``
-net of the island. The loads were counted when the spares were inserted, so
-a second fix on the same net counts its sinks again.
+net of the island. Several islands can record the same net and share its
+free pins, 8 less its recorded loads, so a fix that uses more than one spare
+flip-flop counts the sinks of each net that it joins again.
 
 Either clock connection moves the new flip-flop's clock arrival away from
 that of the registers it talks to. On a leaf, the flip-flop sees the leaf's

@@ -532,6 +532,10 @@ partition's own coordinates and holds for each of its four instances.
 | loads | its sink pins when the spares were inserted, fewer than 8 |
 | distance_um | Manhattan distance from the island's flip-flop to the nearest pin of that net |
 
+Several islands can record the same net. They share its free pins, 8 less
+its loads, so a fix that uses more than one spare flip-flop counts the sinks
+of each net it joins again.
+
 - Every spare input, the flip-flop's D, SCD, SCE, CLK and RESET_B included,
   is on its island's tie net, driven by the island's `sg13g2_tielo`, and
   every spare output is unconnected. A constant 1 comes from a spare
