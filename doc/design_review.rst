@@ -430,8 +430,9 @@ S2 below are this reading's own and not those of the first table.
        The chain-hop registers and lockup latches placed there were about
        256 um from the nearest island of a plain 9 by 3 grid.
      - minor
-     - The middle column's north and south islands sit at the band's edges
-       beside the gaps, and the check counts the cells in the gaps.
+     - The plan moved the middle column's north and south islands to the
+       band's edges beside the gaps. The built field has an island in each
+       gap, and the check counts the cells in the gaps.
      - ``make spare-field``
    * - M2
      - An island has 26 input pins, so the partition's tie nets have about

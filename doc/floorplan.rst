@@ -275,35 +275,38 @@ full island gets the reserved clock buffer when no clock leaf with fewer than
 Partition
 ~~~~~~~~~
 
-The 27 full islands ``p00`` to ``p26`` stand on a grid of 9 columns by 3
-rows over the logic band, which is 1,689.6 um wide and 552.46 um tall. The
-column pitch is 187.7 um and the row pitch 184.2 um, so no cell of the band is
-farther than 93.9 + 92.1 = 186 um (Manhattan) from the centre of its nearest
-island, against a limit of 200 um.
+The plan put 27 full islands on a grid of 9 columns by 3 rows over the logic
+band, which is 1,689.6 um wide and 552.46 um tall. The column pitch is then
+187.7 um and the row pitch 184.2 um, so no cell of the band is farther than
+93.9 + 92.1 = 186 um (Manhattan) from the centre of its nearest island,
+against a limit of 200 um. The chain-hop registers and lockup latches in the
+pin gaps (core x 800 to 890 um at both edges) would have been about 256 um
+from the nearest island of that grid, so the gaps need spares of their own.
 
-The middle column's north and south islands are moved to the band's north
-and south edges, beside the pin gaps (core x 800 to 890 um). The chain-hop
-registers and lockup latches in the gaps are then within reach as well, and
-the limit counts them as cells of the band. Each island takes filler sites
-near its grid point.
+The routed partition has |FIG:partition band islands| full islands in three
+rows over the band and one more in each pin gap (regions ``band_north_gap``
+and ``band_south_gap``), |FIG:partition full islands| in all. Each island
+takes filler sites near the point that it serves, and the limit of 200 um
+counts the cells in the gaps as cells of the band.
 
-Without one north or south island of another column, part of the band's
-edge beside it is more than 230 um from the nearest island, so the
-spare-field check fails. Without an inner island of the middle row, the largest distance is
-still about 186 um, because the islands above and below it are one row pitch
-away. The planted fault therefore removes a north or south island.
+On the plan's grid, removing one north or south island leaves part of the
+band's edge beside it more than 230 um from the nearest island, while
+removing an inner island of the middle row leaves the largest distance at
+about 186 um, because the islands above and below it are one row pitch
+away. The planted fault of the spare-field check therefore removes a north
+or south island.
 
 Top
 ~~~
 
 About 10 full islands (``t00`` and on) are spread over the top band, among
 the ring node and register space, the chain master, the NCO crossing and the
-loop filter, so that each clock domain has spares in its own area. Outside
-the band the top holds small groups of cells far apart, and each group gets a
+loop filter, and the spare list gives the clock domain of each. Outside the
+band the top holds small groups of cells far apart, and each group gets a
 reduced island (``r00`` and on) beside it:
 
 * each group of tone port buffers in the west and east strips
-* the repeaters of each channel
+* the repeaters in the channels and in the east and south strips
 
 The routed top has |FIG:top full islands| full and |FIG:top reduced islands|
 reduced islands.
@@ -321,8 +324,9 @@ tone_partition  509,275 um2  27 full, 4,605 um2                    0.90%      |F
 symbol_aligner  186,000 um2  10 full and 16 reduced, 2,634 um2     1.42%      |FIG:top spare area|            |FIG:top spare share|
 =============== ============ ===================================== ========== =============================== ================================
 
-The core less the SRAMs is 962,096 um2 in the partition, so 4,605 um2 of
-spares raise its utilization by 0.48 points, from 52.9% to about 53.4%. The
+The core less the SRAMs is 962,096 um2 in the partition, so the planned
+4,605 um2 of spares raise its utilization by 0.48 points, from 52.9% to
+about 53.4%. The
 routed release 1.2 partition is at |FIG:partition utilization with spares|
 with spares and |FIG:partition utilization without spares| without.
 
