@@ -492,7 +492,9 @@ The reading did not trace these cases. What covers each of them now:
   ``scan_en`` nets. The spare stage counts them on the routed release 1.1
   database as it places the islands and records the nearest free load of
   each kind for each full island, and ``make spare-field`` holds every
-  recorded load free on the release 1.2 database. The counts are below.
+  recorded load free on the release 1.2 database. Several islands can record
+  the same net, and they share its free pins (integration notes, section
+  Metal-only fixes). The counts are below.
 * Antennas on release 1.3's new wires. Not covered until release 1.3, whose
   sign-off checks antennas on its own database. The tie nets of release 1.2
   are repaired and checked like every other net.

@@ -326,9 +326,9 @@ symbol_aligner  186,000 um2  10 full and 16 reduced, 2,634 um2     1.42%      |F
 
 The core less the SRAMs is 962,096 um2 in the partition, so the planned
 4,605 um2 of spares raise its utilization by 0.48 points, from 52.9% to
-about 53.4%. The
-routed release 1.2 partition is at |FIG:partition utilization with spares|
-with spares and |FIG:partition utilization without spares| without.
+about 53.4%. The routed release 1.2 partition is at
+|FIG:partition utilization with spares| with spares and
+|FIG:partition utilization without spares| without.
 
 Each region is held to its own distance, from every standard cell in it to
 the nearest spare of each type:
