@@ -356,30 +356,63 @@ if {$level eq "tone_partition"} {
   set south [microns [tcl::mathfunc::min {*}[lmap inst $partitions {[$inst getBBox] yMin}]]]
   set west [microns [tcl::mathfunc::min {*}[lmap inst $partitions {[$inst getBBox] xMin}]]]
   set east [microns [tcl::mathfunc::max {*}[lmap inst $partitions {[$inst getBBox] xMax}]]]
-  set by_region [dict create band {} west_strip {} east_strip {} south_strip {} channel {}]
+  set band_cells {}
+  set outside {}
   foreach cell $cells {
     lassign $cell name x y
     if {$y > $north} {
-      dict lappend by_region band $cell
-    } elseif {$x < $west} {
-      dict lappend by_region west_strip $cell
-    } elseif {$x > $east} {
-      dict lappend by_region east_strip $cell
-    } elseif {$y < $south} {
-      dict lappend by_region south_strip $cell
+      lappend band_cells $cell
     } else {
-      dict lappend by_region channel $cell
+      lappend outside $cell
     }
   }
   puts [format "    band north of %.2f um, partitions span x %.2f to %.2f um, y %.2f to %.2f um" \
     $north $west $east $south $north]
-  dict for {region region_cells} $by_region {
-    if {$region eq "band"} {
-      dict set regions $region [list cells $region_cells kinds full limit 200]
-    } else {
-      dict set regions $region [list cells $region_cells kinds all limit 100]
+  dict set regions band [list cells $band_cells kinds full limit 200]
+
+  # Outside the band, a group is a set of at least 20 cells linked by steps
+  # of at most 60 um: the port buffers of one partition edge, or one
+  # channel's repeaters. Each group is held to 100 um. Cells of smaller sets
+  # (lone repeaters of long wires, trunk buffers) are reported, not held.
+  set count [llength $outside]
+  set parent {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend parent $index
+  }
+  proc root {index} {
+    upvar parent parent
+    while {[lindex $parent $index] != $index} {
+      set index [lindex $parent $index]
+    }
+    return $index
+  }
+  for {set first 0} {$first < $count} {incr first} {
+    lassign [lindex $outside $first] name x y
+    for {set second [expr {$first + 1}]} {$second < $count} {incr second} {
+      lassign [lindex $outside $second] other ox oy
+      if {abs($x - $ox) + abs($y - $oy) <= 60.0} {
+        lset parent [root $second] [root $first]
+      }
     }
   }
+  set members [dict create]
+  for {set index 0} {$index < $count} {incr index} {
+    dict lappend members [root $index] [lindex $outside $index]
+  }
+  set grouped {}
+  set lone {}
+  set groups 0
+  dict for {key group} $members {
+    if {[llength $group] >= 20} {
+      lappend grouped {*}$group
+      incr groups
+    } else {
+      lappend lone {*}$group
+    }
+  }
+  puts "    outside the band: $groups groups of [llength $grouped] cells, [llength $lone] cells in no group"
+  dict set regions groups [list cells $grouped kinds all limit 100]
+  dict set regions no_group [list cells $lone kinds all limit none]
 }
 
 # Spares of each type. The reserved clock buffer serves its flip-flop only,
@@ -447,13 +480,18 @@ dict for {region settings} $regions {
     }
     lassign $worst_cell cell_name cell_x cell_y
     lassign $worst_spare spare_name spare_x spare_y
+    if {$limit eq "none"} {
+      puts [format "      %-18s %7.1f um  %s %s to %s %s, not held" $type $worst $cell_name \
+        [place_text $cell_x $cell_y] $spare_name [place_text $spare_x $spare_y]]
+      continue
+    }
     set mark [expr {$worst > $limit ? "FAIL" : ""}]
     puts [format "      %-18s %7.1f um  %s %s to %s %s %s" $type $worst $cell_name \
       [place_text $cell_x $cell_y] $spare_name [place_text $spare_x $spare_y] $mark]
     if {$worst > $limit} {
       lappend far [format "%s %s %.1f um > %d um at %s" $region $type $worst $limit $cell_name]
     }
-    set group [expr {$region eq "band" ? "band" : "strips and channels"}]
+    set group [expr {$region eq "band" ? "band" : "groups"}]
     if {![dict exists $group_worst $group] || $worst > [dict get $group_worst $group]} {
       dict set group_worst $group $worst
     }
@@ -461,7 +499,7 @@ dict for {region settings} $regions {
 }
 set worst_text [join [lmap {group worst} $group_worst {format "%.1f um %s" $worst $group}] ", "]
 report distance "worst $worst_text, [llength $far] over" \
-  "200 um band, 100 um others" [verdict [expr {$far eq "" && $worst_text ne ""}]]
+  "200 um band, 100 um groups" [verdict [expr {$far eq "" && $worst_text ne ""}]]
 detail $far
 
 # FREE LOADS

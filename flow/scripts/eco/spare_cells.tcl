@@ -454,8 +454,8 @@ puts [format "SPARE: %d cells in %d islands, largest distance from a site %.1f u
 
 # RECORDS
 # Islands, cells and each full island's free loads: the nearest clock leaf of
-# its area's clock with fewer than 8 loads, and the nearest reset and scan
-# enable nets with a free load.
+# each clock with fewer than 8 loads, and the nearest reset net of its area's
+# clock and scan enable net with a free load.
 set island_file [open $results/spare_islands.csv w]
 set cell_file [open $results/spare_cells.csv w]
 set load_file [open $results/spare_loads.csv w]
@@ -475,7 +475,12 @@ foreach island $islands_placed {
     continue
   }
   lassign [centre [[$block findInst spare_${name}_ff] getBBox]] fx fy
-  foreach {load_kind candidates load_clock} [list clock $leaves $clock reset $resets $clock scan_en $scan_enables ""] {
+  set wanted {}
+  foreach port $clock_ports {
+    lappend wanted clock $leaves $port
+  }
+  lappend wanted reset $resets $clock scan_en $scan_enables ""
+  foreach {load_kind candidates load_clock} $wanted {
     set found [nearest $candidates $fx $fy $load_clock]
     if {$found eq ""} {
       error "SPARE: island $name has no free $load_kind load"
