@@ -211,3 +211,4 @@ include mk/signoff.mk
 include mk/handoff.mk
 include mk/eco.mk
 include mk/eco_checks.mk
+include mk/spare_checks.mk

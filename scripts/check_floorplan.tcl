@@ -127,6 +127,29 @@ proc is_filler {master} {
     || [regexp {fill|decap|tap} $name]}]
 }
 
+# Count and area of the standard cells, fill and decap aside, and of those
+# among them named spare_*.
+proc cell_areas {} {
+  set cells 0
+  set area 0.0
+  set spare_cells 0
+  set spare_area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "BLOCK" || [is_filler $master]} {
+      continue
+    }
+    set cell [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    incr cells
+    set area [expr {$area + $cell}]
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_cells
+      set spare_area [expr {$spare_area + $cell}]
+    }
+  }
+  return [list $cells $area $spare_cells $spare_area]
+}
+
 # Next chain element fed by a net: a scan flop's SCD, a lockup latch, a block's
 # scan input or a scan output port, looking through buffers and inverters.
 proc chain_next {net depth} {
@@ -178,11 +201,12 @@ proc output_net {inst pin} {
   return [$iterm getNet]
 }
 
-# Follows each scan_in port to its scan_out port and returns the chain lengths
-# in flops, or "" when no scan input reaches a scan pin yet.
+# Follows each scan_in port to its scan_out port and returns, for each chain,
+# its name, length in flops, end and flops, or "" when no scan input reaches a
+# scan pin yet.
 proc trace_chains {} {
   set block [ord::get_db_block]
-  set lengths {}
+  set chains {}
   set stitched 0
   foreach bterm [lsort -dictionary -index 1 [lmap b [$block getBTerms] {list $b [$b getName]}]] {
     lassign $bterm bterm name
@@ -190,7 +214,7 @@ proc trace_chains {} {
       continue
     }
     set net [$bterm getNet]
-    set flops 0
+    set flops {}
     set end "open"
     set visited [dict create]
     while {$net ne "NULL"} {
@@ -210,7 +234,7 @@ proc trace_chains {} {
       dict set visited $object 1
       switch $kind {
         flop {
-          incr flops
+          lappend flops $object
           set net [output_net $object Q]
         }
         latch {
@@ -221,30 +245,81 @@ proc trace_chains {} {
         }
       }
     }
-    if {$flops > 0 || $end ne "open"} {
+    if {$flops ne "" || $end ne "open"} {
       incr stitched
     }
-    lappend lengths [list $name $flops $end]
+    lappend chains [list $name [llength $flops] $end $flops]
   }
   if {$stitched == 0} {
     return ""
   }
-  return $lengths
+  return $chains
+}
+
+# A net whose only drivers are tie cells, with no port on it.
+proc is_tie_net {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  set drivers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      if {![regexp {^sg13g2_tie(lo|hi)$} [[[$iterm getInst] getMaster] getName]]} {
+        return 0
+      }
+      incr drivers
+    }
+  }
+  return [expr {$drivers > 0}]
+}
+
+proc load_count {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# Why a flop off the chains is not an unused spare, or "" when its clock is on
+# a tie net and no output has a load.
+proc spare_fault {inst} {
+  set faults {}
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    lappend faults "CLK open"
+  } elseif {![is_tie_net [$clock getNet]]} {
+    lappend faults "CLK on [[$clock getNet] getName]"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set loads [load_count [$iterm getNet]]
+      if {$loads > 0} {
+        lappend faults "[[$iterm getMTerm] getName] drives $loads loads"
+      }
+    }
+  }
+  return [join $faults ", "]
 }
 
 proc check_scan {final} {
-  set flops 0
+  set flops {}
   set plain {}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_sdf* $master]} {
-      incr flops
+      lappend flops $inst
     } elseif {[string match sg13g2_df* $master]} {
-      incr flops
       lappend plain "[$inst getName] ($master)"
     }
   }
-  check scan_flops "[llength $plain] of $flops not scan" "0" [expr {$flops > 0 && $plain eq ""}]
+  set count [expr {[llength $flops] + [llength $plain]}]
+  check scan_flops "[llength $plain] of $count not scan" "0" [expr {$count > 0 && $plain eq ""}]
   foreach item [lrange $plain 0 9] {
     puts "    plain flop $item"
   }
@@ -256,19 +331,49 @@ proc check_scan {final} {
     check scan_chains "not stitched" "stitched at final" [expr {$final ? 0 : "info"}]
     return
   }
-  set total 0
+  set chained [dict create]
   set broken 0
   foreach chain $chains {
-    lassign $chain name length end
-    set total [expr {$total + $length}]
+    lassign $chain name length end members
+    foreach inst $members {
+      dict set chained $inst 1
+    }
     set ok [regexp {^scan_out} $end]
     if {!$ok} {
       incr broken
     }
     check "chain $name" "$length flops to $end" "ends at scan_out" $ok
   }
-  check chain_coverage "$total of [expr {$flops - [llength $plain]}] scan flops" "every scan flop" \
-    [expr {$total == $flops - [llength $plain] && $broken == 0}]
+
+  # FLOPS OFF THE CHAINS
+  # Only an unused spare may stay off the chains, and it is known by its tied
+  # clock and unloaded output, never by its name. A used spare left off the
+  # chains fails like any functional flop.
+  set spares {}
+  set stray {}
+  foreach inst $flops {
+    if {[dict exists $chained $inst]} {
+      continue
+    }
+    set fault [spare_fault $inst]
+    if {$fault eq ""} {
+      lappend spares [$inst getName]
+    } else {
+      lappend stray "[$inst getName] ([[$inst getMaster] getName]): $fault"
+    }
+  }
+  check spare_flops "[llength $spares] off the chains" "clock tied, output unloaded" info
+  foreach name [lsort -dictionary $spares] {
+    puts "    unused spare $name"
+  }
+  check chain_coverage "[dict size $chained] of [llength $flops] scan flops" \
+    "every one but unused spares" [expr {$stray eq "" && $broken == 0}]
+  foreach item [lrange $stray 0 9] {
+    puts "    off the chains $item"
+  }
+  if {[llength $stray] > 10} {
+    puts "    and [expr {[llength $stray] - 10}] more off the chains"
+  }
 }
 
 # SETUP
@@ -396,27 +501,23 @@ if {[catch {
     # Placement comes before the clock tree and repair, which add about a fifth
     # to the cell area, so the placed band reaches below the final target of 53%.
     # The final database may miss 53% by three points, because the outline is
-    # fixed from the first synthesis.
+    # fixed from the first synthesis. Spare cells count toward the band, and
+    # the figure without them is reported beside it.
     if {$final} {
       set utilization_band {50.0 56.0}
     } else {
       set utilization_band {45.0 56.0}
     }
-    set cell_area 0.0
-    set cells 0
-    foreach inst [$block getInsts] {
-      set master [$inst getMaster]
-      if {[$master getType] eq "BLOCK" || [is_filler $master]} {
-        continue
-      }
-      set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-      incr cells
-    }
+    lassign [cell_areas] cells cell_area spare_cells spare_area
     set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
     set utilization [expr {100.0 * $cell_area / ($core_area - $sram_area)}]
     lassign $utilization_band low high
     check utilization [format "%.1f%% (%d cells, %.0f um2)" $utilization $cells $cell_area] \
       "$low..$high%" [expr {$cells > 0 && $utilization >= $low && $utilization <= $high}]
+    set functional_area [expr {$cell_area - $spare_area}]
+    check utilization_without_spares [format "%.1f%% (%d cells, %.0f um2)" \
+      [expr {100.0 * $functional_area / ($core_area - $sram_area)}] [expr {$cells - $spare_cells}] $functional_area] \
+      [format "spares %d cells, %.0f um2" $spare_cells $spare_area] info
 
     # PINS
     set unmatched [check_pin_sides {
@@ -535,6 +636,14 @@ if {[catch {
       {^scan_out\[}                north
       {^nco_}                      south
     }
+
+    # CELL AREA
+    # The top's own cells share the core with the partitions and channels, so
+    # their area is reported without a utilization band.
+    lassign [cell_areas] cells cell_area spare_cells spare_area
+    check cell_area [format "%.0f um2 (%d cells)" $cell_area $cells] "reported" info
+    check cell_area_without_spares [format "%.0f um2 (%d cells)" [expr {$cell_area - $spare_area}] \
+      [expr {$cells - $spare_cells}]] [format "spares %d cells, %.0f um2" $spare_cells $spare_area] info
 
     set aspect [expr {double([$die dy]) / [$die dx]}]
     check aspect_ratio [format "%.2f (%.0f x %.0f um)" $aspect [microns [$die dx]] [microns [$die dy]]] \
