@@ -213,3 +213,4 @@ include mk/eco.mk
 include mk/eco_checks.mk
 include mk/spare.mk
 include mk/spare_field.mk
+include mk/spare_checks.mk
