@@ -1,8 +1,9 @@
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, then the sign-off command on each
 # level and the project's own checks. The ECO of release 1.1 follows on the
-# routed release, with its own sign-off and checks. Every step runs even when
-# an earlier one failed, and the target fails if any of them did.
+# routed release, with its own sign-off and checks, and then release 1.2's
+# spare field on release 1.1, with its sign-off and checks. Every step runs
+# even when an earlier one failed, and the target fails if any of them did.
 
 SIGNOFF_OUT = build/signoff
 
@@ -40,7 +41,8 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory final-top || status=1; \
 	for step in signoff-part signoff-top scan-shift timing-checks ir-checks fourstate \
-	  floorplan-final faults-layout eco1 signoff-part-eco signoff-top-eco eco-checks; do \
+	  floorplan-final faults-layout eco1 signoff-part-eco signoff-top-eco eco-checks \
+	  spare signoff-part-spare signoff-top-spare spare-checks; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	exit $$status
