@@ -12,7 +12,7 @@ set reduced_mix {
   sg13g2_buf_4 1  sg13g2_inv_1 2  sg13g2_nand2_1 1  sg13g2_mux2_1 1  sg13g2_tielo 1
 }
 set area_limit 1.5
-set planned [dict create tone_partition "about 27 full" symbol_aligner "about 10 full, 16 reduced"]
+set planned [dict create tone_partition "32 full (10 by 3 and one at each pin gap)" symbol_aligner "about 10 full, 16 reduced"]
 
 proc report {name figure limit verdict} {
   global failures
