@@ -38,7 +38,7 @@ handoff-eco-check:
 # Release 1.2 is release 1.1 with spare cells at both levels. Its RTL is
 # release 1.1's, so it names the same patch, and each level gains a spare
 # list from the spare stage's records.
-SPARE_FLOW ?= build/spare/flow
+SPARE_FLOW ?= $(CURDIR)/build/spare/flow
 HANDOFF_SPARE_FLOW ?= $(SPARE_FLOW)
 HANDOFF_SPARE_OUT ?= $(HANDOFF_OUT)/release_1_2
 handoff_spare = python3 flow/scripts/handoff/handoff.py --flow $(HANDOFF_SPARE_FLOW) --out $(HANDOFF_SPARE_OUT) \

@@ -5,7 +5,7 @@
 # workload activity from that level's release 1.2 sign-off run, so both
 # sign-off runs come first. The RTL is release 1.1's.
 
-SPARE_FLOW ?= build/spare/flow
+SPARE_FLOW ?= $(CURDIR)/build/spare/flow
 SPARE_CHECKS ?= build/spare/checks
 SPARE_SIGNOFF_PART ?= build/signoff/tone_partition_spare
 SPARE_SIGNOFF_TOP ?= build/signoff/symbol_aligner_spare

@@ -3,7 +3,7 @@
 # tie-off, distances and free loads. Both levels run even when the first
 # fails.
 
-SPARE_FLOW ?= build/spare/flow
+SPARE_FLOW ?= $(CURDIR)/build/spare/flow
 SPARE_LEVELS ?= tone_partition symbol_aligner
 
 .PHONY: spare-field spare-field-fault
