@@ -69,12 +69,13 @@ ci_lane = model-test eco-src model-test-eco eco-proof eco-proof-fault fourstate 
 ci_benches = bench-top-eco bench-part-eco bench-part bench
 ci_steps = $(ci_lane) $(ci_benches)
 
-# Each bench run takes a share of the remaining cores in proportion to its
-# CPU time in CI, in percent.
-ci_weight_bench = 16
+# Each bench run gets a share of the cores left beside the other steps, in
+# proportion to its CPU time in CI, in percent. On 15 cores that is 4, 4, 3
+# and 2 jobs.
+ci_weight_bench-top-eco = 28
+ci_weight_bench-part-eco = 33
 ci_weight_bench-part = 20
-ci_weight_bench-top-eco = 38
-ci_weight_bench-part-eco = 26
+ci_weight_bench = 19
 ci_bench_jobs = $(shell jobs=$$(( (($(CI_CORES) - $(CI_FLOW_CORES)) * $(ci_weight_$(1)) + 50) / 100 )); \
   echo $$(( jobs > 1 ? jobs : 1 )))
 ci_jobs = $(if $(ci_weight_$(1)),$(call ci_bench_jobs,$(1)),$(CI_FLOW_CORES))
@@ -95,7 +96,7 @@ ci-start:
 	@mkdir -p $(CI_OUT)
 	@date +%s > $(CI_OUT)/start
 	@echo "CI on $(CI_CORES) cores, logs in $(CI_OUT)"
-	@echo "sign-off jobs:$(foreach step,$(ci_benches), $(step) $(call ci_jobs,$(step)),) others $(CI_FLOW_CORES)"
+	@echo "sign-off jobs: $(foreach step,$(ci_benches),$(step) $(call ci_jobs,$(step)),) others $(CI_FLOW_CORES)"
 
 # A step's result file holds its verdict, its time and its CPU time in
 # seconds. The step's own make is serial, since the top make's -j has no limit.
