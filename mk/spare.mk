@@ -67,6 +67,12 @@ signoff-part-spare:
 signoff-top-spare:
 	signoff run signoff/symbol_aligner_spare.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/symbol_aligner_spare
 
+# CI judges release 1.2's partition constraints on the ECO's synthesised
+# netlist, since the spare stage needs the routed release 1.1.
+.PHONY: early-spare
+early-spare: eco1-synth-part
+	signoff run signoff/tone_partition_spare.toml -j $(SIGNOFF_JOBS) --early $(ECO1_PART)/1_2_yosys.v
+
 # Each level with its islands in red.
 spare-image:
 	$(call spare_orfs_script,tone_partition,layout_image,6_final) IMAGE_STAGE=6_final \

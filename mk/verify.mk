@@ -65,7 +65,7 @@ CI_CORES ?= $(shell nproc)
 CI_FLOW_CORES = 2
 
 ci_lane = model-test eco-src model-test-eco eco-proof eco-proof-fault fourstate \
-  ci-place early-part floorplan-check faults early-top early-eco
+  ci-place early-part floorplan-check faults early-top early-eco early-spare
 ci_benches = bench-top-eco bench-part-eco bench-part bench
 ci_steps = $(ci_lane) $(ci_benches)
 
@@ -83,7 +83,7 @@ ci_jobs = $(if $(ci_weight_$(1)),$(call ci_bench_jobs,$(1)),$(CI_FLOW_CORES))
 # Steps that others need. The makes of the other steps take them as done, so
 # that build/eco/src and the placed partition are written once.
 ci_shared = eco-src ci-place
-ci/model-test-eco ci/eco-proof ci/eco-proof-fault ci/early-eco ci/bench-top-eco ci/bench-part-eco: ci/eco-src
+ci/model-test-eco ci/eco-proof ci/eco-proof-fault ci/early-eco ci/early-spare ci/bench-top-eco ci/bench-part-eco: ci/eco-src
 ci/early-part ci/floorplan-check ci/faults ci/early-top: ci/ci-place
 
 ci_previous = ci-start
