@@ -406,7 +406,10 @@ S2 below are this reading's own and not those of the first table.
      - About 10 full islands over the top band, and a reduced island (BUF4,
        two inverters, NAND2, MUX2 and a tie, 58 um2) beside each group of
        port buffers and the repeaters of each channel, about 16, for about
-       1.4% in all. Each region has a distance limit of its own.
+       1.4% in all. Each region has a distance limit of its own. The
+       top's groups are within 92 um of their islands, but the top band's
+       largest distance is 209 to 231 um against 200 um, which stays open
+       (``signoff/pending``).
      - ``make spare-field`` at the top, region by region
    * - S2
      - The clock tree's leaves are built with up to 8 sinks
@@ -512,7 +515,11 @@ The reading did not trace these cases. What covers each of them now:
   until release 1.3, whose sign-off times the fix.
 
 Free loads that the spare stage counted on the routed release 1.1
-databases:
+databases (``build/spare/flow/*/reports/6_spare_fanouts.txt``). The
+partition's leaves are 276 with 8 sinks and 120 with 1 to 7, its reset nets
+68 with 8 and 86 with 3 to 7, and its ``scan_en`` nets 414 with 8 and only 2
+with 7, so most islands record the same two ``scan_en`` nets. The top has
+the same pattern (167 ``scan_en`` nets with 8 and 4 with 7):
 
 .. list-table::
    :header-rows: 1
@@ -524,17 +531,17 @@ databases:
      - farthest recorded clock, reset and ``scan_en`` load (um)
      - most sinks on a recorded load
    * - ``tone_partition``
-     - |FIG:partition clock leaves with a free load| of
-       |FIG:partition clock leaves|
-     - |FIG:partition islands with a reserved BUF4| of
-       |FIG:partition full islands|
-     - |FIG:partition farthest clock load|,
-       |FIG:partition farthest reset load|,
-       |FIG:partition farthest scan_en load|
-     - |FIG:partition most sinks on a recorded load|
+     - 120 of
+       396
+     - 1 of
+       32
+     - 113,
+       1,019,
+       991
+     - 7
    * - ``symbol_aligner``
-     - |FIG:top clock leaves with a free load| of |FIG:top clock leaves|
-     - |FIG:top islands with a reserved BUF4| of |FIG:top full islands|
-     - |FIG:top farthest clock load|, |FIG:top farthest reset load|,
-       |FIG:top farthest scan_en load|
-     - |FIG:top most sinks on a recorded load|
+     - 52 of 192
+     - 5 of 10
+     - 224 (of the island's own clock), 578,
+       734
+     - 7

@@ -276,18 +276,25 @@ Partition
 ~~~~~~~~~
 
 The plan put 27 full islands on a grid of 9 columns by 3 rows over the logic
-band, which is 1,689.6 um wide and 552.46 um tall. The column pitch is then
-187.7 um and the row pitch 184.2 um, so no cell of the band is farther than
-93.9 + 92.1 = 186 um (Manhattan) from the centre of its nearest island,
-against a limit of 200 um. The chain-hop registers and lockup latches in the
-pin gaps (core x 800 to 890 um at both edges) would have been about 256 um
-from the nearest island of that grid, so the gaps need spares of their own.
+band, which is 1,689.6 um wide and 532.46 um tall between the SRAM
+keep-outs. The column pitch is then 187.7 um and the row pitch 177.5 um, so
+no cell of the band is farther than 93.9 + 88.7 = 183 um (Manhattan) from
+the centre of its nearest island, against a limit of 200 um. The chain-hop
+registers and lockup latches in the pin gaps (core x 805 to 894 um at both
+edges) would be about 256 um from the nearest island of that grid, so the
+gaps need islands of their own.
 
-The routed partition has |FIG:partition band islands| full islands in three
-rows over the band and one more in each pin gap (regions ``band_north_gap``
-and ``band_south_gap``), |FIG:partition full islands| in all. Each island
-takes filler sites near the point that it serves, and the limit of 200 um
-counts the cells in the gaps as cells of the band.
+A full island is anchored on its flip-flop, which needs a run of 37 free
+sites (16.8 um and a site each side). The routed release has only about 900
+such runs among 18,840 runs of fill, so an island lands up to 130 um from
+its grid point (``flow/scripts/eco/spare_sites.py`` picks, of the runs in
+reach, the one that keeps the cells around the grid point closest to an
+island). On the 9 by 3 grid this left 201 to 206 um. The built field
+therefore has 10 columns by 3 rows over the band (column pitch 168.96 um,
+173 um at the grid points) and one island in each pin gap (regions
+``band_north_gap`` and ``band_south_gap``), 32 full islands in all. The
+largest distance from any cell of the partition, the cells in the gaps
+included, to the nearest spare of each type is 189.1 um.
 
 On the plan's grid, removing one north or south island leaves part of the
 band's edge beside it more than 230 um from the nearest island, while
@@ -308,8 +315,19 @@ reduced island (``r00`` and on) beside it:
 * each group of tone port buffers in the west and east strips
 * the repeaters in the channels and in the east and south strips
 
-The routed top has |FIG:top full islands| full and |FIG:top reduced islands|
-reduced islands.
+The routed top has 10 full and 16 reduced islands. The full islands' sites
+come from a minimax search over the band's cells, which puts every band cell
+within 194 um of a site. The flip-flops then need runs of free sites, of
+which the band has about 400, and the other cells of an island spread up to
+41 um around its flip-flop in the crowded band, so the band's largest
+distance is 209.2 um to the nearest flip-flop and 230.8 um to the nearest
+tie cell, against 200 um. An eleventh full island did not help (208.5 um in
+a trial) and would pass the 1.5% budget, so the miss stays open. A group is
+a set of at least 20 cells outside the band linked by steps of at most
+60 um. There are 12 (1,331 cells), and every one of their cells is within
+92.2 um of a reduced island. The other 101 cells outside the band (lone
+repeaters of long wires, clock trunk buffers) are in no group and are only
+reported.
 
 Budget and distances
 ~~~~~~~~~~~~~~~~~~~~
@@ -317,18 +335,32 @@ Budget and distances
 The spares of a level may take about 1% of its own standard-cell area
 (SRAMs and partitions aside), and at most 1.5%. The planned counts give:
 
-=============== ============ ===================================== ========== =============================== ================================
-level           own area     planned spares                        planned    measured spares                 measured share
-=============== ============ ===================================== ========== =============================== ================================
-tone_partition  509,275 um2  27 full, 4,605 um2                    0.90%      |FIG:partition spare area|      |FIG:partition spare share|
-symbol_aligner  186,000 um2  10 full and 16 reduced, 2,634 um2     1.42%      |FIG:top spare area|            |FIG:top spare share|
-=============== ============ ===================================== ========== =============================== ================================
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - own area
+     - planned spares
+     - planned share
+     - spares, release 1.2
+     - share
+   * - ``tone_partition``
+     - 509,275 um2
+     - 27 full, 4,605 um2
+     - 0.90%
+     - 32 full, 5,472 um2
+     - 1.07%
+   * - ``symbol_aligner``
+     - 185,927 um2
+     - 10 full and 16 reduced, 2,634 um2
+     - 1.42%
+     - 10 full, 16 reduced and 5 reserved clock buffers, 2,707 um2
+     - 1.46%
 
 The core less the SRAMs is 962,096 um2 in the partition, so the planned
-4,605 um2 of spares raise its utilization by 0.48 points, from 52.9% to
-about 53.4%. The routed release 1.2 partition is at
-|FIG:partition utilization with spares| with spares and
-|FIG:partition utilization without spares| without.
+4,605 um2 of spares would raise its utilization by 0.48 points, from 52.9% to
+about 53.4%. With the 32 islands built, the routed release 1.2 partition is
+at 53.5% with spares and 52.9% without (``make floorplan-final``).
 
 Each region is held to its own distance, from every standard cell in it to
 the nearest spare of each type:
@@ -336,7 +368,8 @@ the nearest spare of each type:
 =============== ==================================== ========== ==================================
 level           region                               limit      largest, release 1.2
 =============== ==================================== ========== ==================================
-tone_partition  logic band, pin gaps included        200 um     |FIG:partition band distance|
-symbol_aligner  top band                             200 um     |FIG:top band distance|
-symbol_aligner  port buffer and repeater groups      100 um     |FIG:top group distance|
+tone_partition  logic band, pin gaps included        200 um     189.1 um
+symbol_aligner  top band                             200 um     230.8 um, open
+symbol_aligner  top band, flip-flop alone            200 um     209.2 um, open
+symbol_aligner  port buffer and repeater groups      100 um     92.2 um
 =============== ==================================== ========== ==================================
