@@ -296,12 +296,11 @@ therefore has 10 columns by 3 rows over the band (column pitch 168.96 um,
 largest distance from any cell of the partition, the cells in the gaps
 included, to the nearest spare of each type is 189.1 um.
 
-On the plan's grid, removing one north or south island leaves part of the
-band's edge beside it more than 230 um from the nearest island, while
-removing an inner island of the middle row leaves the largest distance at
-about 186 um, because the islands above and below it are one row pitch
-away. The planted fault of the spare-field check therefore removes a north
-or south island.
+An island of the middle row has islands one row pitch above and below it, so
+removing it changes the largest distance little (about 186 um on the plan's
+grid, by calculation). The planted fault of the spare-field check therefore
+removes the outer island farthest from the middle column, the south-west
+island ``p00``, which leaves 329.6 um (``make spare-field-fault``).
 
 Top
 ~~~

@@ -9,6 +9,7 @@ SPARE_RELEASE_TOP = $(ECO1_TOP)
 SPARE_PART = $(SPARE_FLOW)/tone_partition/results
 SPARE_TOP = $(SPARE_FLOW)/symbol_aligner/results
 SPARE_SITES = $(CURDIR)/flow/scripts/eco/spare_sites.py
+SPARE_SPLIT = $(CURDIR)/flow/scripts/eco/spef_split_nets.py
 spare_orfs = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(SPARE_FLOW)/$(1) \
@@ -26,6 +27,18 @@ SPARE_RELEASE_FILES = 1_2_yosys.v 6_final.sdc 6_1_fill.sdc scan_chains.txt
 
 .PHONY: spare spare-part spare-views-part spare-top spare-image
 
+# The router can end the wire of one tie input on another input pin of the
+# same cell, and the extractor then leaves that wire apart from its net,
+# which sign-off reads as partly unrouted. Each level's tie nets are
+# extracted in a session of their own, and a net in pieces is routed again,
+# up to three times.
+spare_settle = for round in 1 2 3 4; do \
+	  $(call spare_orfs_script,$(1),eco/spare_extract,$$round) SPARE_SPLIT_SCRIPT=$(SPARE_SPLIT) $(2) || exit 1; \
+	  if [ ! -s $(SPARE_FLOW)/$(1)/results/spare_split.txt ]; then break; fi; \
+	  if [ $$round = 4 ]; then echo "SPARE: tie nets still in pieces after three rounds"; exit 1; fi; \
+	  $(call spare_orfs_script,$(1),eco/spare_reroute,$$round) $(2) || exit 1; \
+	done
+
 spare: spare-part spare-views-part spare-top
 
 spare-part:
@@ -35,6 +48,7 @@ spare-part:
 	cp $(SPARE_RELEASE_PART)/6_final.odb $(SPARE_PART)/6_0_release.odb
 	cp $(SPARE_RELEASE_PART)/6_final.sdc $(SPARE_PART)/6_0_release.sdc
 	$(call spare_orfs_script,tone_partition,eco/spare_cells,6_1_fill) SPARE_SITES_SCRIPT=$(SPARE_SITES)
+	$(call spare_settle,tone_partition)
 	$(call spare_orfs,tone_partition) do-6_report do-gds
 
 spare-views-part:
@@ -56,6 +70,7 @@ spare-top:
 	cp $(SPARE_RELEASE_TOP)/6_final.sdc $(SPARE_TOP)/6_0_release.sdc
 	$(call spare_orfs_script,symbol_aligner,eco/spare_cells,6_1_fill) SPARE_SITES_SCRIPT=$(SPARE_SITES) \
 	  $(spare_top_views)
+	$(call spare_settle,symbol_aligner,$(spare_top_views))
 	$(call spare_orfs,symbol_aligner) do-6_report do-gds $(spare_top_views)
 
 # SIGN-OFF OF RELEASE 1.2

@@ -513,35 +513,6 @@ if {[check_antennas]} {
   error "SPARE: antenna violations remain after three rounds"
 }
 
-# EXTRACTION
-# The router can end the wire of one tie input on another input pin of the
-# same cell. The extractor then leaves that wire apart from the net, and
-# sign-off reads the net as partly unrouted. Such a net is routed again until
-# extraction joins every pin.
-define_process_corner -ext_model_index 0 X
-set split_script [file dirname $::env(SPARE_SITES_SCRIPT)]/spef_split_nets.py
-for {set round 0} {1} {incr round} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $results/6_spare_check.spef
-  set split [exec python3 $split_script $results/6_spare_check.spef --prefix spare_]
-  if {$split eq ""} {
-    break
-  }
-  if {$round == 3} {
-    error "SPARE: extraction leaves [join $split] in pieces after three rounds"
-  }
-  puts "SPARE: extraction leaves [join $split] in pieces, routing again"
-  global_route -start_incremental
-  foreach name $split {
-    odb::dbWire_destroy [[$block findNet $name] getWire]
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $reports/6_spare_drc.rpt -verbose 1
-  if {[check_antennas]} {
-    error "SPARE: antenna violations after routing [join $split] again"
-  }
-}
-
 # FILL
 filler_placement $::env(FILL_CELLS)
 global_connect
