@@ -63,3 +63,19 @@ tone_partition_eco,setup_slack_ns,0.050939
 tone_partition_eco,synth_cells,33398
 tone_partition_eco,timed_endpoints,19909
 tone_partition_eco,wire_length_um,1.52141e+06
+tone_partition_spare,bench_latency_cycles,12
+tone_partition_spare,bench_latency_spread_cycles,0
+tone_partition_spare,bench_symbol_cycles,32768
+tone_partition_spare,cell_area_um2,514747
+tone_partition_spare,core_area_um2,1.33482e+06
+tone_partition_spare,die_area_um2,1.35525e+06
+tone_partition_spare,excepted_endpoints,1852
+tone_partition_spare,exceptions,7
+tone_partition_spare,hold_slack_ns,0.058544
+tone_partition_spare,max_delays_ns,28.5383
+tone_partition_spare,period_ns,7.0765
+tone_partition_spare,power_mw,53.0598
+tone_partition_spare,setup_slack_ns,0.0506
+tone_partition_spare,synth_cells,33398
+tone_partition_spare,timed_endpoints,19909
+tone_partition_spare,wire_length_um,1.52386e+06
