@@ -31,6 +31,22 @@ symbol_aligner_eco,setup_slack_ns,0.285515
 symbol_aligner_eco,synth_cells,8296
 symbol_aligner_eco,timed_endpoints,9729
 symbol_aligner_eco,wire_length_um,807413
+symbol_aligner_spare,bench_latency_cycles,12
+symbol_aligner_spare,bench_latency_spread_cycles,0
+symbol_aligner_spare,bench_symbol_cycles,32768
+symbol_aligner_spare,cell_area_um2,188634
+symbol_aligner_spare,core_area_um2,6.47999e+06
+symbol_aligner_spare,die_area_um2,6.52836e+06
+symbol_aligner_spare,excepted_endpoints,1370
+symbol_aligner_spare,exceptions,35
+symbol_aligner_spare,hold_slack_ns,0.103204
+symbol_aligner_spare,max_delays_ns,57.0765
+symbol_aligner_spare,period_ns,7.0765
+symbol_aligner_spare,power_mw,228.142
+symbol_aligner_spare,setup_slack_ns,0.289345
+symbol_aligner_spare,synth_cells,8296
+symbol_aligner_spare,timed_endpoints,9729
+symbol_aligner_spare,wire_length_um,808525
 tone_partition,bench_latency_cycles,12
 tone_partition,bench_latency_spread_cycles,0
 tone_partition,bench_symbol_cycles,32768
