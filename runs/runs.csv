@@ -68,3 +68,7 @@ e6,tone_partition,sign-off,eco 1,0.051,0.00,0.058,0,0,509275,,,,eco_1_short_gap.
 te2,symbol_aligner,sign-off,eco 1,0.286,0.00,0.103,0,0,185927,,,,eco_1_short_gap.rst
 e7,tone_partition,sign-off,eco 1,0.051,0.00,0.058,0,0,509275,52.9,,,eco_1_short_gap.rst
 te3,symbol_aligner,sign-off,eco 1,0.286,0.00,0.103,0,0,185927,,,,eco_1_short_gap.rst
+s4,tone_partition,sign-off,eco 1,0.051,0.00,0.059,0,0,514747,53.5,,,release_1_2_spares.rst
+s5,tone_partition,sign-off,eco 1,0.051,0.00,0.059,0,30513,514747,53.5,,,release_1_2_spares.rst
+s6,tone_partition,sign-off,eco 1,0.051,0.00,0.059,0,0,514747,53.5,,,release_1_2_spares.rst
+ts6,symbol_aligner,sign-off,eco 1,0.289,0.00,0.103,0,0,188634,,,,release_1_2_spares.rst
