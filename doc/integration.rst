@@ -58,8 +58,9 @@ cells at both levels, placed by a scripted stage in the routed release 1.1
 layouts, so that a logic fault found after tape-out can be fixed on metal
 alone (section Metal-only fixes). It changes no RTL, constraint or release
 cell. The figures of this section come from the run at commit
-|FIG:release 1.2 run commit|, which ended in
-|FIG:release 1.2 sign-off outcome of both levels|. For chip integration it
+``0add466``, a clean ``make signoff`` that ended in SIGNOFF PASS for both
+release 1.2 configurations, with the top band's spare distance open
+(README). For chip integration it
 changes this:
 
 * Behaviour. None. Every spare input is tied low, so every spare output is
@@ -67,18 +68,18 @@ changes this:
   tied. The block behaves at its ports exactly as release 1.1.
 * Layout. The pins, outline, supplies and clock tree of both levels are
   release 1.1's, and so is the placement of every release cell. The
-  partition gained |FIG:partition spare cells| spare cells in
-  |FIG:partition full islands| islands, and the top
-  |FIG:top spare cells| in |FIG:top full islands| full and
-  |FIG:top reduced islands| reduced islands, all in sites that filler cells
-  held. Sign-off counts |FIG:partition nets rerouted| nets rerouted in the
-  partition and |FIG:top nets rerouted| at the top. The floorplan notes,
+  partition gained 385 spare cells in
+  32 full islands, and the top
+  221 in 10 full and
+  16 reduced islands, all in sites that filler cells
+  held. Sign-off counts 157 nets rerouted in the
+  partition and 62 at the top. The floorplan notes,
   section Spare cells, give the field.
 * Timing. The views of both levels are new. Setup and hold slack are
-  |FIG:partition setup and hold slack, release 1.2| in the partition and
-  |FIG:top setup and hold slack, release 1.2| at the top.
+  +0.0506 ns (setup, slow) and +0.0585 ns (hold, fast) in the partition and
+  +0.289 ns and +0.103 ns at the top.
 * Power. The spares draw leakage only. The workload power is
-  |FIG:top workload power, release 1.2| at the top.
+  228.14 mW, as in release 1.1 (228.14 mW), and 53.06 mW in the partition at the top.
 * Hand-off. ``make handoff`` writes release 1.2's views to
   ``build/handoff/release_1_2`` beside those of releases 1.0 and 1.1, with
   a manifest of their own and a spare list for each level
@@ -735,7 +736,13 @@ place of the leaf buffer. The partition has +0.051 ns of setup slack at the
 slow corner and +0.057 ns of hold slack at the fast corner, so a fix must
 state the skew that it adds on every path through the new flip-flop and
 through the other sinks of its leaf, and time both at the slow and fast
-corners. The measured spreads are:
+corners. The spreads of ``clk_core`` arrival measured on release 1.2
+(``make leaf-spread TIMING_FLOW=build/spare/flow``, on run s6 of the
+development build, whose databases equal the clean run's) are below. The
+leaves with fewer than 8 loads give the same or smaller figures. A spare
+flip-flop on a recorded leaf thus sees its leaf's arrival within about
+10 ps, while the registers that it talks to may sit on other leaves, up to
+the level's spread away.
 
 .. list-table::
    :header-rows: 1
@@ -747,20 +754,20 @@ corners. The measured spreads are:
      - insertion spread over all leaves (ns)
    * - ``tone_partition``
      - slow
-     - |FIG:partition leaf spread, slow|
-     - |FIG:partition spread over leaves, slow|
+     - 0.010
+     - 0.227
    * - ``tone_partition``
      - fast
-     - |FIG:partition leaf spread, fast|
-     - |FIG:partition spread over leaves, fast|
+     - 0.010
+     - 0.113
    * - ``symbol_aligner``
      - slow
-     - |FIG:top leaf spread, slow|
-     - |FIG:top spread over leaves, slow|
+     - 0.003
+     - 0.146
    * - ``symbol_aligner``
      - fast
-     - |FIG:top leaf spread, fast|
-     - |FIG:top spread over leaves, fast|
+     - 0.003
+     - 0.072
 
 A used spare flip-flop must also join a scan chain or be accounted for by
 the scan check. The check takes a flip-flop as an unused spare only while its

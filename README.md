@@ -58,6 +58,56 @@ The ECO'd partition, with the ECO's two cells in red in the east half of the
 logic band, near its north row of SRAMs (`make eco1-image`, from the clean
 run's database).
 
+**Release 1.2 (spare cells for metal-only ECOs) is built on release 1.1
+and passes sign-off at both levels; one own check is open.** Release 1.2
+adds a field of spare cells to the routed release 1.1 layouts of both
+levels, so that a logic fault found after tape-out can be fixed on metal
+alone, and changes no RTL, constraint or release cell (`runs/release_1_2_spares.rst`,
+floorplan notes, section Spare cells, and integration notes, section
+Metal-only fixes). The partition has 32 full islands (a flip-flop, two
+inverters, NAND2, NOR2, NAND3, AOI21, OAI21, MUX2, XNOR2, BUF4 and a tie
+each) on a 10 by 3 grid over its logic band and in its two pin gaps, and the
+top 10 full islands over its band and 16 reduced ones beside its port
+buffers and channel repeaters. Every spare input is tied low. The spare-field
+check (`make spare-field`) passes in the partition (every cell within
+189.1 um of each spare type) and for the top's port-buffer and repeater
+groups (92.2 um), and fails in the top band, where the largest distance is
+209.2 um to a flip-flop and 230.8 um to a tie cell against 200 um; that miss
+is listed in `signoff/pending`. One clean `make signoff` from a fresh clone of `dc347e6` with an empty
+`build/` rebuilt and signed off releases 1.0 and 1.1 and then built release
+1.2 (11,835 s on 8 threads, beside other runs). Its clone was brought
+forward twice while it ran, each time before the step that reads the
+change: to `7d4bbcd` (the stage's extraction in a session of its own) before
+its release 1.2 stage, and to `0add466` (the record rows of the release 1.2
+configurations, from the `--record` runs on the same databases of the
+development build) before its release 1.2 sign-off runs. It ended in
+**SIGNOFF PASS** for `tone_partition`, `symbol_aligner`, `tone_partition_eco`,
+`symbol_aligner_eco`, `tone_partition_spare` (32 checks passed) and
+`symbol_aligner_spare` (33 passed), with every own check passing except the
+spare-field check at the top, so `make signoff` exits non-zero on that one
+listed item; `make handoff` and `make handoff-check` then passed for all
+three releases. The release 1.2 figures below come from that run, and
+`runs/release_1_2_spares.rst` records how the stage got there. Release 1.2
+is `0add466` and that run; it carries no tag.
+
+| release 1.2 figure | release 1.1 | release 1.2 | source |
+|---|---|---|---|
+| cells added, removed, resized, moved in the partition | 2, 0, 0, 0 | 385, 0, 0, 0 (goal at most 440) | sign-off `frozen` |
+| nets rerouted in the partition | 23 | 157 (goal at most 600) | sign-off `frozen` |
+| cells added and nets rerouted at the top | 0 and 0 | 221 (goal at most 250) and 62 (goal at most 450) | sign-off `frozen` |
+| spare area, partition and top | | 5,472 um2 (1.07%) and 2,707 um2 (1.46%), at most 1.5% | `make spare-field` |
+| largest distance to each spare type: partition, top band, top groups | | 189.1 um, 230.8 um (open), 92.2 um; limits 200, 200 and 100 um | `make spare-field` |
+| partition utilization | 52.9% | 53.5% with spares, 52.9% without | `make floorplan-final` |
+| partition setup, slow, both modes | +0.0509 ns | +0.0506 ns | sign-off |
+| partition hold, fast, both modes | +0.0578 ns | +0.0585 ns | sign-off |
+| top setup, slow, func | +0.286 ns | +0.289 ns | sign-off |
+| top hold, fast | +0.103 ns | +0.103 ns | sign-off |
+| power, workload, partition and block | 53.06 and 228.14 mW | 53.06 mW and 228.14 mW | sign-off |
+
+<img src="doc/images/tone_partition_spares.png" width="480" alt="release 1.2 partition, spare islands in red">
+
+The release 1.2 partition with its 32 spare islands in red (`make spare-image`).
+
 | target | limit | measured | source |
 |---|---|---|---|
 | latency, input to output register | at most 13 cycles | 12 | bench `test=workload` |
@@ -129,6 +179,25 @@ Closed:
   changes no reachable state (`make eco-proof`); release 1.1's hand-off
   views; the review cases E1 to E6 (`doc/design_review.rst`); the interface
   specification's section Short gap.
+- Release 1.2's spare field (`runs/release_1_2_spares.rst`): the spare
+  stage on the routed release 1.1 databases of both levels (`make spare`),
+  which lays the islands out by query, anchors each on a run of free sites,
+  ties every input low, routes the tie nets incrementally, extracts them and
+  routes a net again where extraction leaves it in pieces, repairs antennas
+  and refills; the release 1.2 sign-off configurations
+  `signoff/*_spare.toml` with frozen tables against release 1.1 and goals on
+  cells added and nets rerouted; every own check on the release 1.2 block
+  (`make spare-checks`), with the scan check taking a flip-flop as an unused
+  spare only when its clock is on a tie net and its output unloaded
+  (`make spare-scan-faults` shows a used spare and an unchained functional
+  flip-flop failing it); the spare-field check (`make spare-field`) and its
+  planted fault, a partition copy without a south-row island
+  (`make spare-field-fault`); the spare list of each level in the hand-off
+  (`build/handoff/release_1_2`); the clock leaf spreads (`make leaf-spread`);
+  the review cases S1, S2 and M1 to M6 (`doc/design_review.rst`). Each full
+  island records the nearest free clock leaf of every clock, and each clock
+  has a full island within 20 um of one of its free leaves (`clk_core` t04,
+  `clk_ring` t05, `clk_afe` t08).
 - The unread-SRAM fault of the offset check is in `tests/faults/`
   (`unread_sram.tcl`, run by `make faults-layout`).
 - The project's own checks, each seen to fail on a planted fault
@@ -138,6 +207,20 @@ Closed:
   check, and the four-state simulation.
 
 Open:
+- Release 1.2, top band: the largest distance from a band cell to the
+  nearest spare of each full-island type is 209.2 um (flip-flop) to
+  230.8 um (tie cell) against the plan's 200 um, after three attempts
+  (`signoff/pending`, `runs/release_1_2_spares.rst`). A flip-flop needs a
+  run of 37 free sites, of which the routed top band has about 400, and an
+  eleventh full island would pass the top's 1.5% budget.
+- Release 1.2, free loads: the partition's reset and `scan_en` nets are
+  nearly all at 8 loads (414 of 416 `scan_en` nets), so most islands
+  record the same few nets, up to 1,019 um (reset) and 991 um (`scan_en`)
+  away, and islands that record one net share its free pins. A fix that
+  uses several spare flip-flops must count them again (integration notes,
+  section Metal-only fixes). Antennas and hold of release 1.3's new wires,
+  metal fill and the slack of paths that a spare 200 um away would serve
+  are left to release 1.3's own sign-off.
 - Weak points of the ECO's bench: after each gap only group 127 of every
   line is read back over the ring and compared with the model, not every C
   and ESUM entry. Reading all 8,192 entries over the ring takes about 7 s of
@@ -145,10 +228,6 @@ Open:
   banks kept by a `bind` on the macros are refused by sign-off's design
   check as a bench that reaches inside the design. The terms formed around
   a `WINDOW` write are read back rather than predicted.
-- CI (`make ci`) took 1,322 s (22 minutes) at `a87d6e9`, measured beside a
-  clean `make signoff`, against the 20 minutes aimed at. The ECO's bench, coverage,
-  mutants and planted fault at both levels take about 10 of them. CI was not
-  timed on an idle machine.
 - The partition is 38% above its cell estimate. The excess is in the
   datapath shared by all lines, so `LINES` = 6 would save only about 3% and
   the block would carry 24 lines instead of 32. `LINES` stays at 8
@@ -174,11 +253,11 @@ NumPy and pytest. Only the IHP SG13G2 kit is used.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: installs pytest, then `make ci` |
-| `make ci` | model checks of release 1.0 and of the patched model, sign-off lock, design, bench, coverage and mutants at both levels for release 1.0 and for the ECO (with its planted fault), the short-gap proof and its fault run, the four-state simulation, the partition through placement with its checks, `signoff --early` on both levels and on the ECO's partition netlist, the floorplan check and the planted faults that need only the placed partition; 1,322 s (22 minutes) at `a87d6e9` from a clean clone with an empty HOME, on a machine that also ran a clean `make signoff` with 8 sign-off jobs, so over the 20 minutes aimed at |
+| `bash .ci/run` | the test command: installs pytest (and GNU time where it is missing), then `make -j ci` |
+| `make -j ci` | model checks of release 1.0 and of the patched model, sign-off lock, design, bench, coverage and mutants at both levels for release 1.0 and for the ECO (with its planted fault), the short-gap proof and its fault run, the four-state simulation, the partition through placement with its checks, `signoff --early` on both levels, on the ECO's partition netlist and with release 1.2's partition configuration, the floorplan check and the planted faults that need only the placed partition. The four bench runs go side by side with the other steps, each step's log in `build/ci/`, and a table of verdicts and times ends the run. 560 s (9.3 minutes) at `90fab4e` from a clean clone with an empty HOME, on this 15-core machine while a clean `make signoff` ran its release 1.2 sign-off beside it |
 | `make final-part`, `make final-top` | each level to GDS with its ECO (the top builds the partition and its views first) |
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each level, every own check, then ECO 1 with its two sign-off runs and the own checks on the ECO'd block; 7,772 s (130 minutes) on 8 threads in the clean run at `234ab83`, on a shared machine, outside CI |
-| `make handoff`, `make handoff-check` | the hand-off views of release 1.0 in `build/handoff/` and of release 1.1 in `build/handoff/release_1_1/`, each with its manifest, and their read-back |
+| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on each level, every own check, then ECO 1 with its two sign-off runs and the own checks on the ECO'd block, then release 1.2's spare stage with its two sign-off runs and the own checks on the release 1.2 block; 11,835 s (197 minutes) on 8 threads in the clean run of release 1.2, on a machine shared with other runs, outside CI |
+| `make handoff`, `make handoff-check` | the hand-off views of release 1.0 in `build/handoff/`, of release 1.1 in `build/handoff/release_1_1/` and of release 1.2 in `build/handoff/release_1_2/` (with a spare list for each level), each with its manifest, and their read-back |
 | `make scan-shift`, `make timing-checks`, `make ir-checks`, `make floorplan-final`, `make faults-layout` | the own checks on the routed levels |
 | `make scan-timing-part STAGE=6_final`, `make scan-timing-top STAGE=6_final` | shift-mode timing of `scan_en`, the lockup latches and the hops between segments |
 | `make cases` | regenerates `tests/cases/` from the model |
@@ -186,6 +265,11 @@ NumPy and pytest. Only the IHP SG13G2 kit is used.
 | `make signoff-part-eco`, `make signoff-top-eco`, `make eco-checks` | the ECO's sign-off at each level and the own checks on the ECO'd block |
 | `make eco-proof`, `make eco-proof-fault` | the proof that the tag compare of `write_tail` changes no reachable state of the patched RTL (a hand-made mutant that drops it survives every bench run), and its failure on release 1.0's RTL |
 | `make eco1-image` | the ECO'd partition's picture with the ECO's cells in red |
+| `make spare` | release 1.2: the spare stage on the routed release 1.1 partition, its views, and the stage on the routed release 1.1 top with the new partition merged |
+| `make signoff-part-spare`, `make signoff-top-spare`, `make spare-checks` | release 1.2's sign-off at each level and the own checks on the release 1.2 block, the spare-field check and the scan faults included |
+| `make spare-field`, `make spare-field-fault`, `make spare-scan-faults` | the spare field against the plan (count, area, tie-off, outputs, distances, free loads) and the planted faults of the spare-field and scan checks |
+| `make leaf-spread TIMING_FLOW=build/spare/flow` | clock arrival spread inside each leaf and over each level's flip-flops, a report for metal-only fixes |
+| `make spare-image` | both levels' pictures with the spare islands in red |
 
 `build/` holds every result and may be a link to a cache folder. A stage is
 run again when the content of the scripts and settings that it reads
