@@ -73,7 +73,9 @@ check (`make spare-field`) passes in the partition (every cell within
 189.1 um of each spare type) and for the top's port-buffer and repeater
 groups (92.2 um), and fails in the top band, where the largest distance is
 209.2 um to a flip-flop and 230.8 um to a tie cell against 200 um; that miss
-is listed in `signoff/pending`. One clean `make signoff` from a fresh clone of `dc347e6` with an empty
+is listed in `signoff/pending`.
+
+One clean `make signoff` from a fresh clone of `dc347e6` with an empty
 `build/` rebuilt and signed off releases 1.0 and 1.1 and then built release
 1.2 (11,835 s on 8 threads, beside other runs). Its clone was brought
 forward twice while it ran, each time before the step that reads the
