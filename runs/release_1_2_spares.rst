@@ -152,7 +152,8 @@ release 1.1 figures are those of the clean run at ``234ab83``.
 The clean ``make signoff`` (README) built the same release 1.2: its spare
 records and final netlists equal s6's, and its two release 1.2 sign-off runs
 gave SIGNOFF PASS with the same figures (32 and 33 checks passed, record
-included). The own checks on release 1.2 (``make spare-checks``) gave scan shift
+included). ``signoff run --release`` then passed on both configurations on
+that build. The own checks on release 1.2 (``make spare-checks``) gave scan shift
 through every chain at both levels, flat timing (func setup +0.058 ns, fast
 hold +0.059 ns), skew and insertion as in release 1.1, and the spare-field
 check as in the floorplan notes: the partition passes (189.1 um), the top's

@@ -88,7 +88,8 @@ development build) before its release 1.2 sign-off runs. It ended in
 `symbol_aligner_spare` (33 passed), with every own check passing except the
 spare-field check at the top, so `make signoff` exits non-zero on that one
 listed item; `make handoff` and `make handoff-check` then passed for all
-three releases. The release 1.2 figures below come from that run, and
+three releases, and `signoff run --release` passed on both release 1.2
+configurations on that run's build. The release 1.2 figures below come from that run, and
 `runs/release_1_2_spares.rst` records how the stage got there. Release 1.2
 is `0add466` and that run; it carries no tag.
 
