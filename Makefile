@@ -214,3 +214,4 @@ include mk/eco_checks.mk
 include mk/spare.mk
 include mk/spare_field.mk
 include mk/spare_checks.mk
+include mk/metal_src.mk

@@ -520,7 +520,8 @@ Addresses are ``dn_addr`` values.
    * - 0x004
      - ``STATUS``
      - R, W1C
-     - [0] ``init_done`` (R), [1] ``seq_error`` (sticky, write 1 to clear)
+     - [0] ``init_done`` (R), [1] ``seq_error`` (sticky, write 1 to clear),
+       [2] ``coef_updated`` (sticky, write 1 to clear, release 1.3)
    * - 0x005
      - ``PILOT_FRESH``
      - R
@@ -559,6 +560,36 @@ Addresses are ``dn_addr`` values.
      - ``{sum_re, sum_im}``, bank access
 
 Unmapped addresses read 0. Addresses with l of ``LINES`` or more are unmapped.
+
+Correction-update flag
+^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.3 adds ``STATUS.coef_updated`` (bit 2), so that software can tell
+whether a read of many ``C`` entries straddled an update. The bit is set:
+
+* at the edge at which a correction write of the updater lands, which is edge
+  k + 19 for a tone captured at edge k. A write that a short gap or a break
+  drops sets nothing.
+* at every edge while init runs, so the first access after a core reset
+  reads it set.
+
+A write of 1 to bit 2 of ``STATUS`` clears it at the edge after the request
+is taken. When the clear and a landing correction write fall on the same
+edge, the bit is set. Reset holds it at 0. Chain and broadcast writes of
+``C`` and every ``ESUM`` write leave it as it is. The bit is read only at
+bit 2 of this partition's own ``STATUS``, and answers of other partitions
+that pass through on the chain keep their own bit 2.
+
+Software reads a consistent set of corrections with this sequence:
+
+1. Write ``0x4`` to ``STATUS``.
+2. Read the ``C`` entries.
+3. Read ``STATUS``. If bit 2 is set, an update landed during the reads, so
+   the sequence is repeated.
+
+Release 1.2 parts (and releases 1.0 and 1.1) read bit 2 as 0. For them the
+integration notes give the workaround, which reads the top's ``SYNCS``
+before and after the entry reads and repeats them when it has changed.
 
 Bank layout
 ~~~~~~~~~~~

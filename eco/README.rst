@@ -96,3 +96,118 @@ release 1.0, and the three runs must then fail::
     patch -p1 < tests/faults/eco_release_rtl.patch
     signoff run signoff/symbol_aligner_eco.toml --only design,bench --out build/signoff/eco-fault
     make eco-src
+
+Release 1.3: correction-update flag
+===================================
+
+Software reads the corrections over the ring while the sign-LMS updater may
+be writing them, so a read of many entries can mix two windows. Release 1.3
+adds ``STATUS.coef_updated`` (bit 2) to every partition, as the interface
+specification, section Partition registers, describes. The bit is set when
+an updater correction write lands and in every cycle of init, and software
+clears it by writing 1 to bit 2. The layout change is made on the metal
+masks of release 1.2, so the RTL change is kept to one flip-flop and its
+decode.
+
+Change
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - file
+     - change
+   * - ``rtl/part/part_regs.sv``
+     - flip-flop ``coef_updated``, set by ``coef_write`` or ``~init_done``
+       and cleared by a ``STATUS`` write with bit 2, where the set wins;
+       read at bit 2 of 0x004
+   * - ``rtl/part/tone_partition.sv``
+     - connects ``coef_write`` to ``part_regs``
+   * - ``model/``
+     - the model sets the flag after init and on every correction write
+       that lands, and the unit tests check it by window, chain write and
+       short gap
+   * - ``tb/``
+     - both benches model the flag. The chain bench has the run
+       ``coef_updated``, and the top bench checks bit 2 after init, after a
+       core reset and in the ``chain`` run
+
+The gate netlist implements next = ``coef_write | ~init_done |
+(coef_updated & ~(reg_write & reg_addr == 0x004 & reg_wdata[2]))``.
+
+Build
+-----
+
+The change is ``coef_updated.patch`` in this folder, which applies on top of
+``short_gap.patch``. ``make metal-src`` copies ``rtl/``, ``tb/`` and
+``model/`` to ``build/metal/src`` and applies both patches there. The release
+1.3 design files (``designs/*_metal.json``) read that copy. The test cases
+stay as written by release 1.1's generator (``build/eco/src``), because the
+patched model adds bit 2 to every partition ``STATUS`` read. The top bench
+therefore takes bit 2 of those reads from its own model.
+
+Tests
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - test
+     - what it checks
+   * - model unit tests
+     - ``python3 -m pytest build/metal/src/model/test_model.py``: the flag
+       after init, by window class and ``CTRL``, after chain writes, after a
+       short gap, and a short gap that drops every correction write of a
+       symbol
+   * - ``coef_updated`` (chain bench)
+     - an update window sets the bit, an accumulate-only window and chain
+       and broadcast writes of ``C`` and ``ESUM`` leave it clear, answers
+       from below pass a ``STATUS`` read unchanged, and a core reset in
+       mid-symbol leaves it set at the first access after init. Three full
+       update symbols place the clear at exact edges: with a gap of 12, on
+       the first dropped write (clear); with a gap of 0, between the last
+       landed and the first dropped write (clear); with a long gap, on the
+       window's last landed write (set)
+   * - ``chain`` (top bench)
+     - ``STATUS`` of P0 read before each access to P1 to P3, and the flag
+       cleared by broadcast and set again by the last sync symbol of a
+       window
+   * - every other run
+     - bit 2 of each ``STATUS`` read, which is set after init
+
+The chain bench's runs are in the ``[[extra_bench]]`` table of the release
+1.3 sign-off configuration. The top bench already has twelve runs, the most
+that sign-off allows, so the top-level cases are part of ``chain``.
+
+Each fault in ``tests/faults`` below must make the ``coef_updated`` run
+fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - fault
+     - change and the case that fails
+   * - ``metal_release_rtl.patch``
+     - release 1.2's RTL, where bit 2 reads 0: the first access after init
+       and every later read of a set flag
+   * - ``metal_set_before_kill.patch``
+     - the set taken from ``lms[18]``, before the short-gap kill: both clears
+       near a short gap
+   * - ``metal_set_any_write.patch``
+     - the set taken from every coefficient macro write: the chain writes of
+       ``C``
+   * - ``metal_clear_wins.patch``
+     - the clear winning over a same-cycle set: the clear on the window's
+       last landed write
+
+Sign-off runs the chain bench with the coverage and mutant checks, not with
+``bench``, so the fault is run with ``coverage`` on a fresh copy, and the
+copy is made again afterwards::
+
+    make metal-src
+    patch -d build/metal/src -p4 < tests/faults/metal_set_before_kill.patch
+    signoff run signoff/tone_partition_metal.toml --only design,bench,coverage --out build/signoff/metal-fault
+    make metal-src
