@@ -203,11 +203,12 @@ fail:
      - the clear winning over a same-cycle set: the clear on the window's
        last landed write
 
-Sign-off runs the chain bench with the coverage and mutant checks, not with
-``bench``, so the fault is run with ``coverage`` on a fresh copy, and the
-copy is made again afterwards::
+Sign-off runs the chain bench only within the coverage and mutant checks,
+and the mutant check requires every run to pass with no mutant on, so a
+fault shows there. A fault is applied to a fresh copy, which is made again
+afterwards::
 
     make metal-src
     patch -d build/metal/src -p4 < tests/faults/metal_set_before_kill.patch
-    signoff run signoff/tone_partition_metal.toml --only design,bench,coverage --out build/signoff/metal-fault
+    signoff run signoff/tone_partition_metal.toml --only design,bench,mutants --out build/signoff/metal-fault
     make metal-src
