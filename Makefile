@@ -215,3 +215,4 @@ include mk/spare.mk
 include mk/spare_field.mk
 include mk/spare_checks.mk
 include mk/metal_src.mk
+include mk/metal.mk

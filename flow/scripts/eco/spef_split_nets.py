@@ -9,7 +9,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("spef")
     parser.add_argument("--prefix", default="", help="only nets whose names start so")
+    parser.add_argument("--nets", help="only the nets listed in this file, each of which must be found")
     args = parser.parse_args()
+    listed = None
+    if args.nets:
+        with open(args.nets) as source:
+            listed = set(source.read().split())
+    seen = set()
 
     names = {}
     net = None
@@ -35,7 +41,11 @@ def main():
             elif fields[0] in ("*CONN", "*CAP", "*RES"):
                 section = fields[0]
             elif fields[0] == "*END":
-                if net is not None and net.startswith(args.prefix) and pieces(pins, edges) > 1:
+                chosen = net is not None and net.startswith(args.prefix)
+                if listed is not None:
+                    chosen = chosen and net in listed
+                    seen.add(net)
+                if chosen and pieces(pins, edges) > 1:
                     split.append(net)
                 net = None
                 section = None
@@ -45,6 +55,8 @@ def main():
                 edges.append((fields[1], fields[2]))
     if net is not None:
         sys.exit(f"spef_split_nets: {args.spef} ends inside a net")
+    if listed is not None and listed - seen:
+        sys.exit(f"spef_split_nets: not in {args.spef}: {' '.join(sorted(listed - seen))}")
     for name in split:
         print(name)
 
