@@ -545,3 +545,101 @@ the same pattern (167 ``scan_en`` nets with 8 and 4 with 7):
      - 224 (of the island's own clock), 578,
        734
      - 7
+
+Release 1.3: the correction-update flag
+---------------------------------------
+
+Release 1.3 is the first fix after tape-out, on the metal masks alone. It
+adds ``STATUS.coef_updated`` (bit 2 of 0x004) in every partition from
+release 1.2's spare cells, so that software can tell that a read of many
+corrections straddled an update. The change was read once against the
+requirements, the changed plan, the released RTL, interface specification,
+sign-off configurations, spare-stage scripts and run records, and the
+sign-off command's help, by a reader who had no part in it. No release 1.2
+netlist was at hand for that reading, so the fanout of the tapped nets was
+counted afterwards by the fix's own script (below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - The bit was to be cleared by reset and left alone by init, but init
+       rewrites every correction to 1.0. Software clears the bit and reads
+       C[0][0..63], ``rst_core_n`` pulses between two accesses, and the
+       reads of C[0][64..127] return 0x40000000 while ``STATUS`` reads the
+       bit clear, so a mixed set is accepted.
+     - serious
+     - The bit is also set in every cycle while ``init_done`` is 0, so the
+       first access after a reset reads it set. One more gate input and no
+       more cells.
+     - chain bench run ``coef_updated`` (``rst_core_n`` alone in
+       mid-symbol), the planted fault of release 1.2's RTL
+   * - R2
+     - In a window's last sync symbol, the corrections of groups 0 to 126
+       land long before a short gap drops anything (the last landed write
+       of line 7 is about 237 cycles before the last tone, the first
+       dropped one about 12 after). A clear at an unstated time reads the
+       bit set on correct RTL, and a clear that races any write but the
+       last landed one passes whichever wins.
+     - minor
+     - The runs state their edges: the clear racing the window's last
+       landed write, a clear racing a dropped write, and the short-gap
+       clear between the last landed and the first dropped write. They are
+       in the partition chain bench, which times an access to the cycle.
+     - chain bench run ``coef_updated``
+   * - R3
+     - Release 1.2 already reads bit 2 as 0, so four of the six planned runs
+       pass on release 1.2's RTL, and the planted fault of release 1.2's RTL
+       shows only the runs that expect the bit set.
+     - minor
+     - Three planted faults of the patched RTL: the bit set from the
+       updater's flag before the short-gap kill, set on any write to the
+       coefficient macro, and the clear winning over the set.
+     - sign-off's ``faults`` check of ``tone_partition_metal``
+   * - R4
+     - An unqualified read term in the chain answer path corrupts answers
+       passed up the chain. The request address loads only when a request
+       is taken, so after a ``STATUS`` read partition 0 keeps 0x004, and an
+       answer of partition 1 passed through it gets bit 2 forced to 1.
+     - minor
+     - The read term is selected by the partition's own register read and
+       the ``STATUS`` decode, through a multiplexer in front of bit 2 of
+       the answer register.
+     - chain bench run ``coef_updated`` and the top bench's ``chain`` run
+       (partition 0 ``STATUS`` read, then accesses to partitions 1 to 3),
+       equivalence against the resynthesised patched RTL
+   * - R5
+     - Software can already detect a straddled read, indirectly, by reading
+       the top's ``SYNCS`` before and after the entry reads.
+     - minor
+     - The motivation says so, and the integration notes give the ``SYNCS``
+       check as the workaround for release 1.2 parts.
+     - integration notes, section Metal-only fixes
+   * - R6
+     - The patch touches ``tone_partition`` too, and ``coef_update`` already
+       names the updater's 32-bit word there.
+     - minor
+     - Both files are patched, and the bit is ``coef_updated``.
+     - ``eco/coef_updated.patch``
+
+The reading found no fault in these cases: ``coef_write`` is registered after
+the short-gap kill, so it marks exactly the writes that land, and chain and
+init writes take the other path; set wins as for ``seq_error``; antenna
+repair on metal alone; the ``base_layers`` item with no cell changed, and
+goals of 0 cells added, removed, resized and moved; ``[frozen]`` clock_tree
+with only the used flip-flop under ``except``; free clock loads; a buffer
+that takes over one existing ``scan_en`` load keeps the net at 8;
+equivalence with renamed registers; the chain trace through an inserted
+spare; exact chain lengths in the scan shift simulation; fast-corner hold
+of a new Q-to-SCD link; setup of the new register-to-register paths.
+
+The reading did not trace the fanout of the tapped nets. The fix's script
+counts every net that it taps on the release 1.2 database and stops if one
+would pass 8 loads. Its counts are in the integration notes, section
+Metal-only fixes.

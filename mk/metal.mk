@@ -98,3 +98,19 @@ metal-image:
 	  IMAGE_FILE=$(METAL_FLOW)/tone_partition_metal.png IMAGE_MARK="spare_p16_* spare_p31_mux2" \
 	  IMAGE_NETS=$(METAL_PART)/metal_nets.txt
 	cp $(METAL_FLOW)/tone_partition_metal.png doc/images/
+
+# TIMING OF THE FIX
+# The paths through the used spares and the tapped nets, and the joined clock
+# leaf, on release 1.2 and release 1.3 at both corners and modes.
+METAL_TIMING_OUT ?= build/metal/checks/metal_timing
+.PHONY: metal-timing
+metal-timing:
+	python3 scripts/timing/metal_paths.py --before $(SPARE_FLOW) --after $(METAL_FLOW) \
+	  --out $(METAL_TIMING_OUT) --jobs 4
+
+# The partition chain bench's runs on release 1.3's patched copy, which the
+# planted faults of the bit's equation must fail. It does not remake the
+# copy, so that a fault planted in it stays.
+.PHONY: metal-chain-bench
+metal-chain-bench:
+	sh tests/metal/chain_bench.sh

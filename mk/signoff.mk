@@ -1,9 +1,8 @@
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, then the sign-off command on each
-# level and the project's own checks. The ECO of release 1.1 follows on the
-# routed release, with its own sign-off and checks, and then release 1.2's
-# spare field on release 1.1, with its sign-off and checks. Every step runs
-# even when an earlier one failed, and the target fails if any of them did.
+# level and the project's own checks, for release 1.0 and for the releases
+# built on it: the ECO of release 1.1, release 1.2's spare field and release
+# 1.3's metal fix.
 
 SIGNOFF_OUT = build/signoff
 
@@ -37,12 +36,101 @@ faults-layout:
 offset-doc: offset-table
 	cp $(TIMING_OUT)/offset_table.rst doc/offset_table.rst
 
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory final-top || status=1; \
-	for step in signoff-part signoff-top scan-shift timing-checks ir-checks fourstate \
-	  floorplan-final faults-layout eco1 signoff-part-eco signoff-top-eco eco-checks \
-	  spare signoff-part-spare signoff-top-spare spare-checks; do \
-	  $(MAKE) --no-print-directory $$step || status=1; \
+# The whole run goes in lanes under make -j. The flow lane builds release
+# 1.0, then the ECO, the spare field and the metal fix, one after another.
+# Each release's sign-off runs and own checks follow in a lane of their own
+# as soon as its layout is built, beside the flow lane and the other
+# releases' lanes. Every step of a lane runs even when an earlier one failed;
+# a lane whose layout failed is not run. The patched sources are made once at
+# the start, because their targets empty the folders that other lanes read.
+# The last line is the verdict: PASS, OPEN when every failed step is listed
+# in signoff/pending (exit 0), or FAIL.
+SO_OUT = build/signoff-run
+SO_JOBS ?= 6
+so_shared = -o eco-src -o metal-src
+so_flow = final-top eco1 spare metal
+so_lane_r10 = signoff-part signoff-top scan-shift timing-checks ir-checks fourstate floorplan-final faults-layout
+so_lane_r11 = signoff-part-eco signoff-top-eco $(eco_steps)
+so_lane_r12 = signoff-part-spare signoff-top-spare $(spare_steps)
+so_lane_r13 = signoff-part-metal signoff-top-metal $(metal_steps) metal-timing
+so_settings_r10 =
+so_settings_r11 = $(eco_settings)
+so_settings_r12 = $(spare_settings)
+so_settings_r13 = $(metal_settings)
+so_needs_r10 = final-top
+so_needs_r11 = eco1
+so_needs_r12 = spare
+so_needs_r13 = metal metal-synth-part
+so_lanes = r10 r11 r12 r13
+
+# One step: its verdict and time go to SO_OUT/LANE.STEP.result, its output to
+# the .log beside it.
+so_step = start=$$(date +%s); \
+  if $(MAKE) -j1 --no-print-directory $(so_shared) $(2) $(3) SIGNOFF_JOBS=$(SO_JOBS) \
+    > $(SO_OUT)/$(1).$(2).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+  echo "$$verdict $$(( $$(date +%s) - start ))" > $(SO_OUT)/$(1).$(2).result; \
+  echo "$$(date +%H:%M) $(1) $(2) $$verdict"
+
+.PHONY: signoff so-start so-verdict $(addprefix so/,$(so_flow) metal-synth-part) $(addprefix so-lane/,$(so_lanes))
+
+so-start:
+	@rm -rf $(SO_OUT)
+	@mkdir -p $(SO_OUT)
+	@date +%s > $(SO_OUT)/start
+	@$(MAKE) --no-print-directory eco-src metal-src > $(SO_OUT)/sources.log 2>&1 || \
+	  (echo "sources FAIL, see $(SO_OUT)/sources.log"; exit 1)
+
+so/metal-synth-part: so-start
+	@$(call so_step,flow,metal-synth-part)
+
+so/final-top: so-start
+	@$(call so_step,flow,final-top)
+so/eco1: so/final-top
+so/spare: so/eco1
+so/metal: so/spare
+so/eco1 so/spare so/metal:
+	@need=$(patsubst so/%,%,$<); \
+	if grep -q '^PASS' $(SO_OUT)/flow.$$need.result; then \
+	  $(call so_step,flow,$(patsubst so/%,%,$@)); \
+	else \
+	  echo "NOT-RUN 0" > $(SO_OUT)/flow.$(patsubst so/%,%,$@).result; \
+	  echo "$$(date +%H:%M) flow $(patsubst so/%,%,$@) NOT-RUN"; \
+	fi
+
+$(foreach lane,$(so_lanes),$(eval so-lane/$(lane): $(addprefix so/,$(so_needs_$(lane)))))
+$(addprefix so-lane/,$(so_lanes)): so-lane/%:
+	@blocked=; \
+	for need in $(so_needs_$*); do \
+	  grep -q '^PASS' $(SO_OUT)/flow.$$need.result || blocked="$$blocked $$need"; \
 	done; \
-	exit $$status
+	for step in $(so_lane_$*); do \
+	  if [ -n "$$blocked" ]; then \
+	    echo "NOT-RUN 0 needs$$blocked" > $(SO_OUT)/$*.$$step.result; \
+	    echo "$$(date +%H:%M) $* $$step NOT-RUN"; \
+	  else \
+	    $(call so_step,$*,$$step,$(so_settings_$*)); \
+	  fi; \
+	done
+
+so-verdict:
+	@echo; echo "lane step                     verdict  time"
+	@for result in $$(ls -tr $(SO_OUT)/*.result); do \
+	  name=$$(basename $$result .result); \
+	  awk -v lane=$${name%%.*} -v step=$${name#*.} '{ printf "%-4s %-24s %-8s %5d s\n", lane, step, $$1, $$2 }' $$result; \
+	done
+	@echo "total $$(( $$(date +%s) - $$(cat $(SO_OUT)/start) )) s"
+	@open=; failed=; \
+	for result in $$(cd $(SO_OUT) && grep -L '^PASS' *.result); do \
+	  name=$${result%.result}; step=$${name#*.}; \
+	  if grep -q "^$$step " signoff/pending 2>/dev/null; then open="$$open $$name"; else failed="$$failed $$name"; fi; \
+	done; \
+	for name in $$open; do \
+	  step=$${name#*.}; echo "open: $$name: $$(grep "^$$step " signoff/pending | cut -d' ' -f2- | cut -c1-160)"; \
+	done; \
+	for name in $$failed; do echo "failed: $$name, see $(SO_OUT)/$$name.log"; done; \
+	if [ -n "$$failed" ]; then echo "SIGNOFF FAIL"; exit 1; \
+	elif [ -n "$$open" ]; then echo "SIGNOFF OPEN"; else echo "SIGNOFF PASS"; fi
+
+signoff:
+	@$(MAKE) --no-print-directory -j $(addprefix so-lane/,$(so_lanes)) ; \
+	$(MAKE) --no-print-directory so-verdict

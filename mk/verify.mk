@@ -3,6 +3,7 @@
 SIGNOFF_JOBS ?= 8
 
 .PHONY: cases model-test model-test-eco bench bench-part bench-eco bench-top-eco bench-part-eco fourstate
+.PHONY: bench-metal bench-top-metal bench-part-metal
 .PHONY: early early-part early-top floorplan-check faults ci
 
 cases:
@@ -29,6 +30,16 @@ bench-top-eco: eco-src
 
 bench-part-eco: eco-src
 	signoff run signoff/tone_partition_eco.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants,faults --out build/signoff/bench-part-eco
+
+# Release 1.3's patched benches on its patched RTL. Its planted faults put
+# release 1.2's RTL back and break the new bit's equation three ways.
+bench-metal: bench-top-metal bench-part-metal
+
+bench-top-metal: metal-src
+	signoff run signoff/symbol_aligner_metal.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants,faults --out build/signoff/bench-top-metal
+
+bench-part-metal: metal-src
+	signoff run signoff/tone_partition_metal.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants,faults --out build/signoff/bench-part-metal
 
 fourstate:
 	bash tests/fourstate/run.sh
@@ -64,26 +75,29 @@ CI_OUT = build/ci
 CI_CORES ?= $(shell nproc)
 CI_FLOW_CORES = 2
 
-ci_lane = model-test eco-src model-test-eco eco-proof eco-proof-fault fourstate \
-  ci-place early-part floorplan-check faults early-top early-eco early-spare
-ci_benches = bench-top-eco bench-part-eco bench-part bench
+ci_lane = model-test eco-src metal-src model-test-eco eco-proof eco-proof-fault fourstate \
+  ci-place early-part floorplan-check faults early-top early-eco early-spare early-metal
+ci_benches = bench-part-metal bench-top-metal bench-top-eco bench-part-eco bench-part bench
 ci_steps = $(ci_lane) $(ci_benches)
 
 # Each bench run gets a share of the cores left beside the other steps, in
-# proportion to its CPU time in CI, in percent. On 15 cores that is 4, 4, 3
-# and 2 jobs.
-ci_weight_bench-top-eco = 28
-ci_weight_bench-part-eco = 33
-ci_weight_bench-part = 20
-ci_weight_bench = 19
+# proportion to its CPU time in CI, in percent. On 15 cores that is 3, 2, 2,
+# 3, 2 and 2 jobs.
+ci_weight_bench-part-metal = 21
+ci_weight_bench-top-metal = 18
+ci_weight_bench-top-eco = 17
+ci_weight_bench-part-eco = 20
+ci_weight_bench-part = 12
+ci_weight_bench = 12
 ci_bench_jobs = $(shell jobs=$$(( (($(CI_CORES) - $(CI_FLOW_CORES)) * $(ci_weight_$(1)) + 50) / 100 )); \
   echo $$(( jobs > 1 ? jobs : 1 )))
 ci_jobs = $(if $(ci_weight_$(1)),$(call ci_bench_jobs,$(1)),$(CI_FLOW_CORES))
 
 # Steps that others need. The makes of the other steps take them as done, so
 # that build/eco/src and the placed partition are written once.
-ci_shared = eco-src ci-place
+ci_shared = eco-src metal-src ci-place
 ci/model-test-eco ci/eco-proof ci/eco-proof-fault ci/early-eco ci/early-spare ci/bench-top-eco ci/bench-part-eco: ci/eco-src
+ci/early-metal ci/bench-top-metal ci/bench-part-metal: ci/metal-src
 ci/early-part ci/floorplan-check ci/faults ci/early-top: ci/ci-place
 
 ci_previous = ci-start

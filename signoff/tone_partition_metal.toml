@@ -15,8 +15,8 @@ except = ["spare_p16_ff"]
 reason = "the spare flip-flop that holds STATUS.coef_updated joins a clk_core leaf; no clock buffer is used or changed"
 
 # Targets of the fix, set before its first sign-off run: no cell changes at
-# all, and the 23 nets that the script cuts, joins or creates (9 new nets,
-# 12 tapped nets and 2 tie nets), with a margin of 17 for neighbours that
+# all, and the 24 nets that the script cuts, joins or creates (10 new nets,
+# 12 tapped nets and 2 tie nets), with a margin of 16 for neighbours that
 # the router moves.
 [[goal]]
 figure = "cells_added"
@@ -137,16 +137,21 @@ plusargs = ["+test=requests", "+test=symbols", "+test=resets", "+test=coef_updat
 patch = "tests/faults/metal_release_rtl.patch"
 fails = "bench"
 
-# Three wrong equations of the bit, each caught by the chain bench's
-# coef_updated run, which the coverage check runs.
+# Three wrong equations of the bit. The chain bench's coef_updated run
+# catches each, and sign-off runs that bench only for coverage and mutants,
+# where a failing run is an error and not a failed item, so the own runner
+# of the chain bench is the test.
 [[fault]]
 patch = "tests/faults/metal_set_before_kill.patch"
-fails = "coverage"
+command = "make metal-chain-bench"
+says = "CHAIN BENCH FAIL coef_updated"
 
 [[fault]]
 patch = "tests/faults/metal_set_any_write.patch"
-fails = "coverage"
+command = "make metal-chain-bench"
+says = "CHAIN BENCH FAIL coef_updated"
 
 [[fault]]
 patch = "tests/faults/metal_clear_wins.patch"
-fails = "coverage"
+command = "make metal-chain-bench"
+says = "CHAIN BENCH FAIL coef_updated"

@@ -122,9 +122,12 @@ foreach inst [$block getInsts] {
 # The fix reads the release netlist's own decode, found from the registers
 # whose names synthesis keeps. Every step checks the cell and pin that it
 # expects and stops otherwise.
+# init_done itself carries the partition's critical path to the chain
+# answer (+0.217 ns in release 1.2), and one more load and its wire took it
+# to -0.053 ns, so the fix reads init_done inverted, which has 1.5 ns.
 set coef_write [pin_net [find_flop {u_pipe_control.coef_write$_DFF*}] Q]
-set coef_write_n [pin_net [load_on $coef_write sg13g2_inv_* A] Y]
 set init_done [pin_net [find_flop {u_bank_access.init_done$_DFF*}] Q]
+set init_done_n [pin_net [load_on $init_done sg13g2_inv_* A] Y]
 
 # The write data bit b reaches the decode inverted, through the o21ai that
 # selects the broadcast or the unicast slot, and one inverter restores it.
@@ -237,12 +240,13 @@ puts "METAL: flip-flop island $island, answer island $answer_island"
 
 set flop [island_cell $island ff]
 set write_inv [island_cell $island inv_a]
-set next_inv [island_cell $island inv_b]
 set clear_nand [island_cell $island nand3]
-set set_nand [island_cell $island nand2]
-set hold_aoi [island_cell $island aoi21]
+set set_aoi [island_cell $island aoi21]
+set hold_nand [island_cell $island nand2]
+set next_oai [island_cell $island oai21]
 set read_nor [island_cell $island nor2]
 set scan_buffer [island_cell $island buf4]
+set far_buffer [island_cell $island mux2]
 set answer_mux [island_cell $answer_island mux2]
 
 # FREE LOADS
@@ -371,11 +375,11 @@ puts "METAL: scan link [[driver $link_scan_in] getName] -> [$link getName]"
 
 # TAP COUNT
 set taps [list \
-  coef_write_n $coef_write_n init_done $init_done register_write_n $register_write_n \
+  coef_write $coef_write init_done_n $init_done_n register_write_n $register_write_n \
   status_select $status_select status_select_n $status_select_n write_data_2 $write_data_2 \
   register_read_n $register_read_n answer_data $answer_data clock_leaf $clock_leaf \
   reset $reset scan_enable $link_scan_enable scan_in $link_scan_in]
-set added [dict create coef_write_n 1 init_done 1 register_write_n 1 status_select 1 \
+set added [dict create coef_write 2 init_done_n 1 register_write_n 1 status_select 1 \
   status_select_n 1 write_data_2 1 register_read_n 1 answer_data 0 clock_leaf 1 reset 1 \
   scan_enable 0 scan_in 0]
 set tap_file [open $results/metal_taps.csv w]
@@ -418,29 +422,34 @@ proc attach {inst pin net} {
 set updated [new_net metal_coef_updated]
 set register_write_p [new_net metal_register_write]
 set clear_n [new_net metal_clear_n]
-set set_p [new_net metal_set]
-set next_n [new_net metal_next_n]
+set set_n [new_net metal_set_n]
+set hold_n [new_net metal_hold_n]
 set next_p [new_net metal_next]
 set read_select [new_net metal_read_select]
 set answer_next [new_net metal_answer_next]
 set scan_enable [new_net metal_scan_enable]
+set updated_far [new_net metal_coef_updated_far]
 
-# set = coef_write | ~init_done, clear = write of 1 to STATUS bit 2
+# next = set | (coef_updated & ~clear), with set = coef_write | ~init_done
+# and clear = a write of 1 to STATUS bit 2. The a21oi and the o21ai take one
+# net on both of their paired inputs, as a nor2 and a nand2.
 attach $write_inv A $register_write_n
 attach $write_inv Y $register_write_p
 attach $clear_nand A $register_write_p
 attach $clear_nand B $status_select
 attach $clear_nand C $write_data_2
 attach $clear_nand Y $clear_n
-attach $set_nand A $coef_write_n
-attach $set_nand B $init_done
-attach $set_nand Y $set_p
-attach $hold_aoi A1 $updated
-attach $hold_aoi A2 $clear_n
-attach $hold_aoi B1 $set_p
-attach $hold_aoi Y $next_n
-attach $next_inv A $next_n
-attach $next_inv Y $next_p
+attach $set_aoi A1 $coef_write
+attach $set_aoi A2 $coef_write
+attach $set_aoi B1 $init_done_n
+attach $set_aoi Y $set_n
+attach $hold_nand A $updated
+attach $hold_nand B $clear_n
+attach $hold_nand Y $hold_n
+attach $next_oai A1 $set_n
+attach $next_oai A2 $set_n
+attach $next_oai B1 $hold_n
+attach $next_oai Y $next_p
 
 # flip-flop
 attach $flop D $next_p
@@ -455,11 +464,19 @@ attach $flop SCD $link_scan_in
 attach $link SCD $updated
 
 # bit 2 of the partition's own STATUS read
+# The flag reaches the answer island through the island's multiplexer, all
+# three inputs on the flag, as a buffer. Hung on the flip-flop's own net, the
+# 500 um wire broke the antenna rule at a gate input beside the flop, and
+# no jumper cured it.
+attach $far_buffer A0 $updated
+attach $far_buffer A1 $updated
+attach $far_buffer S $updated
+attach $far_buffer X $updated_far
 attach $read_nor A $register_read_n
 attach $read_nor B $status_select_n
 attach $read_nor Y $read_select
 attach $answer_mux A0 $answer_data
-attach $answer_mux A1 $updated
+attach $answer_mux A1 $updated_far
 attach $answer_mux S $read_select
 attach $answer_mux X $answer_next
 attach $answer_flop D $answer_next
@@ -509,9 +526,10 @@ if {$changes > 0 || [dict size $before] != [llength [$block getInsts]]} {
 # RECORDS
 set cell_file [open $results/metal_cells.csv w]
 puts $cell_file "instance,cell,pin,net"
-foreach inst [list $write_inv $clear_nand $set_nand $hold_aoi $next_inv $flop $scan_buffer $read_nor $answer_mux] {
+foreach inst [list $write_inv $clear_nand $set_aoi $hold_nand $next_oai $flop $scan_buffer $far_buffer $read_nor \
+    $answer_mux] {
   foreach iterm [$inst getITerms] {
-    if {[$iterm isSignal] && [$iterm getNet] ne "NULL"} {
+    if {[lsearch {POWER GROUND} [$iterm getSigType]] < 0 && [$iterm getNet] ne "NULL"} {
       puts $cell_file "[$inst getName],[[$inst getMaster] getName],[[$iterm getMTerm] getName],[[$iterm getNet] getName]"
     }
   }
