@@ -89,6 +89,38 @@ changes this:
   and nets of the routed database. ``make handoff-check`` reads the list
   back with the views.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with one fix made on the metal masks alone: each
+partition's ``STATUS`` gains bit 2, ``coef_updated`` (interface
+specification, section Correction-update flag). The fix is wired from spare
+cells of release 1.2 by a scripted stage on the routed partition
+(``make metal``), and no cell, fill included, is added, removed, resized or
+moved. The figures of this section come from run m5 of the development
+build (run record of release 1.3). For chip integration it changes this:
+
+* Behaviour. ``STATUS`` bit 2 of every partition, set while init runs and
+  by every correction write of the updater, cleared by writing 1. Nothing
+  else at the ports, in the register map or in the latency changes.
+* Layout. The partition's Metal1 to Metal5 and their vias change around two
+  spare islands, p16 (at 1,124 um, 465 um in the partition) and p31 (the
+  north pin gap). The top's own layout and netlist are release 1.2's, and
+  its GDS is merged again with the new partition.
+* Scan. Chain 5 of each partition is one flip-flop longer (417), so chain 5
+  of the block is four longer. ``scan_chains.txt`` of both levels says so.
+* Timing. The partition's worst slack is unchanged at +0.051 ns (setup,
+  slow) and +0.059 ns (hold, fast). The section Metal-only fixes gives the
+  paths of the fix.
+* Hand-off. ``make handoff`` writes release 1.3's views to
+  ``build/handoff/release_1_3``, with spare lists that mark the used spares.
+
+For release 1.2 parts (and releases 1.0 and 1.1), which read bit 2 as 0,
+software detects a read of many corrections that straddled an update by
+reading the top's ``SYNCS`` before and after the entry reads, and repeats the
+reads when it has changed. This retries on every sync symbol, whether or not
+it updated anything.
+
 Unless a table says otherwise, the figures below are release 1.0's.
 
 Outline
@@ -778,10 +810,161 @@ flip-flop's SCD to the spare's Q, which lengthens that chain by one, and
 the scan shift simulation runs on the new lengths.
 
 A fix on metal alone cannot add antenna diodes, because a diode is a cell,
-so every new wire must meet the antenna rules by its routing. Release 1.2 was
-not checked for this, nor for the fast-corner hold of a spare flip-flop fix,
-nor for density fill around the changed wires (design review, section
-Release 1.2).
+so every new wire must meet the antenna rules by its routing, with jumpers
+at most.
+
+Release 1.3 is the worked case (``flow/scripts/eco/metal_fix.tcl``, run m5).
+The script finds every net that it taps from the registers whose names
+synthesis keeps, checks each cell and pin on the way, and stops with a
+message where the netlist differs. It uses the full island nearest to
+``part_regs`` and the ``coef_write`` register (p16) and the island nearest to
+the chain answer register (p31):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - spare
+     - cell
+     - use
+   * - ``spare_p16_ff``
+     - ``sg13g2_sdfrbpq_1``
+     - the flag
+   * - ``spare_p16_inv_a``, ``spare_p16_nand3``
+     - inverter, NAND3
+     - register write, then the clear (write of 1 to ``STATUS`` bit 2)
+   * - ``spare_p16_aoi21``
+     - A21OI, A1 and A2 joined
+     - the inverted set term, NOR of ``coef_write`` and inverted
+       ``init_done``
+   * - ``spare_p16_nand2``, ``spare_p16_oai21``
+     - NAND2, O21AI with A1 and A2 joined
+     - hold unless cleared, then next state = set or hold
+   * - ``spare_p16_nor2``
+     - NOR2
+     - read select: own register read and ``STATUS`` address
+   * - ``spare_p16_mux2``
+     - MUX2, all inputs on the flag
+     - buffer for the 500 um branch to p31
+   * - ``spare_p16_buf4``
+     - BUF4
+     - scan enable of the flag and of the next flop on the chain
+   * - ``spare_p31_mux2``
+     - MUX2
+     - bit 2 of the chain answer register's next state
+
+The tapped nets and their loads, counted by the script on the release 1.2
+database against the limit of 8:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 18 18
+
+   * - role
+     - net
+     - loads before
+     - loads after
+   * - ``coef_write``
+     - ``coef_write``
+     - 3
+     - 5
+   * - inverted ``init_done``
+     - ``_16540_``
+     - 5
+     - 6
+   * - inverted register write
+     - ``_23578_``
+     - 2
+     - 3
+   * - ``STATUS`` address, and inverted
+     - ``_18612_``, ``_18610_``
+     - 1, 3
+     - 2, 4
+   * - write data bit 2
+     - ``_23840_``
+     - 7
+     - 8
+   * - inverted register read
+     - ``_16578_``
+     - 2
+     - 3
+   * - clock leaf
+     - ``clknet_leaf_266_clk_core_regs``
+     - 5
+     - 6
+   * - core reset
+     - ``net9004``
+     - 4
+     - 5
+   * - scan enable (one load moved behind the BUF4)
+     - ``scan_enable_L1_net_287``
+     - 8
+     - 8
+
+The flag takes its clock from the leaf that the spare list records for p16
+(77 um away), its reset from the recorded reset net, and its scan enable
+through the island's BUF4, which takes over the scan enable pin of
+``u_ref_words.word_first[25]``. That flop is also the flag's successor on
+chain 5: its SCD now comes from the flag, whose SCD takes the link from
+``u_delay_regs.pending[94]``. The successor shares the flag's leaf. The
+predecessor is on another leaf (``clknet_leaf_264_clk_core_regs``), as it
+was for the link that the flag now splits, and the hold of that link is in
+the table below.
+
+Two things were learned on the way (run record). ``init_done`` carries the
+partition's critical path to the chain answer registers (+0.217 ns of setup
+in release 1.2), and one more load on it took that path to -0.053 ns, so the
+set term reads the inverted ``init_done``, which has 1.5 ns. A 500 um branch
+of the flag's own net broke the antenna rule at a gate input beside the flop
+(cumulative Metal3 ratio 218 against 200), and jumpers did not cure it, so
+the branch has a buffer of its own.
+
+Timing before and after (``make metal-timing``, both corners and modes):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - path
+     - setup 1.2 (ns)
+     - setup 1.3 (ns)
+     - hold 1.2 (ns)
+     - hold 1.3 (ns)
+   * - partition worst, functional mode
+     - +0.051
+     - +0.051
+     - +0.059
+     - +0.059
+   * - into the flag (``spare_p16_ff/D``)
+     - none
+     - +1.349
+     - none
+     - +0.301
+   * - chain answer bit 2 (``u_chain.up_rdata_out[2]``)
+     - +0.837
+     - +0.517
+     - +0.503
+     - +0.499
+   * - scan link into the flag (``spare_p16_ff/SCD``, shift mode)
+     - none
+     - +48.855
+     - none
+     - +0.227
+   * - scan link out of the flag (next flop's SCD, shift mode)
+     - +48.923
+     - +48.927
+     - +0.214
+     - +0.228
+
+The flag's clock pin sees 1.844 ns of insertion at the slow corner and
+0.811 ns at the fast one. It adds 0.002 ns to its leaf's spread, and no
+other sink of the leaf moved by more than 0.010 ns (slow) or 0.004 ns
+(fast). The router also rewrote the pin access of some 19 nets away from
+the fix, clock trunks among them, so the sign-off counts those nets as
+rerouted.
+
+Release 1.2 was not checked for density fill around changed wires, and
+neither is release 1.3 (section What was not checked).
 
 What was not checked
 --------------------
