@@ -152,6 +152,16 @@ module fourstate_tb;
     return {destination, 4'd1, kind, 2'd0, tag, address, data};
   endfunction
 
+  // Release 1.3 reads STATUS of each partition in turn, so that bit 2 of
+  // every copy is seen after each reset.
+  function automatic logic [15:0] status_address(int count);
+`ifdef COEF_UPDATED
+    return 16'h4004 + 16'((count / 5) % 4) * 16'h1000;
+`else
+    return 16'h4004;
+`endif
+  endfunction
+
   int ring_cycle = 0;
   int frame_count = 0;
 
@@ -164,7 +174,7 @@ module fourstate_tb;
         1: ring_in_data <= frame(NODE, 2'd1, 4'(frame_count), 16'h0001, 32'h0000_0003);
         2: ring_in_data <= frame(NODE, 2'd0, 4'(frame_count), 16'h0000, 32'h0);
         3: ring_in_data <= frame(4'd9, 2'd0, 4'(frame_count), 16'h0008, 32'h0);
-        default: ring_in_data <= frame(NODE, 2'd0, 4'(frame_count), 16'h4004, 32'h0);
+        default: ring_in_data <= frame(NODE, 2'd0, 4'(frame_count), status_address(frame_count), 32'h0);
       endcase
       frame_count <= frame_count + 1;
     end else begin
@@ -183,6 +193,7 @@ module fourstate_tb;
   int tout_cycles [4] = '{0, 0, 0, 0};
   int ring_cycles = 0;
   int nco_cycles = 0;
+  int status_reads [4] = '{0, 0, 0, 0};
 
   task automatic flag(string name, logic [63:0] value);
     errors++;
@@ -206,6 +217,23 @@ module fourstate_tb;
     end
   end
 
+  // STATUS.coef_updated
+  // Init sets the bit and nothing in this run clears it, so every completed
+  // STATUS read of a partition must return it as 1.
+  task automatic check_status(logic [63:0] response);
+    logic [15:0] address = response[47:32];
+    int p = address[13:12];
+    if (response[55:54] != 2'd2 || response[53:52] != 2'd0 || address[15:14] != 2'b01
+        || address[11:0] != 12'h004)
+      return;
+    status_reads[p]++;
+    if (response[2] !== 1'b1) begin
+      errors++;
+      if (errors <= 20)
+        $display("%t  partition %0d STATUS.coef_updated = %b, expected 1", $realtime, p, response[2]);
+    end
+  endtask
+
   always @(negedge clk_ring) begin
     if (armed) begin
       if ($isunknown(ring_out_valid))
@@ -214,6 +242,9 @@ module fourstate_tb;
         ring_cycles++;
         if ($isunknown(ring_out_data))
           flag("ring_out_data", ring_out_data);
+`ifdef COEF_UPDATED
+        check_status(ring_out_data);
+`endif
       end
     end
   end
@@ -280,6 +311,14 @@ module fourstate_tb;
       $display("an output valid never rose, so its data went unchecked");
       errors++;
     end
+`ifdef COEF_UPDATED
+    $display("STATUS reads: partition %0d %0d %0d %0d", status_reads[0], status_reads[1], status_reads[2],
+             status_reads[3]);
+    if (status_reads[0] == 0 || status_reads[1] == 0 || status_reads[2] == 0 || status_reads[3] == 0) begin
+      $display("a partition's STATUS was never read, so its coef_updated went unchecked");
+      errors++;
+    end
+`endif
 
     if (errors != 0)
       $fatal(1, "FOURSTATE FAIL: %0d unknown or unchecked outputs", errors);

@@ -1,5 +1,6 @@
 #!/bin/sh
 # Runs from the project root, on rtl/ or the RTL folder given.
+# FOURSTATE_DEFINES adds defines, -DCOEF_UPDATED for release 1.3's RTL.
 rtl=${1:-rtl}
 work=${FOURSTATE_WORK:-build/checks/fourstate}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
@@ -9,7 +10,7 @@ rm -f $work/fourstate.vvp $work/fourstate.log
 # The SRAM models need FUNCTIONAL, because their timing view has no data path
 # in Icarus. Icarus warns about every ifnone arc of the cell models and about
 # part selects in always_comb, and neither matters here.
-iverilog -g2012 -DFUNCTIONAL -s fourstate_tb -o $work/fourstate.vvp \
+iverilog -g2012 -DFUNCTIONAL $FOURSTATE_DEFINES -s fourstate_tb -o $work/fourstate.vvp \
   tests/fourstate/fourstate_tb.sv \
   $rtl/lib/*.sv $rtl/part/*.sv $rtl/top/*.sv \
   $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
