@@ -216,3 +216,4 @@ include mk/spare_field.mk
 include mk/spare_checks.mk
 include mk/metal_src.mk
 include mk/metal.mk
+include mk/metal_checks.mk

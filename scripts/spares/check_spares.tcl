@@ -105,6 +105,21 @@ set cell_rows [read_record $results/spare_cells.csv "instance,cell,island,x_um,y
 set load_rows [read_record $results/spare_loads.csv "island,kind,clock,net,loads,distance_um" {loads distance_um}]
 puts "Spare field of $level, from $results"
 
+# A fix's record names every pin that it wires on a spare. Without one, no
+# spare may be used.
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  set used_file $::env(SPARE_USED)
+  if {![file readable $used_file]} {
+    give_up "missing $used_file"
+  }
+} else {
+  set used_file $results/metal_cells.csv
+}
+set used_rows {}
+if {[file exists $used_file]} {
+  set used_rows [read_record $used_file "instance,cell,pin,net" {}]
+}
+
 # INSTANCES
 # Standard cells are every core cell but fill, decap and tap cells, so tie
 # cells and antenna diodes are counted. SRAMs and partitions are blocks.
@@ -250,6 +265,179 @@ report spare_lists "[llength $cell_rows] cells, [llength $island_rows] islands l
   "same as database" [verdict [expr {$mismatches eq ""}]]
 detail $mismatches
 
+# USED SPARES
+# A spare is used when any of its inputs has left its own island's tie net,
+# the net whose only driver is the island's sg13g2_tielo. Used spares are
+# held to their wiring and left out of the tie-off, output and distance
+# rules below.
+proc island_of {inst} {
+  if {[regexp {^spare_([A-Za-z0-9]+)_} [$inst getName] -> island]} {
+    return $island
+  }
+  return ""
+}
+
+proc signal_pins {inst direction} {
+  set iterms {}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {([$mterm getIoType] eq "INPUT") == ($direction eq "input")} {
+      lappend iterms $iterm
+    }
+  }
+  return $iterms
+}
+
+proc drivers {net} {
+  set found {}
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      lappend found "[[$other getInst] getName]/[[$other getMTerm] getName]"
+    }
+  }
+  foreach port [$net getBTerms] {
+    if {[$port getIoType] eq "INPUT"} {
+      lappend found "port [$port getName]"
+    }
+  }
+  return $found
+}
+
+proc on_tie_net {iterm island} {
+  global block
+  set net [$iterm getNet]
+  set tie [$block findInst spare_${island}_tielo]
+  if {$net eq "NULL" || $net eq "" || $tie eq "NULL" || $tie eq ""
+      || [[$tie getMaster] getName] ne "sg13g2_tielo"} {
+    return 0
+  }
+  return [expr {[drivers $net] eq [list spare_${island}_tielo/L_LO]}]
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+set used {}
+set used_set [dict create]
+set free_spares {}
+foreach inst $spares {
+  set island [island_of $inst]
+  set off 0
+  foreach iterm [signal_pins $inst input] {
+    if {![on_tie_net $iterm $island]} {
+      set off 1
+    }
+  }
+  if {$off} {
+    lappend used $inst
+    dict set used_set [$inst getName] 1
+  } else {
+    lappend free_spares $inst
+  }
+}
+
+set used_names [lsort [dict keys $used_set]]
+set expected [lsort -unique [lmap row $used_rows {dict get $row instance}]]
+set differences {}
+foreach name $used_names {
+  if {$name ni $expected} {
+    lappend differences "$name is used, not in [file tail $used_file]"
+  }
+}
+foreach name $expected {
+  if {$name ni $used_names} {
+    lappend differences "$name is in [file tail $used_file], not used"
+  }
+}
+set expected_text [expr {[file exists $used_file] ? "[llength $expected] in [file tail $used_file]"
+  : "none expected, no [file tail $used_file]"}]
+report used_spares "[llength $used_names] used, $expected_text" "same as record" \
+  [verdict [expr {$differences eq ""}]]
+set by_island [dict create]
+foreach name $used_names {
+  regexp {^spare_([A-Za-z0-9]+)_(\w+)$} $name -> island suffix
+  dict lappend by_island $island $suffix
+}
+dict for {island suffixes} $by_island {
+  puts "    $island: [join $suffixes { }]"
+}
+detail $differences
+
+# A used spare must have every input on a driven net off the tie net and
+# every output loaded.
+set half_wired {}
+set faulty [dict create]
+foreach inst $used {
+  set island [island_of $inst]
+  foreach iterm [signal_pins $inst input] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $net eq ""} {
+      lappend half_wired "[pin_name $iterm] is unconnected"
+    } elseif {[on_tie_net $iterm $island]} {
+      lappend half_wired "[pin_name $iterm] is still on the tie net [$net getName]"
+    } elseif {[drivers $net] eq ""} {
+      lappend half_wired "[pin_name $iterm] is on [$net getName], which has no driver"
+    } else {
+      continue
+    }
+    dict set faulty [$inst getName] 1
+  }
+  foreach iterm [signal_pins $inst output] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $net eq "" || ([llength [$net getITerms]] < 2 && [llength [$net getBTerms]] == 0)} {
+      lappend half_wired "[pin_name $iterm] drives nothing"
+      dict set faulty [$inst getName] 1
+    }
+  }
+}
+report used_wired "[expr {[llength $used] - [dict size $faulty]}] of [llength $used] used spares wired" \
+  "no tied input, output loaded" [verdict [expr {$half_wired eq ""}]]
+detail $half_wired
+
+# Each recorded pin must be on its recorded net, and each connected pin of a
+# used spare must be recorded.
+if {[file exists $used_file]} {
+  set pin_faults {}
+  set recorded [dict create]
+  foreach row $used_rows {
+    dict with row {}
+    dict set recorded $instance/$pin 1
+    set inst [$block findInst $instance]
+    if {$inst eq "NULL" || $inst eq ""} {
+      lappend pin_faults "$instance is not in the database"
+      continue
+    }
+    if {[[$inst getMaster] getName] ne $cell} {
+      lappend pin_faults "$instance is [[$inst getMaster] getName], recorded as $cell"
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      lappend pin_faults "$instance has no pin $pin"
+      continue
+    }
+    set found [$iterm getNet]
+    set found [expr {$found eq "NULL" || $found eq "" ? "no net" : [$found getName]}]
+    if {$found ne $net} {
+      lappend pin_faults "$instance/$pin is on $found, recorded on $net"
+    }
+  }
+  foreach inst $used {
+    foreach iterm [concat [signal_pins $inst input] [signal_pins $inst output]] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && $net ne "" && ![dict exists $recorded [pin_name $iterm]]} {
+        lappend pin_faults "[pin_name $iterm] on [$net getName] is not recorded"
+      }
+    }
+  }
+  report used_pins "[llength $used_rows] pins recorded, [llength $pin_faults] differences" \
+    "same as database" [verdict [expr {$pin_faults eq ""}]]
+  detail $pin_faults
+}
+
 # INPUTS TIED
 # Each spare input must hang on its own island's tie net, and that net may
 # carry nothing but spares.
@@ -258,7 +446,7 @@ set tie_nets [dict create]
 set wrong_drivers [dict create]
 set untied {}
 set bad_pins 0
-foreach inst $spares {
+foreach inst $free_spares {
   if {![regexp {^spare_([A-Za-z0-9]+)_} [$inst getName] -> island]} {
     set island ""
   }
@@ -319,7 +507,7 @@ detail $untied
 # OUTPUTS UNLOADED
 set outputs 0
 set loaded {}
-foreach inst $spares {
+foreach inst $free_spares {
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
     if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] eq "INPUT"} {
@@ -415,10 +603,10 @@ if {$level eq "tone_partition"} {
   dict set regions no_group [list cells $lone kinds all limit none]
 }
 
-# Spares of each type. The reserved clock buffer serves its flip-flop only,
-# so it is no BUF4 spare.
+# Free spares of each type. The reserved clock buffer serves its flip-flop
+# only, so it is no BUF4 spare.
 set spare_points [dict create]
-foreach inst $spares {
+foreach inst $free_spares {
   if {[string match *_clkbuf4 [$inst getName]]} {
     continue
   }
@@ -523,11 +711,15 @@ proc is_tree_buffer {inst} {
   return 1
 }
 
-# Nearest pin of any kind, and nearest load pin.
+# Nearest pin of any kind, and nearest load pin, used spares aside.
 proc pin_distance {net x y} {
+  global used_set
   set any 1e12
   set load 1e12
   foreach iterm [$net getITerms] {
+    if {[dict exists $used_set [[$iterm getInst] getName]]} {
+      continue
+    }
     lassign [$iterm getAvgXY] ok px py
     if {$ok} {
       set distance [expr {abs([microns $px] - $x) + abs([microns $py] - $y)}]
@@ -553,6 +745,7 @@ proc pin_distance {net x y} {
 }
 
 set load_faults {}
+set load_changes {}
 set net_free [dict create]
 set net_islands [dict create]
 set rows_seen [dict create]
@@ -575,12 +768,16 @@ foreach row $load_rows {
   set data_pins 0
   set reset_pins 0
   set enable_pins 0
+  set used_pins 0
   foreach iterm [$found getITerms] {
     set mterm [$iterm getMTerm]
     if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
       continue
     }
     incr count
+    if {[dict exists $used_set [[$iterm getInst] getName]]} {
+      incr used_pins
+    }
     set master [[$iterm getInst] getMaster]
     set pin [$mterm getName]
     if {[$mterm getSigType] eq "CLOCK"} {
@@ -602,8 +799,16 @@ foreach row $load_rows {
       incr count
     }
   }
-  if {$count >= 8} {
+  # A net that a fix joined may be full, and may have lost a load that a
+  # used buffer took over. No other change is allowed.
+  if {$count > 8 || ($count == 8 && $used_pins == 0)} {
     lappend load_faults "$label: $count loads"
+  }
+  if {$count - $used_pins > $loads} {
+    lappend load_faults "$label: [expr {$count - $used_pins}] loads besides used spares, $loads recorded"
+  }
+  if {$count != $loads} {
+    lappend load_changes "$label: $loads recorded, $count now, $used_pins of used spares"
   }
   dict set net_free $net [expr {8 - $count}]
   dict lappend net_islands $net $island
@@ -680,6 +885,8 @@ foreach island $full {
 report free_loads "[llength $load_rows] rows, [llength $full] full islands, $buffered clock buffers, [llength $load_faults] faults" \
   "< 8 loads, own kind" [verdict [expr {$load_faults eq ""}]]
 detail $load_faults
+report load_changes "[llength [lsort -unique $load_changes]] rows changed since the spare stage" "<= 8 with used spares" INFO
+detail [lsort -unique $load_changes]
 
 # A free load serves one fix, so a net named by more islands than it has
 # free loads is reported for the fix that uses it.
