@@ -10,17 +10,20 @@ HANDOFF_JOBS ?= 4
 handoff = python3 flow/scripts/handoff/handoff.py --flow $(HANDOFF_FLOW) --out $(HANDOFF_OUT) --jobs $(HANDOFF_JOBS)
 
 .PHONY: handoff handoff-check handoff-eco handoff-eco-check handoff-spare handoff-spare-check
+.PHONY: handoff-metal handoff-metal-check
 
-# make handoff writes release 1.0 and then releases 1.1 and 1.2 beside it.
+# make handoff writes release 1.0 and then releases 1.1, 1.2 and 1.3 beside it.
 handoff:
 	$(handoff) build
 	$(handoff_eco) build
 	$(handoff_spare) build
+	$(handoff_metal) build
 
 handoff-check:
 	$(handoff) check
 	$(handoff_eco) check
 	$(handoff_spare) check
+	$(handoff_metal) check
 
 # Release 1.1 is the ECO'd block. Its views go to a folder of their own inside
 # release 1.0's, which the release's own build leaves as it is.
@@ -49,3 +52,17 @@ handoff-spare:
 
 handoff-spare-check:
 	$(handoff_spare) check
+
+# Release 1.3 is release 1.2 with a metal-only fix in the partition. Its RTL
+# carries both patches, and each spare list marks the spares that the fix
+# uses.
+HANDOFF_METAL_FLOW ?= $(METAL_FLOW)
+HANDOFF_METAL_OUT ?= $(HANDOFF_OUT)/release_1_3
+handoff_metal = python3 flow/scripts/handoff/handoff.py --flow $(HANDOFF_METAL_FLOW) --out $(HANDOFF_METAL_OUT) \
+  --jobs $(HANDOFF_JOBS) --release 1.3 $(addprefix --patch ,$(METAL_PATCHES)) --spares --metal
+
+handoff-metal:
+	$(handoff_metal) build
+
+handoff-metal-check:
+	$(handoff_metal) check

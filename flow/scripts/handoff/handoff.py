@@ -121,6 +121,20 @@ SPARE_COLUMNS = ["instance", "cell", "island", "island_kind", "region", "domain"
 LOAD_FIELDS = ["load_kind", "load_clock", "load_net", "loads", "distance_um"]
 LOAD_KINDS = ["clock", "reset", "scan_en"]
 LOCATION_TOLERANCE = 0.01  # um, the rounding of the records
+METAL_COLUMNS = ["instance", "cell", "pin", "net"]
+SPARE_INPUTS = {
+    "sg13g2_sdfrbpq_1": ["CLK", "D", "RESET_B", "SCD", "SCE"],
+    "sg13g2_inv_1": ["A"],
+    "sg13g2_nand2_1": ["A", "B"],
+    "sg13g2_nor2_1": ["A", "B"],
+    "sg13g2_nand3_1": ["A", "B", "C"],
+    "sg13g2_a21oi_1": ["A1", "A2", "B1"],
+    "sg13g2_o21ai_1": ["A1", "A2", "B1"],
+    "sg13g2_mux2_1": ["A0", "A1", "S"],
+    "sg13g2_xnor2_1": ["A", "B"],
+    "sg13g2_buf_4": ["A"],
+    "sg13g2_tielo": [],
+}
 
 
 def number(text):
@@ -156,6 +170,50 @@ def netlist_instances(path):
     if not instances:
         raise Failed(f"{path} has no instances")
     return instances
+
+
+def spare_connections(path):
+    """Cell and {pin: net} of every spare instance in a flat netlist."""
+    text = require(path).read_text()
+    spares = {}
+    for cell, name, body in re.findall(r"^\s*([A-Za-z_]\w*)\s+(spare_\w+)\s*\((.*?)\);", text, re.M | re.S):
+        pins = re.findall(r"\.(\w+)\s*\(\s*(\\\S+|[^()\s]+)\s*\)", body)
+        spares[name] = (cell, dict(pins))
+    return spares
+
+
+def used_spares(path):
+    """Spares of a netlist with an input off their island's tie net, and the problems met."""
+    spares = spare_connections(path)
+    used, problems = set(), []
+    for name, (cell, pins) in spares.items():
+        if cell not in SPARE_INPUTS:
+            problems.append(f"{name} is {cell}, whose inputs are unknown here")
+            continue
+        island = re.match(r"spare_([A-Za-z0-9]+)_", name).group(1)
+        tie = spares.get(f"spare_{island}_tielo", ("", {}))[1].get("L_LO")
+        if tie is None:
+            problems.append(f"island {island} has no tie net in {path.name}")
+        if any(pins.get(pin) != tie for pin in SPARE_INPUTS[cell]):
+            used.add(name)
+    return used, problems
+
+
+def metal_used(args, level, rows):
+    """Marks the spares that the fix uses, from the netlist's connections,
+    which must name the same spares as the fix's record."""
+    folder = results(args, level)
+    used, problems = used_spares(folder / "6_final.v")
+    record = folder / "metal_cells.csv"
+    recorded = {row["instance"] for row in read_table(record, METAL_COLUMNS)} if record.exists() else set()
+    source = record.name if record.exists() else "no metal_cells.csv"
+    problems += [f"{name} is used in 6_final.v but not in {source}" for name in sorted(used - recorded)]
+    problems += [f"{name} is in {source} but tied in 6_final.v" for name in sorted(recorded - used)]
+    if problems:
+        fail_spares(level, problems)
+    for row in rows:
+        row["used"] = "1" if row["instance"] in used else "0"
+    return rows
 
 
 def spare_rows(args, level):
@@ -235,6 +293,17 @@ def check_spares(rows, instances, netlist):
     return list(dict.fromkeys(problems))
 
 
+def check_used(rows, netlist):
+    """The used column against the netlist's connections."""
+    used, problems = used_spares(netlist)
+    for name, mark in {row["instance"]: row["used"] for row in rows}.items():
+        if mark not in ("0", "1"):
+            problems.append(f"{name} has the used mark '{mark}'")
+        elif (mark == "1") != (name in used):
+            problems.append(f"{name} is marked {mark} but is {'used' if name in used else 'tied'} in {netlist.name}")
+    return problems
+
+
 def fail_spares(level, problems):
     for problem in problems[:20]:
         print(f"FAIL {level} spares: {problem}", flush=True)
@@ -276,9 +345,9 @@ def compare_spares(level, rows, records):
         fail_spares(level, problems)
 
 
-def write_spares(path, rows):
+def write_spares(path, rows, columns):
     with open(path, "w", newline="") as target:
-        writer = csv.DictWriter(target, SPARE_COLUMNS, lineterminator="\n")
+        writer = csv.DictWriter(target, columns, lineterminator="\n")
         writer.writeheader()
         writer.writerows(rows)
 
@@ -297,7 +366,11 @@ def spare_summary(rows):
             sinks = max(int(load["loads"]) for load in found)
             text += f", {len(found)} free {kind} loads up to {distance:.1f} um and {sinks} sinks"
     usage = sorted(collections.Counter(cells.values()).items())
-    return text + "; cells: " + ", ".join(f"{count} {cell}" for cell, count in usage)
+    text += "; cells: " + ", ".join(f"{count} {cell}" for cell, count in usage)
+    if rows and "used" in rows[0]:
+        used = sorted({row["instance"] for row in rows if row["used"] == "1"})
+        text += f"; {len(used)} used" + (f" ({', '.join(used)})" if used else "")
+    return text
 
 
 # BUILD
@@ -313,6 +386,8 @@ def build(args):
     if merged.stat().st_mtime < partition_gds.stat().st_mtime:
         raise Failed(f"{merged} is older than {partition_gds}, which it merges: run make final-top")
     spares = {level: spare_rows(args, level) for level in LEVELS} if args.spares else {}
+    if args.metal:
+        spares = {level: metal_used(args, level, rows) for level, rows in spares.items()}
 
     for level in LEVELS:
         shutil.rmtree(args.out / level, ignore_errors=True)
@@ -337,7 +412,7 @@ def build(args):
     found = run_sessions(args, sessions)
     for level, rows in spares.items():
         compare_spares(level, rows, found[f"spares.{level}"][0])
-        write_spares(args.out / level / f"{level}_spares.csv", rows)
+        write_spares(args.out / level / f"{level}_spares.csv", rows, spare_columns(args))
         print(f"{level}: {spare_summary(rows)}")
 
     sessions = [(f"views.{TOP}.{corner}", *tcl("views.tcl", HANDOFF_LEVEL=TOP, HANDOFF_CORNER=corner))
@@ -360,6 +435,10 @@ def build(args):
     return 0
 
 
+def spare_columns(args):
+    return SPARE_COLUMNS + ["used"] if args.metal else SPARE_COLUMNS
+
+
 def view_files(args):
     return sorted(path for level in LEVELS for path in (args.out / level).iterdir() if path.is_file())
 
@@ -377,8 +456,8 @@ def write_manifest(args):
              f"# flow\t{args.flow}"]
     if args.release:
         lines.append(f"# release\t{args.release}")
-    if args.patch:
-        lines.append(f"# patch\t{args.patch.relative_to(ROOT)}\t{sha256(args.patch)}")
+    for patch in args.patch:
+        lines.append(f"# patch\t{patch.relative_to(ROOT)}\t{sha256(patch)}")
     for level in LEVELS:
         database = results(args, level) / "6_final.odb"
         lines.append(f"# database\t{level}\t{sha256(database)}")
@@ -419,15 +498,17 @@ were built by `make handoff` from the routed databases in {args.flow}, at
 commit {args.commit} ({tree} tree). manifest.tsv lists every file with its
 size and SHA-256, and `make handoff-check` reads each of them back."""
 
-    # An ECO's views name the patch that its RTL adds to the release's.
+    # An ECO's views name the patches that its RTL adds to the release's.
+    patches = " and ".join(str(patch.relative_to(ROOT)) for patch in args.patch)
+    digests = ", ".join(sha256(patch) for patch in args.patch)
     if args.patch:
         title = f", release {args.release}" if args.release else ""
         partition_views = "the ECO's routed partition"
         origin = f"""These views
 were built by `make handoff-eco` from the ECO's routed databases in
 {args.flow}, at commit {args.commit} ({tree} tree). Their RTL is the
-release's with {args.patch.relative_to(ROOT)} applied, whose SHA-256 is
-{sha256(args.patch)}.
+release's with {patches} applied, whose SHA-256 is
+{digests}.
 The top's layout is the release's, with the ECO's partition merged into its
 GDS. manifest.tsv lists every file with its size and SHA-256, and
 `make handoff-eco-check` reads each of them back."""
@@ -440,13 +521,29 @@ GDS. manifest.tsv lists every file with its size and SHA-256, and
 were built by `make handoff-spare` from the routed databases of the spare
 stage in {args.flow}, at commit {args.commit} ({tree} tree). Both layouts
 are release 1.1's with a field of spare cells added. Their RTL is release
-1.1's, the release's with {args.patch.relative_to(ROOT)} applied, whose
-SHA-256 is {sha256(args.patch)}.
+1.1's, the release's with {patches} applied, whose
+SHA-256 is {digests}.
 manifest.tsv lists every file with its size and SHA-256, and
 `make handoff-spare-check` reads each of them back, the spare lists
 included."""
         spare_view = ("\n| spare list | LEVEL_spares.csv | the spare stage's records, checked against the netlist "
                       "and the routed database |")
+
+    # Release 1.3 rewires spare cells of the partition on metal alone.
+    if args.metal:
+        partition_views = "the metal stage's routed partition"
+        origin = f"""These views
+were built by `make handoff-metal` from the routed databases of the metal
+stage in {args.flow}, at commit {args.commit} ({tree} tree). The
+partition's layout is release 1.2's with a fix wired on Metal1 to Metal5
+from its spare cells, and the top's layout is release 1.2's with that
+partition merged into its GDS. Their RTL is the release's with {patches}
+applied, whose SHA-256 are {digests}.
+manifest.tsv lists every file with its size and SHA-256, and
+`make handoff-metal-check` reads each of them back, the spare lists
+included."""
+        spare_view = ("\n| spare list | LEVEL_spares.csv | the spare stage's records, the used spares marked from "
+                      "the netlist and the fix's record, checked against the netlist and the routed database |")
 
     text = f"""# Hand-off views of the symbol aligner{title}
 
@@ -505,6 +602,8 @@ GDS, abstracts, netlists and parasitics do not depend on the Liberty.
 """ + "\n".join(sram_rows(args)) + "\n"
     if args.spares:
         text += SPARE_README
+    if args.metal:
+        text += USED_README
     (args.out / "README.md").write_text(text)
 
 
@@ -550,6 +649,15 @@ of each net it joins again.
   clock from the leaf's parent net.
 - Spare flip-flops are on no scan chain. A used one must join a chain or be
   accounted for by the scan check.
+"""
+
+
+USED_README = """
+The list of a release with a metal-only fix has one more column, `used`. It
+is 1 for a spare whose inputs are off its island's tie net in the netlist,
+which must be the spares that the fix records, and 0 for a free spare. The load
+columns are those recorded before the fix, so a net that the fix joined has
+fewer free pins than they show.
 """
 
 
@@ -623,8 +731,11 @@ def check(args):
         try:
             if name not in [row[0] for row in rows]:
                 raise Failed(f"{name} is not in the manifest")
-            spares = read_table(args.out / name, SPARE_COLUMNS)
-            spare_problems = check_spares(spares, netlist_instances(args.out / level / f"{level}.v"), f"{level}.v")
+            spares = read_table(args.out / name, spare_columns(args))
+            netlist = args.out / level / f"{level}.v"
+            spare_problems = check_spares(spares, netlist_instances(netlist), f"{level}.v")
+            if args.metal:
+                spare_problems += check_used(spares, netlist)
         except Failed as failure:
             spare_problems = [str(failure)]
         problems += [f"{level} spares: {problem}" for problem in spare_problems]
@@ -647,15 +758,20 @@ def main():
     parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path("build/handoff"))
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--release", help="release name for the manifest and README")
-    parser.add_argument("--patch", type=pathlib.Path, help="RTL patch of an ECO, named with its SHA-256")
+    parser.add_argument("--patch", type=pathlib.Path, action="append", default=[],
+                        help="RTL patch of an ECO, named with its SHA-256, once for each patch in order")
     parser.add_argument("--spares", action="store_true", help="a release with spare cells, with a spare list a level")
+    parser.add_argument("--metal", action="store_true",
+                        help="a metal-only fix of a release with spare cells, whose spare lists mark the used spares")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds a session")
     args = parser.parse_args()
     args.flow, args.out = args.flow.absolute(), args.out.absolute()
-    if args.patch:
-        args.patch = args.patch.absolute()
-        if not args.patch.is_file() or not args.patch.is_relative_to(ROOT):
-            parser.error(f"--patch {args.patch} is no file of the project")
+    args.patch = [patch.absolute() for patch in args.patch]
+    for patch in args.patch:
+        if not patch.is_file() or not patch.is_relative_to(ROOT):
+            parser.error(f"--patch {patch} is no file of the project")
+    if args.metal and not args.spares:
+        parser.error("--metal needs --spares")
     try:
         args.commit, args.dirty = commit()
         return {"build": build, "check": check}[args.action](args)
