@@ -268,8 +268,7 @@ detail $mismatches
 # USED SPARES
 # A spare is used when any of its inputs has left its own island's tie net,
 # the net whose only driver is the island's sg13g2_tielo. Used spares are
-# held to their wiring and left out of the tie-off, output and distance
-# rules below.
+# held to their wiring and left out of the tie-off and output rules below.
 proc island_of {inst} {
   if {[regexp {^spare_([A-Za-z0-9]+)_} [$inst getName] -> island]} {
     return $island
@@ -603,92 +602,107 @@ if {$level eq "tone_partition"} {
   dict set regions no_group [list cells $lone kinds all limit none]
 }
 
-# Free spares of each type. The reserved clock buffer serves its flip-flop
-# only, so it is no BUF4 spare.
-set spare_points [dict create]
-foreach inst $free_spares {
-  if {[string match *_clkbuf4 [$inst getName]]} {
-    continue
-  }
-  if {![regexp {^spare_([A-Za-z0-9]+)_} [$inst getName] -> island]} {
-    set island ""
-  }
-  set kind [expr {$island in $full ? "full" : "reduced"}]
-  dict lappend spare_points "$kind [[$inst getMaster] getName]" [list [$inst getName] {*}[centre $inst]]
+# Spares of each type. The field is held as placed, since a metal-only fix
+# moves no spare, and after a fix the distances to the free spares alone
+# are reported for the next one. The reserved clock buffer serves its
+# flip-flop only, so it is no BUF4 spare.
+set fields [list placed $spares]
+if {$used ne ""} {
+  lappend fields free $free_spares
 }
+foreach {field field_spares} $fields {
+  set spare_points [dict create]
+  foreach inst $field_spares {
+    if {[string match *_clkbuf4 [$inst getName]]} {
+      continue
+    }
+    if {![regexp {^spare_([A-Za-z0-9]+)_} [$inst getName] -> island]} {
+      set island ""
+    }
+    set kind [expr {$island in $full ? "full" : "reduced"}]
+    dict lappend spare_points "$kind [[$inst getMaster] getName]" [list [$inst getName] {*}[centre $inst]]
+  }
 
-set group_worst [dict create]
-set far {}
-dict for {region settings} $regions {
-  set limit [dict get $settings limit]
-  set region_cells [dict get $settings cells]
-  if {[dict get $settings kinds] eq "full"} {
-    set types [dict keys $full_mix]
-    set kinds {full}
-  } else {
-    set types [dict keys $reduced_mix]
-    set kinds {full reduced}
+  set group_worst [dict create]
+  set far {}
+  if {$field eq "free"} {
+    puts "    free spares only, [llength $used] used aside"
   }
-  puts "    $region: [llength $region_cells] cells, limit $limit um"
-  foreach type $types {
-    set points {}
-    foreach kind $kinds {
-      if {[dict exists $spare_points "$kind $type"]} {
-        lappend points {*}[dict get $spare_points "$kind $type"]
-      }
+  dict for {region settings} $regions {
+    set limit [dict get $settings limit]
+    set region_cells [dict get $settings cells]
+    if {[dict get $settings kinds] eq "full"} {
+      set types [dict keys $full_mix]
+      set kinds {full}
+    } else {
+      set types [dict keys $reduced_mix]
+      set kinds {full reduced}
     }
-    if {$points eq ""} {
-      lappend far "$region: no $type spare"
-      puts [format "      %-18s no spare" $type]
-      continue
-    }
-    if {$region_cells eq ""} {
-      continue
-    }
-    set xs [lmap point $points {lindex $point 1}]
-    set ys [lmap point $points {lindex $point 2}]
-    set worst -1.0
-    foreach cell $region_cells {
-      lassign $cell name x y
-      set best 1e12
-      set index 0
-      foreach sx $xs sy $ys {
-        set distance [expr {abs($x - $sx) + abs($y - $sy)}]
-        if {$distance < $best} {
-          set best $distance
-          set nearest $index
+    puts "    $region: [llength $region_cells] cells, limit $limit um"
+    foreach type $types {
+      set points {}
+      foreach kind $kinds {
+        if {[dict exists $spare_points "$kind $type"]} {
+          lappend points {*}[dict get $spare_points "$kind $type"]
         }
-        incr index
       }
-      if {$best > $worst} {
-        set worst $best
-        set worst_cell $cell
-        set worst_spare [lindex $points $nearest]
+      if {$points eq ""} {
+        lappend far "$region: no $type spare"
+        puts [format "      %-18s no spare" $type]
+        continue
       }
-    }
-    lassign $worst_cell cell_name cell_x cell_y
-    lassign $worst_spare spare_name spare_x spare_y
-    if {$limit eq "none"} {
-      puts [format "      %-18s %7.1f um  %s %s to %s %s, not held" $type $worst $cell_name \
-        [place_text $cell_x $cell_y] $spare_name [place_text $spare_x $spare_y]]
-      continue
-    }
-    set mark [expr {$worst > $limit ? "FAIL" : ""}]
-    puts [format "      %-18s %7.1f um  %s %s to %s %s %s" $type $worst $cell_name \
-      [place_text $cell_x $cell_y] $spare_name [place_text $spare_x $spare_y] $mark]
-    if {$worst > $limit} {
-      lappend far [format "%s %s %.1f um > %d um at %s" $region $type $worst $limit $cell_name]
-    }
-    set group [expr {$region eq "band" ? "band" : "groups"}]
-    if {![dict exists $group_worst $group] || $worst > [dict get $group_worst $group]} {
-      dict set group_worst $group $worst
+      if {$region_cells eq ""} {
+        continue
+      }
+      set xs [lmap point $points {lindex $point 1}]
+      set ys [lmap point $points {lindex $point 2}]
+      set worst -1.0
+      foreach cell $region_cells {
+        lassign $cell name x y
+        set best 1e12
+        set index 0
+        foreach sx $xs sy $ys {
+          set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+          if {$distance < $best} {
+            set best $distance
+            set nearest $index
+          }
+          incr index
+        }
+        if {$best > $worst} {
+          set worst $best
+          set worst_cell $cell
+          set worst_spare [lindex $points $nearest]
+        }
+      }
+      lassign $worst_cell cell_name cell_x cell_y
+      lassign $worst_spare spare_name spare_x spare_y
+      if {$limit eq "none"} {
+        puts [format "      %-18s %7.1f um  %s %s to %s %s, not held" $type $worst $cell_name \
+          [place_text $cell_x $cell_y] $spare_name [place_text $spare_x $spare_y]]
+        continue
+      }
+      set mark [expr {$worst <= $limit ? "" : $field eq "placed" ? "FAIL" : "over"}]
+      puts [format "      %-18s %7.1f um  %s %s to %s %s %s" $type $worst $cell_name \
+        [place_text $cell_x $cell_y] $spare_name [place_text $spare_x $spare_y] $mark]
+      if {$worst > $limit} {
+        lappend far [format "%s %s %.1f um > %d um at %s" $region $type $worst $limit $cell_name]
+      }
+      set group [expr {$region eq "band" ? "band" : "groups"}]
+      if {![dict exists $group_worst $group] || $worst > [dict get $group_worst $group]} {
+        dict set group_worst $group $worst
+      }
     }
   }
+  set worst_text [join [lmap {group worst} $group_worst {format "%.1f um %s" $worst $group}] ", "]
+  if {$field eq "placed"} {
+    report distance "worst $worst_text, [llength $far] over" \
+      "200 um band, 100 um groups" [verdict [expr {$far eq "" && $worst_text ne ""}]]
+  } else {
+    report free_distance "worst $worst_text, [llength $far] over" "200 um band, 100 um groups" INFO
+  }
+  detail $far
 }
-set worst_text [join [lmap {group worst} $group_worst {format "%.1f um %s" $worst $group}] ", "]
-report distance "worst $worst_text, [llength $far] over" \
-  "200 um band, 100 um groups" [verdict [expr {$far eq "" && $worst_text ne ""}]]
-detail $far
 
 # FREE LOADS
 # Loads are input pins and output ports. Clock pins, antenna diodes and the
