@@ -206,9 +206,9 @@ def metal_used(args, level, rows):
     used, problems = used_spares(folder / "6_final.v")
     record = folder / "metal_cells.csv"
     recorded = {row["instance"] for row in read_table(record, METAL_COLUMNS)} if record.exists() else set()
-    source = record.name if record.exists() else "no metal_cells.csv"
-    problems += [f"{name} is used in 6_final.v but not in {source}" for name in sorted(used - recorded)]
-    problems += [f"{name} is in {source} but tied in 6_final.v" for name in sorted(recorded - used)]
+    unlisted = f"but not in {record.name}" if record.exists() else f"and there is no {record.name}"
+    problems += [f"{name} is used in 6_final.v {unlisted}" for name in sorted(used - recorded)]
+    problems += [f"{name} is in {record.name} but tied in 6_final.v" for name in sorted(recorded - used)]
     if problems:
         fail_spares(level, problems)
     for row in rows:
