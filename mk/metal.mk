@@ -44,7 +44,7 @@ metal-part:
 	rm -rf $(METAL_FLOW)/tone_partition
 	mkdir -p $(METAL_PART)
 	for file in $(METAL_RELEASE_FILES); do cp $(METAL_RELEASE_PART)/$$file $(METAL_PART)/ || exit 1; done
-	cp $(METAL_RELEASE_PART)/6_1_fill.odb $(METAL_PART)/6_0_release.odb
+	cp $(METAL_RELEASE_PART)/6_final.odb $(METAL_PART)/6_0_release.odb
 	cp $(METAL_RELEASE_PART)/6_final.sdc $(METAL_PART)/6_0_release.sdc
 	$(call metal_orfs_script,tone_partition,eco/metal_fix,6_1_fill)
 	for round in 1 2 3 4; do \

@@ -44,7 +44,7 @@ offset-doc: offset-table
 # a lane whose layout failed is not run. The patched sources are made once at
 # the start, because their targets empty the folders that other lanes read.
 # The last line is the verdict: PASS, OPEN when every failed step is listed
-# in signoff/pending (exit 0), or FAIL.
+# in signoff/pending or is a sign-off run that ended open (exit 0), or FAIL.
 SO_OUT = build/signoff-run
 SO_JOBS ?= 6
 so_shared = -o eco-src -o metal-src
@@ -68,6 +68,7 @@ so_lanes = r10 r11 r12 r13
 so_step = start=$$(date +%s); \
   if $(MAKE) -j1 --no-print-directory $(so_shared) $(2) $(3) SIGNOFF_JOBS=$(SO_JOBS) \
     > $(SO_OUT)/$(1).$(2).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+  if [ $$verdict = PASS ] && grep -q '^SIGNOFF OPEN' $(SO_OUT)/$(1).$(2).log; then verdict=OPEN; fi; \
   echo "$$verdict $$(( $$(date +%s) - start ))" > $(SO_OUT)/$(1).$(2).result; \
   echo "$$(date +%H:%M) $(1) $(2) $$verdict"
 
@@ -122,10 +123,16 @@ so-verdict:
 	@open=; failed=; \
 	for result in $$(cd $(SO_OUT) && grep -L '^PASS' *.result); do \
 	  name=$${result%.result}; step=$${name#*.}; \
-	  if grep -q "^$$step " signoff/pending 2>/dev/null; then open="$$open $$name"; else failed="$$failed $$name"; fi; \
+	  if grep -q '^OPEN' $(SO_OUT)/$$result || grep -q "^$$step " signoff/pending 2>/dev/null; then \
+	    open="$$open $$name"; else failed="$$failed $$name"; fi; \
 	done; \
 	for name in $$open; do \
-	  step=$${name#*.}; echo "open: $$name: $$(grep "^$$step " signoff/pending | cut -d' ' -f2- | cut -c1-160)"; \
+	  step=$${name#*.}; \
+	  if grep -q '^OPEN' $(SO_OUT)/$$name.result; then \
+	    echo "open: $$name: $$(grep '^SIGNOFF OPEN' $(SO_OUT)/$$name.log | cut -c1-160)"; \
+	  else \
+	    echo "open: $$name: $$(grep "^$$step " signoff/pending | cut -d' ' -f2- | cut -c1-160)"; \
+	  fi; \
 	done; \
 	for name in $$failed; do echo "failed: $$name, see $(SO_OUT)/$$name.log"; done; \
 	if [ -n "$$failed" ]; then echo "SIGNOFF FAIL"; exit 1; \

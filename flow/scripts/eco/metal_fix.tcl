@@ -493,20 +493,12 @@ foreach name [lsort [dict keys $touched]] {
 set touched_file [open $results/metal_nets.txt w]
 puts $touched_file [join [lsort [dict keys $touched]] "\n"]
 close $touched_file
-set route_options {}
-if {[info exists ::env(METAL_ROUTE_OPTIONS)]} {
-  set route_options $::env(METAL_ROUTE_OPTIONS)
-}
-set global_options {}
-if {[info exists ::env(METAL_GLOBAL_OPTIONS)]} {
-  set global_options $::env(METAL_GLOBAL_OPTIONS)
-}
-global_route -end_incremental {*}$global_options
-detailed_route -output_drc $reports/6_metal_drc.rpt -verbose 1 {*}$route_options
+global_route -end_incremental
+detailed_route -output_drc $reports/6_metal_drc.rpt -verbose 1
 
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas -jumper_only
-  detailed_route -output_drc $reports/6_metal_drc.rpt -verbose 1 {*}$route_options
+  detailed_route -output_drc $reports/6_metal_drc.rpt -verbose 1
 }
 if {[check_antennas -verbose]} {
   write_db $results/6_1_metal_failed.odb
