@@ -113,7 +113,9 @@ build (run record of release 1.3). For chip integration it changes this:
   slow) and +0.059 ns (hold, fast). The section Metal-only fixes gives the
   paths of the fix.
 * Hand-off. ``make handoff`` writes release 1.3's views to
-  ``build/handoff/release_1_3``, with spare lists that mark the used spares.
+  ``build/handoff/release_1_3``. The spare list of each level gains a
+  ``used`` column, taken from the netlist's connections and held to the
+  fix's record, so the next fix starts from the spares that are still free.
 
 For release 1.2 parts (and releases 1.0 and 1.1), which read bit 2 as 0,
 software detects a read of many corrections that straddled an update by

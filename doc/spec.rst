@@ -1068,6 +1068,16 @@ Short gap (release 1.1)
    gap from 0 to 15 which sums, clears and corrections land. A gap of 16 or
    more, and a start after a broken symbol, behave as in release 1.0.
 
+Correction-update flag (release 1.3)
+   ``STATUS.coef_updated`` is set at the edge at which a correction write of
+   the updater lands (the write that ``coef_write`` marks, so a write that a
+   short gap or a break drops sets nothing) and at every edge while init
+   runs. A write of 1 to bit 2 clears it, and a set at the same edge wins.
+   Software clears it, reads the corrections, and reads them again while it
+   finds it set. The interface specification, section Correction-update
+   flag, gives the edges. Release 1.3 is made on the metal masks alone from
+   release 1.2's spare cells (integration notes, section Metal-only fixes).
+
 Init
    After a core reset each partition writes every correction to 1.0 and every
    sum to zero in 256 cycles, all four banks at once. Until then it answers no

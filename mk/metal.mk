@@ -95,8 +95,8 @@ early-metal: metal-synth-part
 # The partition with the used spares and the new wires in red.
 metal-image:
 	$(call metal_orfs_script,tone_partition,layout_image,6_final) IMAGE_STAGE=6_final \
-	  IMAGE_FILE=$(METAL_FLOW)/tone_partition_metal.png IMAGE_MARK="spare_p16_* spare_p31_mux2" \
-	  IMAGE_NETS=$(METAL_PART)/metal_nets.txt
+	  IMAGE_FILE=$(METAL_FLOW)/tone_partition_metal.png IMAGE_MARK="spare_p16_ff spare_p16_inv_a spare_p16_nand3 spare_p16_aoi21 spare_p16_nand2 spare_p16_oai21 spare_p16_nor2 spare_p16_mux2 spare_p16_buf4 spare_p31_mux2" \
+	  IMAGE_NETS=$(METAL_PART)/metal_nets.txt IMAGE_WIDTH=960
 	cp $(METAL_FLOW)/tone_partition_metal.png doc/images/
 
 # TIMING OF THE FIX

@@ -4,9 +4,9 @@ Release 1.3: the correction-update flag on metal
 Release 1.3 wires ``STATUS.coef_updated`` from release 1.2's spare cells on
 the routed partition (``make metal``: ``flow/scripts/eco/metal_fix.tcl``),
 changing Metal1 to Metal5 and their vias only. This record gives the
-stage's runs m1 to m6 on the development build, whose release 1.2 databases
-are those of run s6 (run record of release 1.2), and the checks that decided
-them. Each stage run took 8 to 10 minutes on 8 threads, most of it in the
+stage's runs m1 to m5 and three trials on the development build, whose
+release 1.2 databases are those of run s6 (run record of release 1.2), and
+the checks that decided them. Each stage run took 8 to 10 minutes on 8 threads, most of it in the
 detailed router.
 
 The stage
@@ -20,7 +20,7 @@ broadcast write data of bits 1 and 2, ``unicast_write`` and
 to the answer register (p31) for the read multiplexer, and puts the flag on
 chain 5 between ``u_delay_regs.pending[94]`` and
 ``u_ref_words.word_first[25]``, the flop of the flag's own clock leaf that a
-scan flop feeds. From run m6's log::
+scan flop feeds. From run m5's log::
 
     METAL: flip-flop island p16, answer island p31
     METAL: scan link on chain 5
@@ -77,36 +77,70 @@ m4
   NAND of the inverted set and inverted hold terms.
 
 m5
-  Complete. Equivalence and frozen passed, ``make metal-timing`` passed
-  (partition worst slack +0.051 ns setup and +0.059 ns hold, as in release
-  1.2), but sign-off counted 43 nets rerouted against the goal of 40 set
-  before the first run. 24 are the fix's. The other 19, clock trunks among
-  them, lie all over the partition and differ only by pin-access patches
-  and tapers. A try with the router's pin access switched off
-  (``-no_pin_access``) gave the same 43, and so did a try that kept the
-  tapped nets' wires. The cause is the start: the stage read release 1.2's
-  ``6_final.odb``, which the final report's extraction had rewritten
-  without the router's patches, and the router put them back.
+  Complete. Equivalence, frozen and ``make metal-timing`` passed (partition
+  worst slack +0.051 ns setup and +0.059 ns hold, as in release 1.2), and
+  so did every other item of the partition's sign-off but two: the record,
+  which had no rows yet, and the goal on nets rerouted, 43 against the 40
+  set before the first run::
 
-m6
-  The stage starts from release 1.2's ``6_1_fill.odb``, the routed database
-  before the final report, whose wires still carry the patches.
+      FAIL  goals        5 of 6 items passed, 0 s
+              fail nets_rerouted: 43 (at most 40)
+
+  24 nets are the fix's. The other 19 lie all over the partition (one at
+  x = 400 um, 700 um from the fix), clock trunks among them, and differ
+  from release 1.2 by rerouted stretches, pin-access patches and tapers.
+
+Trials on nets rerouted
+-----------------------
+
+Each trial ran the stage in a scratch flow folder and compared the routed
+nets with release 1.2's DEF, net by net:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 36
+
+   * - trial, and the cause that it tested
+     - nets
+     - result
+   * - keep the wires of the nets that only gain a load (the router rips
+       them up and takes neighbours along)
+     - 40
+     - on the first version of the logic (41 without); 16 neighbours, the
+       same clock trunks
+   * - ``detailed_route -no_pin_access`` (the router recomputes pin access
+       and rewrites the neighbours' access)
+     - 43
+     - the same 19 neighbours
+   * - start from release 1.2's ``6_1_fill.odb`` (the final report's
+       extraction drops the router's patches, which the router puts back)
+     - 43
+     - the same 19; release 1.2's databases before and after the report
+       agree on those nets
+   * - ``global_route -end_incremental -congestion_iterations 0
+       -allow_congestion`` (global routing rips up nets in congested cells
+       anywhere)
+     - 43
+     - the same 19
+
+None changed the set, so the stage stays as in m5 and the miss is listed
+in ``signoff/pending``. The cause was not found. Holding every other net's
+wires as special nets in a scratch session and splicing the fix's wiring
+back was not tried.
 
 Before and after
 ----------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 14 14 14 14 10
+   :widths: 40 15 15 15 15
 
    * - figure
      - m4
      - m5
-     - m6
      - goal
      - source
    * - cells added, removed, resized, moved
-     - 0
      - 0
      - 0
      - 0
@@ -114,18 +148,18 @@ Before and after
    * - nets rerouted
      - 41
      - 43
-     -
      - 40
      - frozen
-   * - partition setup, slow, func
+   * - partition setup, slow, func (ns)
      - -0.053
-     - +0.051
-     -
+     - +0.0508
      - >= 0
      - slack
-   * - partition hold, fast
+   * - partition hold, fast (ns)
      -
-     - +0.059
-     -
+     - +0.0586
      - >= 0
      - slack
+
+Not checked on the way: density fill around the new wires (the GDS has no
+metal fill, as in every release), and crosstalk on the 500 um branches.

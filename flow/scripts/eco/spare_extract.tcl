@@ -16,7 +16,7 @@ set target [open $results/spare_split.txt w]
 puts -nonewline $target $split
 close $target
 if {$split eq ""} {
-  puts "SPARE: extraction joins every pin of the tie nets"
+  puts "SPARE: extraction joins every pin of the checked nets"
 } else {
   puts "SPARE: extraction leaves [join $split] in pieces"
 }

@@ -111,6 +111,51 @@ is `0add466` and that run; it carries no tag.
 
 The release 1.2 partition with its 32 spare islands in red (`make spare-image`).
 
+**Release 1.3 (the first metal-only fix, `STATUS.coef_updated`) is built on
+release 1.2; its partition is open on one goal and it is not yet signed off
+by a clean run.** Release 1.3 adds bit 2 of each partition's `STATUS`, set
+by every correction write of the updater and while init runs and cleared by
+writing 1, so that software can tell that a read of many corrections
+straddled an update (interface specification, section Correction-update
+flag; `eco/`). The fix is a scripted stage on the routed release 1.2
+partition (`make metal`, `flow/scripts/eco/metal_fix.tcl`): it finds the
+nets that it taps from named registers, counts their loads, and wires ten
+spare cells of islands p16 and p31 on Metal1 to Metal5, with no cell added,
+removed, resized or moved and no antenna diode. The flag joins chain 5 and
+takes its clock, reset and scan enable from free loads of its island. The
+top's layout is release 1.2's, merged again with the new partition.
+
+On the development build (run m5, `runs/release_1_3_metal.rst`), the
+partition's sign-off passed every check but two: the goal on nets rerouted
+(43 against 40, open in `signoff/pending`: the router rewrites 19 nets far
+from the fix, clock trunks among them, in every run) and the record, whose
+rows come from the `--record` runs on the same databases. The equivalence
+with the resynthesised patched RTL, the frozen items (base layers included),
+DRC, LVS, antennas, timing, the benches (with the new runs), gate-level
+simulation and the planted faults passed. The own checks of release 1.3
+(`make metal-checks`, `make metal-timing`) passed except the top band's
+spare distance, which is release 1.2's and stays open. A clean
+`make signoff` of all four releases has not yet finished.
+
+| release 1.3 figure | release 1.2 | release 1.3 (run m5) | source |
+|---|---|---|---|
+| cells added, removed, resized, moved in the partition | 385, 0, 0, 0 | 0, 0, 0, 0 (goals 0) | sign-off `frozen` |
+| nets rerouted in the partition | 157 | 43 (goal at most 40, open): 24 of the fix, 19 rewritten by the router | sign-off `frozen` |
+| spares used | | 10 (9 in p16, the MUX2 of p31) | `make spare-field` |
+| tapped nets, most loads after the fix | | 8 (write data bit 2; clock leaf 6, reset 5, scan enable kept at 8) | `metal_taps.csv` |
+| partition setup, slow, func | +0.0506 ns | +0.0508 ns | sign-off |
+| partition hold, fast | +0.0585 ns | +0.0586 ns | sign-off |
+| slack into the flag, setup and hold | | +1.349 ns, +0.301 ns | `make metal-timing` |
+| skew added to the flag's leaf, slow and fast | | 0.002 ns and 0.001 ns; no other sink moved more than 0.010 ns | `make metal-timing` |
+| scan chain 5, partition and block | 416 and 1,812 | 417 and 1,816 | `make scan-shift` |
+| power, workload, partition | 53.06 mW | 53.07 mW | sign-off |
+
+<img src="doc/images/tone_partition_metal.png" width="480" alt="release 1.3 partition, used spares in red and the fix's wires in yellow">
+
+The release 1.3 partition with the ten used spares in red (island p16 in
+the east half of the band, the MUX2 of p31 in the north pin gap) and the 24
+nets that the fix routed in yellow (`make metal-image`).
+
 | target | limit | measured | source |
 |---|---|---|---|
 | latency, input to output register | at most 13 cycles | 12 | bench `test=workload` |
@@ -201,6 +246,28 @@ Closed:
   island records the nearest free clock leaf of every clock, and each clock
   has a full island within 20 um of one of its free leaves (`clk_core` t04,
   `clk_ring` t05, `clk_afe` t08).
+- Release 1.3's fix (`runs/release_1_3_metal.rst`): the patch of the RTL,
+  model and both benches in `eco/` on top of the short-gap patch, applied by
+  make to a copy under `build/metal/src`; the chain bench's run
+  `coef_updated` with stated edges and the block bench's reads of partition
+  0's `STATUS` before accesses to partitions 1 to 3; the planted faults of
+  release 1.2's RTL (sign-off `faults`, bench) and of three wrong equations
+  of the bit (sign-off `faults`, through the chain bench's own runner,
+  `make metal-chain-bench`); the reference netlist of the patched RTL
+  (`make metal-synth-part`); the metal-only stage on the routed release 1.2
+  partition (`make metal`), which finds its taps by query, counts their
+  loads, cuts the used inputs from the tie nets, joins the flag to chain 5
+  and routes with jumpers only; the top merged again with an unchanged
+  layout and its chain list rewritten; the configurations
+  `signoff/*_metal.toml` with frozen tables (base layers and the top's
+  netlist included) and goals; the own checks on the release 1.3 block
+  (`make metal-checks`), with the four-state run reading every partition's
+  new bit, the spare-field check counting used spares by connectivity, and
+  their planted faults; the fix's timing against release 1.2
+  (`make metal-timing`); release 1.3's hand-off with used spares marked;
+  the review cases R1 to R6 (`doc/design_review.rst`); the interface
+  specification's section Correction-update flag and the `SYNCS` workaround
+  for release 1.2 parts (integration notes).
 - The unread-SRAM fault of the offset check is in `tests/faults/`
   (`unread_sram.tcl`, run by `make faults-layout`).
 - The project's own checks, each seen to fail on a planted fault
@@ -210,6 +277,16 @@ Closed:
   check, and the four-state simulation.
 
 Open:
+- Release 1.3 is not signed off by a clean `make signoff` of a single
+  commit yet. Its partition fails the goal on nets rerouted, 43 against 40
+  set before the first run (`signoff/pending`): besides the fix's own 24
+  nets, the detailed router rewrites about 19 nets all over the partition,
+  clock trunks among them, in every run, which four different runs did not
+  change (`runs/release_1_3_metal.rst`).
+- Release 1.3, spare field: with p16's nine used cells, the distance from
+  the band to the nearest free spare grows to 356 um for the MUX2 near the
+  north pin gap. The spare-field check holds the field as placed
+  (189.1 um) and reports the free-spare distance without a limit.
 - Release 1.2, top band: the largest distance from a band cell to the
   nearest spare of each full-island type is 209.2 um (flip-flop) to
   230.8 um (tie cell) against the plan's 200 um, after three attempts
@@ -273,6 +350,11 @@ NumPy and pytest. Only the IHP SG13G2 kit is used.
 | `make spare-field`, `make spare-field-fault`, `make spare-scan-faults` | the spare field against the plan (count, area, tie-off, outputs, distances, free loads) and the planted faults of the spare-field and scan checks |
 | `make leaf-spread TIMING_FLOW=build/spare/flow` | clock arrival spread inside each leaf and over each level's flip-flops, a report for metal-only fixes |
 | `make spare-image` | both levels' pictures with the spare islands in red |
+| `make metal` | release 1.3: the metal-only fix on the routed release 1.2 partition, its views, and the top merged again with its chain list rewritten |
+| `make metal-synth-part` | release 1.3's reference netlist, the patched RTL through the release synthesis |
+| `make signoff-part-metal`, `make signoff-top-metal`, `make metal-checks`, `make metal-timing` | release 1.3's sign-off at each level, the own checks on the release 1.3 block, and the fix's paths, taps and clock leaf against release 1.2 at both corners and modes |
+| `make metal-chain-bench` | the partition chain bench's runs on release 1.3's patched copy, the test of the bit's planted faults |
+| `make metal-image` | the release 1.3 partition with the used spares in red and the fix's wires in yellow |
 
 `build/` holds every result and may be a link to a cache folder. A stage is
 run again when the content of the scripts and settings that it reads
