@@ -31,6 +31,22 @@ symbol_aligner_eco,setup_slack_ns,0.285515
 symbol_aligner_eco,synth_cells,8296
 symbol_aligner_eco,timed_endpoints,9729
 symbol_aligner_eco,wire_length_um,807413
+symbol_aligner_metal,bench_latency_cycles,12
+symbol_aligner_metal,bench_latency_spread_cycles,0
+symbol_aligner_metal,bench_symbol_cycles,32768
+symbol_aligner_metal,cell_area_um2,188634
+symbol_aligner_metal,core_area_um2,6.47999e+06
+symbol_aligner_metal,die_area_um2,6.52836e+06
+symbol_aligner_metal,excepted_endpoints,1370
+symbol_aligner_metal,exceptions,35
+symbol_aligner_metal,hold_slack_ns,0.103204
+symbol_aligner_metal,max_delays_ns,57.0765
+symbol_aligner_metal,period_ns,7.0765
+symbol_aligner_metal,power_mw,228.192
+symbol_aligner_metal,setup_slack_ns,0.288739
+symbol_aligner_metal,synth_cells,8296
+symbol_aligner_metal,timed_endpoints,9729
+symbol_aligner_metal,wire_length_um,808525
 symbol_aligner_spare,bench_latency_cycles,12
 symbol_aligner_spare,bench_latency_spread_cycles,0
 symbol_aligner_spare,bench_symbol_cycles,32768
@@ -79,6 +95,22 @@ tone_partition_eco,setup_slack_ns,0.050939
 tone_partition_eco,synth_cells,33398
 tone_partition_eco,timed_endpoints,19909
 tone_partition_eco,wire_length_um,1.52141e+06
+tone_partition_metal,bench_latency_cycles,12
+tone_partition_metal,bench_latency_spread_cycles,0
+tone_partition_metal,bench_symbol_cycles,32768
+tone_partition_metal,cell_area_um2,514747
+tone_partition_metal,core_area_um2,1.33482e+06
+tone_partition_metal,die_area_um2,1.35525e+06
+tone_partition_metal,excepted_endpoints,1854
+tone_partition_metal,exceptions,7
+tone_partition_metal,hold_slack_ns,0.058573
+tone_partition_metal,max_delays_ns,28.5383
+tone_partition_metal,period_ns,7.0765
+tone_partition_metal,power_mw,53.072
+tone_partition_metal,setup_slack_ns,0.050779
+tone_partition_metal,synth_cells,33319
+tone_partition_metal,timed_endpoints,19916
+tone_partition_metal,wire_length_um,1.52645e+06
 tone_partition_spare,bench_latency_cycles,12
 tone_partition_spare,bench_latency_spread_cycles,0
 tone_partition_spare,bench_symbol_cycles,32768
