@@ -581,8 +581,10 @@ shift cycle.
      - 32
      - 32
 
-A full load of the longest chain takes 1,812 shift cycles, about 91 us at
-20 MHz. The scan shift simulation passed on every chain of both levels (2,812
+In release 1.3, chain 5 holds the correction-update flag too: 417 flops in
+each partition segment and 1,816 in the whole chain, which is then the
+longest (section Release 1.3). A full load of the longest chain takes 1,812
+shift cycles (1,816 from release 1.3 on), about 91 us at 20 MHz. The scan shift simulation passed on every chain of both levels (2,812
 cycles at the block, 1,416 in the stand-alone partition).
 
 .. list-table::

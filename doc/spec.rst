@@ -404,7 +404,8 @@ scan data pin whatever the scan enable, so it is timed in both modes.
 A partition has 3,324 flops, so each of its eight segments holds 415 or 416.
 With the top's column, chains 0 to 7 hold 1,805 to 1,812 flops, and chains
 8 and 9 hold 164 and 32 (release run at ``ff48a6e``, the same as in the
-earlier order).
+earlier order). Release 1.3 adds the correction-update flag to chain 5 of
+each partition, which then holds 417 and 1,816 flops.
 
 A lockup latch (sg13g2_dllrq_1), transparent while the clock is low, ends
 every partition segment and every chain 0 to 7 at the top, 40 latches in

@@ -203,12 +203,17 @@ fail:
      - the clear winning over a same-cycle set: the clear on the window's
        last landed write
 
-Sign-off runs the chain bench only within the coverage and mutant checks,
-and the mutant check requires every run to pass with no mutant on, so a
-fault shows there. A fault is applied to a fresh copy, which is made again
-afterwards::
+Sign-off's ``faults`` check of ``tone_partition_metal`` plants each one. The
+release 1.2 fault fails its ``bench`` check, since every top bench run reads
+``STATUS`` after init. Sign-off runs the chain bench only within its
+coverage and mutant checks, where a failing run stops the check rather than
+failing an item, so the three faults of the equation are judged by the
+project's own runner of the chain bench, ``make metal-chain-bench``
+(``tests/metal/chain_bench.sh``: Verilator, cell models written from the
+kit's Liberty, the kit's SRAM models), which must print ``CHAIN BENCH FAIL
+coef_updated``. By hand::
 
     make metal-src
     patch -d build/metal/src -p4 < tests/faults/metal_set_before_kill.patch
-    signoff run signoff/tone_partition_metal.toml --only design,bench,mutants --out build/signoff/metal-fault
+    make metal-chain-bench
     make metal-src
