@@ -124,7 +124,11 @@ nets with release 1.2's DEF, net by net:
      - the same 19
 
 None changed the set, so the stage stays as in m5 and the miss is listed
-in ``signoff/pending``. The cause was not found. Holding every other net's
+in ``signoff/pending``. The cause was not found. Seven of the 19 (three
+clock trunks, a delay net of the clock tree, both coefficient SRAM enables
+and one signal) were also rewritten by release 1.2's spare stage, among the
+125 existing nets that it changed, so the router rewrites them whenever it
+runs on this partition. Holding every other net's
 wires as special nets in a scratch session and splicing the fix's wiring
 back was not tried.
 
