@@ -102,10 +102,13 @@ metal-image:
 # TIMING OF THE FIX
 # The paths through the used spares and the tapped nets, and the joined clock
 # leaf, on release 1.2 and release 1.3 at both corners and modes.
+# The release 1.2 side has a name of its own, because the release 1.3
+# checks point SPARE_FLOW at release 1.3's results.
 METAL_TIMING_OUT ?= build/metal/checks/metal_timing
+METAL_TIMING_BEFORE ?= $(CURDIR)/build/spare/flow
 .PHONY: metal-timing
 metal-timing:
-	python3 scripts/timing/metal_paths.py --before $(SPARE_FLOW) --after $(METAL_FLOW) \
+	python3 scripts/timing/metal_paths.py --before $(METAL_TIMING_BEFORE) --after $(METAL_FLOW) \
 	  --out $(METAL_TIMING_OUT) --jobs 4
 
 # The partition chain bench's runs on release 1.3's patched copy, which the

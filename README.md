@@ -127,7 +127,7 @@ top's layout is release 1.2's, merged again with the new partition.
 
 On the development build (run m5, `runs/release_1_3_metal.rst`), the
 partition's sign-off passed every check but two: the goal on nets rerouted
-(43 against 40, open in `signoff/pending`: the router rewrites 19 nets far
+(43 against 40, open in `signoff/pending`: the router rewrites 19 nets away
 from the fix, clock trunks among them, in every run) and the record, whose
 rows come from the `--record` runs on the same databases. The equivalence
 with the resynthesised patched RTL, the frozen items (base layers included),
