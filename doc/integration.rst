@@ -97,8 +97,11 @@ partition's ``STATUS`` gains bit 2, ``coef_updated`` (interface
 specification, section Correction-update flag). The fix is wired from spare
 cells of release 1.2 by a scripted stage on the routed partition
 (``make metal``), and no cell, fill included, is added, removed, resized or
-moved. The figures of this section come from run m5 of the development
-build (run record of release 1.3). For chip integration it changes this:
+moved. The figures of this section come from the clean ``make signoff`` at
+commit ``e77ca89``, which ended SIGNOFF OPEN for both release 1.3
+configurations on one listed goal (README), and equal those of run m5 of the
+development build (run record of release 1.3). For chip integration it
+changes this:
 
 * Behaviour. ``STATUS`` bit 2 of every partition, set while init runs and
   by every correction write of the updater, cleared by writing 1. Nothing
@@ -817,7 +820,7 @@ A fix on metal alone cannot add antenna diodes, because a diode is a cell,
 so every new wire must meet the antenna rules by its routing, with jumpers
 at most.
 
-Release 1.3 is the worked case (``flow/scripts/eco/metal_fix.tcl``, run m5).
+Release 1.3 is the worked case (``flow/scripts/eco/metal_fix.tcl``, the clean run at ``e77ca89``).
 The script finds every net that it taps from the registers whose names
 synthesis keeps, checks each cell and pin on the way, and stops with a
 message where the netlist differs. It uses the full island nearest to

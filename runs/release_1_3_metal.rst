@@ -132,6 +132,36 @@ runs on this partition. Holding every other net's
 wires as special nets in a scratch session and splicing the fix's wiring
 back was not tried.
 
+The clean run
+-------------
+
+One clean ``make signoff`` of commit ``e77ca89`` from a fresh clone, not
+brought forward, built and checked all four releases in 7,693 s with its
+lanes side by side. From its verdict table::
+
+    r13  signoff-part-metal       OPEN      1887 s
+    r13  signoff-top-metal        OPEN       935 s
+    r13  spare-field              FAIL        38 s
+    r13  metal-timing             FAIL        35 s
+    open: r13.signoff-part-metal: SIGNOFF OPEN tone_partition_metal (not signed off): 31 passed; open: goals; not applicable: rebuilt, levels
+    open: r13.signoff-top-metal: SIGNOFF OPEN symbol_aligner_metal (not signed off): 32 passed; open: levels; not applicable: rebuilt
+    failed: r13.metal-timing, see build/signoff-run/r13.metal-timing.log
+    SIGNOFF FAIL
+
+Releases 1.0 to 1.2 ended SIGNOFF PASS at both levels, and the spare-field
+failures are the listed top band. The partition's record item passed, so its
+figures agree with run m5's within 2%. ``metal-timing`` failed with::
+
+    METAL TIMING FAIL leaf at slow: 6 old sinks, 0 new sinks
+
+because the release 1.3 lane passes ``SPARE_FLOW`` pointing at release 1.3
+(the spare-field check needs it so), and the report took its release 1.2
+side from that variable, so it compared release 1.3 with itself. From
+``08decc8`` the release 1.2 side has a variable of its own. The step, run
+again with that target on the clean run's build, passed with the figures of
+run m5 (``METAL TIMING PASS``). ``make handoff`` and ``make handoff-check``
+passed for all four releases.
+
 Before and after
 ----------------
 
@@ -141,7 +171,7 @@ Before and after
 
    * - figure
      - m4
-     - m5
+     - m5 and the clean run
      - goal
      - source
    * - cells added, removed, resized, moved

@@ -74,3 +74,5 @@ s6,tone_partition,sign-off,eco 1,0.051,0.00,0.059,0,0,514747,53.5,,,release_1_2_
 ts6,symbol_aligner,sign-off,eco 1,0.289,0.00,0.103,0,0,188634,,,,release_1_2_spares.rst
 m4,tone_partition,sign-off,release 1.3,-0.053,-0.053,,0,,514747,53.5,,,release_1_3_metal.rst
 m5,tone_partition,sign-off,release 1.3,0.051,0.00,0.059,0,0,514747,53.5,,,release_1_3_metal.rst
+cm,tone_partition,sign-off,release 1.3,0.051,0.00,0.059,0,0,514747,53.5,,,release_1_3_metal.rst
+ctm,symbol_aligner,sign-off,release 1.3,0.289,0.00,0.103,0,0,188634,,,,release_1_3_metal.rst

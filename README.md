@@ -112,32 +112,44 @@ is `0add466` and that run; it carries no tag.
 The release 1.2 partition with its 32 spare islands in red (`make spare-image`).
 
 **Release 1.3 (the first metal-only fix, `STATUS.coef_updated`) is built on
-release 1.2; its partition is open on one goal and it is not yet signed off
-by a clean run.** Release 1.3 adds bit 2 of each partition's `STATUS`, set
-by every correction write of the updater and while init runs and cleared by
-writing 1, so that software can tell that a read of many corrections
-straddled an update (interface specification, section Correction-update
-flag; `eco/`). The fix is a scripted stage on the routed release 1.2
-partition (`make metal`, `flow/scripts/eco/metal_fix.tcl`): it finds the
-nets that it taps from named registers, counts their loads, and wires ten
-spare cells of islands p16 and p31 on Metal1 to Metal5, with no cell added,
-removed, resized or moved and no antenna diode. The flag joins chain 5 and
-takes its clock, reset and scan enable from free loads of its island. The
-top's layout is release 1.2's, merged again with the new partition.
+release 1.2 and is not signed off: both release 1.3 configurations end
+SIGNOFF OPEN on one listed goal.** Release 1.3 adds bit 2 of each
+partition's `STATUS`, set by every correction write of the updater and while
+init runs and cleared by writing 1, so that software can tell that a read of
+many corrections straddled an update (interface specification, section
+Correction-update flag; `eco/`). The fix is a scripted stage on the routed
+release 1.2 partition (`make metal`, `flow/scripts/eco/metal_fix.tcl`): it
+finds the nets that it taps from named registers, counts their loads, and
+wires ten spare cells of islands p16 and p31 on Metal1 to Metal5, with no
+cell added, removed, resized or moved and no antenna diode. The flag joins
+chain 5 and takes its clock, reset and scan enable from free loads of its
+island. The top's layout is release 1.2's, merged again with the new
+partition.
 
-On the development build (run m5, `runs/release_1_3_metal.rst`), the
-partition's sign-off passed every check but two: the goal on nets rerouted
-(43 against 40, open in `signoff/pending`: the router rewrites 19 nets away
-from the fix, clock trunks among them, in every run) and the record, whose
-rows come from the `--record` runs on the same databases. The equivalence
-with the resynthesised patched RTL, the frozen items (base layers included),
-DRC, LVS, antennas, timing, the benches (with the new runs), gate-level
-simulation and the planted faults passed. The own checks of release 1.3
-(`make metal-checks`, `make metal-timing`) passed except the top band's
-spare distance, which is release 1.2's and stays open. A clean
-`make signoff` of all four releases has not yet finished.
+One clean `make signoff` of commit `e77ca89`, from a fresh clone with an
+empty `build/` and not brought forward, built and checked all four releases
+in 7,693 s (its lanes side by side on this 15-core machine). It ended in
+**SIGNOFF PASS** for `tone_partition` (30 checks passed), `symbol_aligner`
+(31), `tone_partition_eco` (32), `symbol_aligner_eco` (33),
+`tone_partition_spare` (32) and `symbol_aligner_spare` (33), and in
+**SIGNOFF OPEN** for `tone_partition_metal` (31 passed, open: the goal on
+nets rerouted, 43 against 40) and `symbol_aligner_metal` (32 passed, open:
+levels, because its partition is open). Every own check passed except the
+spare-field check of the top band at releases 1.2 and 1.3 (listed) and the
+fix's timing report (`make metal-timing`), which failed because the release
+1.3 lane pointed its release 1.2 input at release 1.3's results. That was
+fixed at `08decc8`, and the same step, run again on that clean run's build,
+passed with the figures below. The run's verdict line was therefore SIGNOFF
+FAIL. `make handoff` and `make handoff-check` passed for all four releases,
+with the ten used spares marked in release 1.3's spare list. `signoff run
+--release` cannot pass on release 1.3 while an item is open, so it was not
+run. The nets-rerouted goal stays open after four runs that tested four
+causes (`signoff/pending`, `runs/release_1_3_metal.rst`): besides the fix's
+own 24 nets, the detailed router rewrites about 19 nets all over the
+partition, clock trunks among them. The figures below come from the clean
+run at `e77ca89` and equal those of run m5 on the development build.
 
-| release 1.3 figure | release 1.2 | release 1.3 (run m5) | source |
+| release 1.3 figure | release 1.2 | release 1.3 (clean run at `e77ca89`) | source |
 |---|---|---|---|
 | cells added, removed, resized, moved in the partition | 385, 0, 0, 0 | 0, 0, 0, 0 (goals 0) | sign-off `frozen` |
 | nets rerouted in the partition | 157 | 43 (goal at most 40, open): 24 of the fix, 19 rewritten by the router | sign-off `frozen` |
@@ -145,10 +157,11 @@ spare distance, which is release 1.2's and stays open. A clean
 | tapped nets, most loads after the fix | | 8 (write data bit 2; clock leaf 6, reset 5, scan enable kept at 8) | `metal_taps.csv` |
 | partition setup, slow, func | +0.0506 ns | +0.0508 ns | sign-off |
 | partition hold, fast | +0.0585 ns | +0.0586 ns | sign-off |
+| top setup and hold | +0.289 ns, +0.103 ns | +0.289 ns, +0.103 ns | sign-off |
 | slack into the flag, setup and hold | | +1.349 ns, +0.301 ns | `make metal-timing` |
 | skew added to the flag's leaf, slow and fast | | 0.002 ns and 0.001 ns; no other sink moved more than 0.010 ns | `make metal-timing` |
 | scan chain 5, partition and block | 416 and 1,812 | 417 and 1,816 | `make scan-shift` |
-| power, workload, partition | 53.06 mW | 53.07 mW | sign-off |
+| power, workload, partition and block | 53.06 and 228.14 mW | 53.07 and 228.19 mW | sign-off |
 
 <img src="doc/images/tone_partition_metal.png" width="480" alt="release 1.3 partition, used spares in red and the fix's wires in yellow">
 
@@ -277,12 +290,16 @@ Closed:
   check, and the four-state simulation.
 
 Open:
-- Release 1.3 is not signed off by a clean `make signoff` of a single
-  commit yet. Its partition fails the goal on nets rerouted, 43 against 40
-  set before the first run (`signoff/pending`): besides the fix's own 24
-  nets, the detailed router rewrites about 19 nets all over the partition,
-  clock trunks among them, in every run, which four different runs did not
-  change (`runs/release_1_3_metal.rst`).
+- Release 1.3 is not signed off. Its partition misses the goal on nets
+  rerouted, 43 against 40 set before the first run (`signoff/pending`):
+  besides the fix's own 24 nets, the detailed router rewrites about 19 nets
+  all over the partition, clock trunks among them, in every run, which four
+  runs that tested four causes did not change
+  (`runs/release_1_3_metal.rst`). The top is open with it. Holding every
+  other net's wires as special nets while the fix is routed was not tried.
+- The clean run at `e77ca89` ended SIGNOFF FAIL on `make metal-timing`
+  alone, a fault of its lane's settings fixed at `08decc8` and passed on
+  that run's build. No clean run of `08decc8` or later has been made.
 - Release 1.3, spare field: with p16's nine used cells, the distance from
   the band to the nearest free spare grows to 356 um for the MUX2 near the
   north pin gap. The spare-field check holds the field as placed
@@ -336,7 +353,7 @@ NumPy and pytest. Only the IHP SG13G2 kit is used.
 | `bash .ci/run` | the test command: installs pytest (and GNU time where it is missing), then `make -j ci` |
 | `make -j ci` | model checks of release 1.0 and of the patched model, sign-off lock, design, bench, coverage and mutants at both levels for release 1.0, for the ECO and for release 1.3 (each with its planted faults), the short-gap proof and its fault run, the four-state simulation, the partition through placement with its checks, `signoff --early` on both levels, on the ECO's partition netlist, with release 1.2's partition configuration and on release 1.3's reference netlist, the floorplan check and the planted faults that need only the placed partition. The six bench runs go side by side with the other steps, each step's log in `build/ci/`, and a table of verdicts and times ends the run. 949 s (15.8 minutes) at `b6c0bac` from a clean clone with an empty HOME, on this 15-core machine while a clean `make signoff` built release 1.0 beside it |
 | `make final-part`, `make final-top` | each level to GDS with its ECO (the top builds the partition and its views first) |
-| `make signoff` | every release from a clean checkout: both levels to GDS, then ECO 1, release 1.2's spare stage and release 1.3's metal fix one after another, and beside them, as soon as each release is built, its two sign-off runs and its own checks in a lane of their own (`build/signoff-run/` holds each step's log and verdict). It ends with a table of the steps and a verdict line: PASS, OPEN when every failure is listed in `signoff/pending` or is a sign-off run that ended open (exit 0, the open items printed), or FAIL. Outside CI; the sequential form took 11,835 s for three releases |
+| `make signoff` | 7,693 s at `e77ca89`: every release from a clean checkout: both levels to GDS, then ECO 1, release 1.2's spare stage and release 1.3's metal fix one after another, and beside them, as soon as each release is built, its two sign-off runs and its own checks in a lane of their own (`build/signoff-run/` holds each step's log and verdict). It ends with a table of the steps and a verdict line: PASS, OPEN when every failure is listed in `signoff/pending` or is a sign-off run that ended open (exit 0, the open items printed), or FAIL. Outside CI; the sequential form took 11,835 s for three releases |
 | `make handoff`, `make handoff-check` | the hand-off views of release 1.0 in `build/handoff/`, of release 1.1 in `build/handoff/release_1_1/`, of release 1.2 in `build/handoff/release_1_2/` and of release 1.3 in `build/handoff/release_1_3/` (with a spare list for each level, which marks the used spares from release 1.3 on), each with its manifest, and their read-back |
 | `make scan-shift`, `make timing-checks`, `make ir-checks`, `make floorplan-final`, `make faults-layout` | the own checks on the routed levels |
 | `make scan-timing-part STAGE=6_final`, `make scan-timing-top STAGE=6_final` | shift-mode timing of `scan_en`, the lockup latches and the hops between segments |
