@@ -351,7 +351,7 @@ NumPy and pytest. Only the IHP SG13G2 kit is used.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs pytest (and GNU time where it is missing), then `make -j ci` |
-| `make -j ci` | model checks of release 1.0 and of the patched model, sign-off lock, design, bench, coverage and mutants at both levels for release 1.0, for the ECO and for release 1.3 (each with its planted faults), the short-gap proof and its fault run, the four-state simulation, the partition through placement with its checks, `signoff --early` on both levels, on the ECO's partition netlist, with release 1.2's partition configuration and on release 1.3's reference netlist, the floorplan check and the planted faults that need only the placed partition. The six bench runs go side by side with the other steps, each step's log in `build/ci/`, and a table of verdicts and times ends the run. 949 s (15.8 minutes) at `b6c0bac` from a clean clone with an empty HOME, on this 15-core machine while a clean `make signoff` built release 1.0 beside it |
+| `make -j ci` | model checks of release 1.0 and of the patched model, sign-off lock, design, bench, coverage and mutants at both levels for release 1.0, for the ECO and for release 1.3 (each with its planted faults), the short-gap proof and its fault run, the four-state simulation, the partition through placement with its checks, `signoff --early` on both levels, on the ECO's partition netlist, with release 1.2's partition configuration and on release 1.3's reference netlist, the floorplan check and the planted faults that need only the placed partition. The six bench runs go side by side with the other steps, each step's log in `build/ci/`, and a table of verdicts and times ends the run. 758 s (12.6 minutes) at `222d59b` from a clean clone with an empty HOME, on this otherwise idle 15-core machine (949 s at `b6c0bac` beside a clean `make signoff`) |
 | `make final-part`, `make final-top` | each level to GDS with its ECO (the top builds the partition and its views first) |
 | `make signoff` | 7,693 s at `e77ca89`: every release from a clean checkout: both levels to GDS, then ECO 1, release 1.2's spare stage and release 1.3's metal fix one after another, and beside them, as soon as each release is built, its two sign-off runs and its own checks in a lane of their own (`build/signoff-run/` holds each step's log and verdict). It ends with a table of the steps and a verdict line: PASS, OPEN when every failure is listed in `signoff/pending` or is a sign-off run that ended open (exit 0, the open items printed), or FAIL. Outside CI; the sequential form took 11,835 s for three releases |
 | `make handoff`, `make handoff-check` | the hand-off views of release 1.0 in `build/handoff/`, of release 1.1 in `build/handoff/release_1_1/`, of release 1.2 in `build/handoff/release_1_2/` and of release 1.3 in `build/handoff/release_1_3/` (with a spare list for each level, which marks the used spares from release 1.3 on), each with its manifest, and their read-back |
