@@ -25,7 +25,7 @@ diff -ruN a/rtl/part/bank_access.sv b/rtl/part/bank_access.sv
        if (init_count == 8'd255) begin
          init_active <= 1'b0;
        end
-@@ -80,16 +79,58 @@
+@@ -80,16 +79,60 @@
      end
    end
  
@@ -39,9 +39,11 @@ diff -ruN a/rtl/part/bank_access.sv b/rtl/part/bank_access.sv
 +  // INIT COUNT
 +  logic init_clk;
 +
++  // Open during reset as well, so that the count is cleared without a reset
++  // edge.
 +  clock_gate u_init_gate (
 +    .clk         (clk),
-+    .enable      (init_active),
++    .enable      (init_active | ~rst_n),
 +    .test_enable (scan_en),
 +    .gated_clk   (init_clk)
 +  );
@@ -214,7 +216,7 @@ diff -ruN a/rtl/part/delay_regs.sv b/rtl/part/delay_regs.sv
    input  logic        symbol_start,
    input  logic [2:0]  tin_line,
    input  logic        reg_write,
-@@ -14,20 +15,44 @@
+@@ -14,20 +15,47 @@
    output logic [23:0] delay_c0        // delay of the tone in the input register
  );
  
@@ -227,9 +229,12 @@ diff -ruN a/rtl/part/delay_regs.sv b/rtl/part/delay_regs.sv
 +
 +    assign pending_load[l] = reg_write & (reg_addr == 12'h010 + 12'(l));
 +
++    // The gate also opens during reset. A two-state simulation that starts
++    // with the reset low sees no reset edge, so these registers would keep
++    // their start values without a clock.
 +    clock_gate u_gate (
 +      .clk         (clk),
-+      .enable      (pending_load[l]),
++      .enable      (pending_load[l] | ~rst_n),
 +      .test_enable (scan_en),
 +      .gated_clk   (pending_clk)
 +    );
@@ -287,7 +292,7 @@ diff -ruN a/rtl/part/part_regs.sv b/rtl/part/part_regs.sv
        window <= 3'd0;
      end else if (reg_write) begin
        case (reg_addr)
-@@ -47,14 +46,51 @@
+@@ -47,14 +46,53 @@
            lms_en <= reg_wdata[1];
          end
          12'h001: step <= reg_wdata[3:0];
@@ -308,16 +313,18 @@ diff -ruN a/rtl/part/part_regs.sv b/rtl/part/part_regs.sv
 +  assign amplitude_load = reg_write & (reg_addr == 12'h002);
 +  assign pilot_tone_load = reg_write & (reg_addr == 12'h003);
 +
++  // Both gates open during reset as well, so that the reset takes effect
++  // without a reset edge.
 +  clock_gate u_amplitude_gate (
 +    .clk         (clk),
-+    .enable      (amplitude_load),
++    .enable      (amplitude_load | ~rst_n),
 +    .test_enable (scan_en),
 +    .gated_clk   (amplitude_clk)
 +  );
 +
 +  clock_gate u_pilot_tone_gate (
 +    .clk         (clk),
-+    .enable      (pilot_tone_load),
++    .enable      (pilot_tone_load | ~rst_n),
 +    .test_enable (scan_en),
 +    .gated_clk   (pilot_tone_clk)
 +  );
@@ -352,7 +359,7 @@ diff -ruN a/rtl/part/pilot_capture.sv b/rtl/part/pilot_capture.sv
    input  logic [11:0]        pilot_tone,
    input  logic               valid_c11,
    input  logic [2:0]         line_c11,
-@@ -34,18 +35,31 @@
+@@ -34,18 +35,33 @@
      end
    end
  
@@ -375,9 +382,11 @@ diff -ruN a/rtl/part/pilot_capture.sv b/rtl/part/pilot_capture.sv
 +
 +    assign pilot_load[l] = capture & (line_c11 == 3'(l));
 +
++    // Open during reset as well, so that the reset takes effect without a
++    // reset edge.
 +    clock_gate u_gate (
 +      .clk         (clk),
-+      .enable      (pilot_load[l]),
++      .enable      (pilot_load[l] | ~rst_n),
 +      .test_enable (scan_en),
 +      .gated_clk   (pilot_clk)
 +    );
@@ -425,7 +434,7 @@ diff -ruN a/rtl/part/ref_words.sv b/rtl/part/ref_words.sv
  
    input  logic        reg_write,
    input  logic [11:0] reg_addr,
-@@ -17,20 +18,45 @@
+@@ -17,20 +18,47 @@
  
    logic [31:0] word_current;
    logic        word_change;
@@ -442,16 +451,18 @@ diff -ruN a/rtl/part/ref_words.sv b/rtl/part/ref_words.sv
 +  assign word_first_load = reg_write & (reg_addr == 12'h006);
 +  assign word_next_load = reg_write & (reg_addr == 12'h007);
 +
++  // Every gate here opens during reset as well, so that the reset takes
++  // effect without a reset edge.
 +  clock_gate u_first_gate (
 +    .clk         (clk),
-+    .enable      (word_first_load),
++    .enable      (word_first_load | ~rst_n),
 +    .test_enable (scan_en),
 +    .gated_clk   (word_first_clk)
 +  );
 +
 +  clock_gate u_next_gate (
 +    .clk         (clk),
-+    .enable      (word_next_load),
++    .enable      (word_next_load | ~rst_n),
 +    .test_enable (scan_en),
 +    .gated_clk   (word_next_clk)
 +  );
@@ -479,14 +490,14 @@ diff -ruN a/rtl/part/ref_words.sv b/rtl/part/ref_words.sv
      end
    end
  
-@@ -50,10 +76,17 @@
+@@ -50,10 +78,17 @@
      end
    end
  
 -  always_ff @(posedge clk or negedge rst_n) begin
 +  clock_gate u_current_gate (
 +    .clk         (clk),
-+    .enable      (word_change),
++    .enable      (word_change | ~rst_n),
 +    .test_enable (scan_en),
 +    .gated_clk   (word_current_clk)
 +  );
