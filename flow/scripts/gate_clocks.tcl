@@ -59,6 +59,7 @@ proc gate_mean_arrival {iterms} {
 proc build_gate_trees {} {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+  set driver_master [[ord::get_db] findMaster sg13g2_buf_16]
   set ::gate_flops [dict create]
   dict for {name net_name} $::gate_clock_nets {
     set gate [$block findInst $name]
@@ -96,6 +97,23 @@ proc build_gate_trees {} {
       }
       [$buffer findITerm X] connect $net
       [$buffer findITerm A] connect $output
+    }
+
+    # The gate cell has the kit's weakest drive. Run r4 put up to 114 fF of
+    # leaf wiring on it, which gave a 0.7 ns slew and left groups 0.35 ns
+    # later than the placement estimate, so a gate with more than one leaf
+    # drives them through a buffer beside it.
+    if {$leaf > 1} {
+      set driver [odb::dbInst_create $block $driver_master clkbuf_gate_drive_[string map {. _ \\ {} [ _ ] _} $name]]
+      $driver setLocation [expr {$xs / $count}] [expr {$ys / $count}]
+      $driver setPlacementStatus PLACED
+      set drive_net [odb::dbNet_create $block [$driver getName]_net]
+      $drive_net setSigType CLOCK
+      set gate_output [$gate findITerm GCLK]
+      $gate_output disconnect
+      $gate_output connect $drive_net
+      [$driver findITerm A] connect $drive_net
+      [$driver findITerm X] connect $output
     }
     dict set ::gate_flops $name [lmap item $items {lindex $item 0}]
   }
@@ -219,9 +237,11 @@ proc attach_gate_clocks {} {
   # The gates' loads move the branches, so each group is timed again. One
   # that missed its target by more than 0.05 ns moves to a branch within
   # 300 um of its gate, where the wire and so its measured delay stay about
-  # the same, if that branch brings it at least 0.03 ns closer. Two rounds.
+  # the same, if that branch brings it at least 0.03 ns closer. A moved group is
+  # timed again in the next round, since its wire to the gate changed. Four
+  # rounds.
   set dbu [$block getDbUnitsPerMicron]
-  for {set round 1} {$round <= 2} {incr round} {
+  for {set round 1} {$round <= 4} {incr round} {
     set moved 0
     dict for {name tap_entry} $::gate_taps {
       lassign $tap_entry tap net through
