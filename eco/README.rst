@@ -248,7 +248,12 @@ own, with that condition as the enable and ``scan_en`` as the test enable.
 Every enable is qualified by a bit that reset clears or sets (a valid bit,
 ``reg_write``, ``init_active`` or ``dn_valid_in``, which is a reset register
 in the partition above or the chain master), so it is never unknown after
-reset.
+reset. A gate whose registers have a reset also opens while the reset is
+asserted. The asynchronous reset needs no clock in silicon, but a two-state
+simulation with random start values can start the synchronized reset low,
+and then no reset edge ever reaches a register behind a closed gate. The
+block bench's runs with random start values failed that way (pending delays
+at random values) until the gates were opened during reset.
 
 Change
 ------
@@ -267,23 +272,26 @@ Change
    * - ``rtl/part/pipe_control.sv``
      - ``write_ok_c5``, the write permission of the tone at c5
    * - ``rtl/part/delay_regs.sv``
-     - pending delays behind eight gates (``pending_load``); the active
+     - pending delays behind eight gates (``pending_load``, open during
+       reset); the active
        delays stay on the free clock, since their enable comes from the tone
        ports late in the cycle
    * - ``rtl/part/pilot_capture.sv``
-     - pilot registers behind eight gates (``pilot_load``)
+     - pilot registers behind eight gates (``pilot_load``, open during
+       reset)
    * - ``rtl/part/ref_words.sv``
      - ``TT_WORD0``, ``TT_NEXT`` and the current word behind gates
-       (``word_first_load``, ``word_next_load``, ``word_change``)
+       (``word_first_load``, ``word_next_load``, ``word_change``, each open
+       during reset)
    * - ``rtl/part/chain_node.sv``
      - the three request slots behind gates (``unicast_load``,
        ``cast_reg_load``, ``cast_bank_load``)
    * - ``rtl/part/bank_access.sv``
-     - init counter (``init_active``), request word (``aux_word_load``) and
+     - init counter (``init_active``, open during reset), request word (``aux_word_load``) and
        request half and data (``aux_data_load``) behind gates
    * - ``rtl/part/part_regs.sv``
      - ``AMP`` and ``PILOT_TONE`` behind gates (``amplitude_load``,
-       ``pilot_tone_load``)
+       ``pilot_tone_load``, both open during reset)
 
 The model and the benches do not change. The model works on whole symbols
 and knows no bank read or clock, and the benches of release 1.3 are the

@@ -583,6 +583,33 @@ r3 and r4: gated groups timed again
     the slow corner. Eight islands lost their free reset load to repair after
     the tree (``make spare-field``). These four items are open and listed.
 
+r5: a buffer behind each gate
+    The clock path of g_pilot[3] in r4, from the routed parasitics::
+
+        clkbuf_gate_tap_u_pilot_g_pilot_3__u_gate_u_cell/X (sg13g2_buf_4)   0.148 pF  slew 0.250  0.288 ns
+        u_pilot.g_pilot[3].u_gate.u_cell/GCLK (sg13g2_slgcp_1)             0.114 pF  slew 0.715  0.734 ns
+        clkbuf_gate_2_u_pilot_g_pilot_3__u_gate_u_cell/X (sg13g2_buf_4)    0.111 pF  slew 0.199  0.536 ns
+
+    The gate cell drove its four leaf buffers over 114 fF of wire, so its
+    output slew was 0.7 ns and the group came 0.35 ns later than the
+    estimate at the tree. Each gate with more than one leaf now drives them
+    through an ``sg13g2_buf_16`` beside it, and the gated groups get four
+    rounds of timing instead of two. Run r5 took this tree on r4's placement
+    (RTL without the reset fix, so it has no sign-off): ``make clock-skew``
+    read 0.432 ns in the partition (r4: 0.690 ns), latest g_pilot[7] and
+    earliest the current reference word, and the mean register latency of
+    the views was 1.489 ns (r4: 1.515 ns, target 1.486 ns).
+
+    In r5 nine islands still had no free reset or scan_en load within
+    100 um on the final database. All 59 buffers that make those loads were
+    still in place, but at island p12, for example, the buffer's net no
+    longer reached a reset pin: it drove another such buffer 164 um away,
+    and a net without a reset pin on it is no free reset load. Repair after
+    the tree had rebuffered the first nets, and the second pass split them
+    again into chains. The buffers and their nets are now kept from the
+    resizer (dont_touch), and a net is split from 80 um so that
+    legalization cannot push a load past 100 um.
+
 After, by kind
 --------------
 
@@ -621,11 +648,27 @@ release 1.3's top::
     fail final/test=breaks: fails from seed1, seed2, seed3: BENCH FAIL 161608.8 ns breaks:
       P0 line 0 tone 1 symbol 0: y = (-10490, 9703), expected (7692, 12042)
 
-Seven block bench runs fail on both netlists at the first tone that takes a
-held correction. These runs model each partition by its RTL beside the top's
-netlist, and the partition's own gate-level runs of the same bench pass. A
-zero-delay race between the SRAM model's read data and the gated
-held-correction registers is suspected and was not diagnosed.
+Seven block bench runs fail on both netlists, from tone 1 of the first
+symbol on, in every partition. They are the runs with random start values
+(seeds 1 to 3), and the block RTL fails the same way when run with them, so
+the netlists are not the cause. A probe of the partition's pipeline in that
+run showed the correction path correct (the held word equals the bank word)
+and the pending delays holding random values (``e7b911`` for line 1 where
+release 1.3 holds 0), so every rotated tone but tone 0 was wrong. The
+partition's synchronized reset can start low in a two-state simulation with
+random start values, and then it never falls. Release 1.3's pending delays
+sat on the free clock and took their reset at the first edge. Behind a
+closed gate they see no edge at all, so they keep their start values. The
+same holds for every gated group with a reset (pilot values, reference
+words, amplitude and pilot tone fields, the init count). The partition's own
+bench and the lockstep run drive the reset high first and then low, which
+gives a reset edge, so they missed it.
+
+The RTL fix (``eco/power.patch``) opens each of those gates while the reset
+is asserted. On the block RTL the seven runs then pass for seeds 1 to 3
+(24 runs of the eight affected tests). In silicon the asynchronous reset
+needs no clock, so the fix changes only when the gates pass a clock during
+reset.
 
 Not checked
 -----------

@@ -101,7 +101,8 @@ proc spare_split {net x y kind} {
   set nearest {}
   foreach flops_only {1 0} {
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || ($flops_only && ![string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]])} {
+      if {![$iterm isInputSignal] || [[$iterm getInst] isDoNotTouch]
+          || ($flops_only && ![string match sg13g2_sdf* [[[$iterm getInst] getMaster] getName]])} {
         continue
       }
       lassign [spare_centre [$iterm getInst]] px py
@@ -114,6 +115,9 @@ proc spare_split {net x y kind} {
       break
     }
   }
+  if {$nearest eq ""} {
+    return ""
+  }
   incr ::spare_split_count
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] spare_load_${kind}_$::spare_split_count]
   set new_net [odb::dbNet_create $block spare_load_${kind}_net_$::spare_split_count]
@@ -125,6 +129,11 @@ proc spare_split {net x y kind} {
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $new_net
+
+  # Repair after the tree rebuffered these nets in run r5, which left
+  # islands without a reset pin in reach, so they are kept from the resizer.
+  $buffer setDoNotTouch 1
+  $new_net setDoNotTouch 1
   return $new_net
 }
 
@@ -138,6 +147,9 @@ while {[gets $source line] >= 0} {
 }
 close $source
 
+# Nets are split from 80% of the reach, since legalization and repair can
+# move a load by a few microns.
+set split_reach [expr {0.8 * $reach}]
 set candidates [spare_candidate_nets]
 set splits 0
 foreach island $islands {
@@ -149,13 +161,19 @@ foreach island $islands {
       if {$found eq ""} {
         continue
       }
-    } elseif {$found eq "" || [lindex $found 1] > $reach} {
-      set functional [lsearch -all -inline -not -glob [lmap net [dict get $candidates $kind] {$net getName}] spare_load_*]
-      set any [spare_nearest [lmap name $functional {$block findNet $name}] $fx $fy 0]
-      if {$any eq ""} {
-        error "SPARE: no $kind net in the partition"
+    } elseif {![info exists ::env(SPARE_LOADS_FINAL)] && ($found eq "" || [lindex $found 1] > $split_reach)} {
+      # A net whose only loads are kept buffers cannot give one up, so the
+      # next nearest is tried.
+      set functional [lmap name [lsearch -all -inline -not -glob [lmap net [dict get $candidates $kind] {$net getName}] spare_load_*] {$block findNet $name}]
+      set new_net ""
+      while {$new_net eq ""} {
+        set any [spare_nearest $functional $fx $fy 0]
+        if {$any eq ""} {
+          error "SPARE: no $kind net in the partition with a load to move"
+        }
+        set new_net [spare_split [lindex $any 0] $fx $fy $kind]
+        set functional [lsearch -all -inline -not -exact $functional [lindex $any 0]]
       }
-      set new_net [spare_split [lindex $any 0] $fx $fy $kind]
       dict lappend candidates $kind $new_net
       incr splits
       set found [spare_nearest [dict get $candidates $kind] $fx $fy 1]
