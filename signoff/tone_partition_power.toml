@@ -136,10 +136,12 @@ files = ["build/power/src/tb/aligner_tb_pkg.sv", "build/power/src/tb/tone_partit
 plusargs = ["+test=requests", "+test=symbols", "+test=resets", "+test=coef_updated"]
 
 
-# Two planted faults of release 2.0's power logic, which change no locked
+# Planted faults of release 2.0's power logic. The first two change no locked
 # bench's verdict: a pilot register's clock gate opened on every tone of its
-# line, and the held correction's group compare dropped. The lockstep run
-# against release 1.3's RTL catches each.
+# line, and the held correction's group compare dropped. The third keeps the
+# pending delays' clock gates closed during reset. The lockstep run against
+# release 1.3's RTL catches each, the third after the power-on reset of seed
+# 1, which starts release 2.0's synchronized reset low.
 [[fault]]
 patch = "tests/faults/power_gate_widened.patch"
 command = "make lockstep"
@@ -147,5 +149,10 @@ says = "LOCKSTEP FAIL cycle"
 
 [[fault]]
 patch = "tests/faults/power_tag_dropped.patch"
+command = "make lockstep"
+says = "LOCKSTEP FAIL cycle"
+
+[[fault]]
+patch = "tests/faults/power_gate_reset_dropped.patch"
 command = "make lockstep"
 says = "LOCKSTEP FAIL cycle"

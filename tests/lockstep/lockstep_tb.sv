@@ -23,12 +23,13 @@ module tone_partition_lockstep_tb;
   always @(posedge clk_core) cycle <= cycle + 1;
 
   // INPUTS
-  // The core reset starts high. With random start values the synchronized
-  // reset can start low, and then it never falls, so a flop on a closed
-  // clock gate would miss its asynchronous reset in simulation. The first
-  // assertion after the synchronizer has run gives every copy a real edge.
-  logic        rst_core_n = 1'b1;
-  logic        powered_up = 1'b0;           // the first reset has been asserted
+  // The core reset is low from time zero, as the power-on reset holds it.
+  // With random start values a copy's synchronized reset can start low as
+  // well and then never falls, so a flop with an asynchronous reset takes it
+  // only if its clock runs during the reset. Whether that happens depends on
+  // the seed, so the start of each copy is reported.
+  logic        rst_core_n = 1'b0;
+  logic        powered_up = 1'b0;           // the power-on reset has been released
   logic [7:0]  scan_in = '0;
   logic        tin_valid = 1'b0;
   logic        tin_sym = 1'b0;
@@ -298,7 +299,7 @@ module tone_partition_lockstep_tb;
   logic [2:0] sync_code;
   longint   first_access_at = -1;            // negedge at which the access after a reset is driven
   int       background_rate = 6;             // one request in N free cycles
-  logic     background_writes = 1'b1;
+  logic     background_writes = 1'b0;        // reads only until the power-on checks are done
   logic     reset_on_access = 1'b0;
   longint   coverage [KINDS][4][CLASSES][2];
   longint   register_hits [2][40];           // reads and writes taken here, by register address
@@ -597,6 +598,16 @@ module tone_partition_lockstep_tb;
 
   initial begin
     real offset;
+
+    // power-on reset, drawn after the first edge so that the seed is set
+    @(negedge clk_core);
+    repeat (reset_length + below(reset_random, 40)) @(negedge clk_core);
+    #(PERIOD_NS / 2.0 + 0.3 + (PERIOD_NS / 2.0 - 0.6) * real'(below(reset_random, 1000)) / 1000.0);
+    rst_core_n = 1'b1;
+    powered_up = 1'b1;
+    release_cycle = cycle;
+    init_ready = cycle + INIT_CYCLES;
+
     forever begin
       @(negedge clk_core);
       if (reset_at >= 0 && cycle >= reset_at) begin
@@ -605,7 +616,6 @@ module tone_partition_lockstep_tb;
         if (offset > PERIOD_NS / 2.0 - 0.3 && offset < PERIOD_NS / 2.0 + 0.3) offset = offset + 0.6;
         #(offset);
         rst_core_n = 1'b0;
-        powered_up = 1'b1;
         resets++;
         last_was_full = 1'b0;
         if (tones_running) resets_in_symbol++;
@@ -620,6 +630,18 @@ module tone_partition_lockstep_tb;
         first_access_at = cycle + below(reset_random, 3);
       end
     end
+  end
+
+  function automatic string level_name(logic value);
+    return value ? "high" : "low";
+  endfunction
+
+  // Sampled before the first clock edge, when the synchronizers still hold
+  // their start values.
+  initial begin
+    #(PERIOD_NS / 4.0);
+    $display("LOCKSTEP power-on: synchronized reset started %s in release %s and %s in release %s",
+             level_name(u_reference.rst_n), reference_name, level_name(u_candidate.rst_n), candidate_name);
   end
 
   // TONE STREAM
@@ -752,6 +774,16 @@ module tone_partition_lockstep_tb;
     request.hops = bcast ? 2'(below(scenario_random, 4)) : 2'd0;
     request.addr = address;
     request.data = data;
+    script_queue.push_back(request);
+  endtask
+
+  task automatic queue_read(logic [11:0] address);
+    request_t request;
+    request.bcast = 1'b0;
+    request.write = 1'b0;
+    request.hops = 2'd0;
+    request.addr = address;
+    request.data = draw(scenario_random);
     script_queue.push_back(request);
   endtask
 
@@ -1006,7 +1038,25 @@ module tone_partition_lockstep_tb;
     foreach (breaks[kind]) breaks[kind] = 0;
     foreach (tone_table[word]) tone_table[word] = 32'd0;
     $display("LOCKSTEP seed %0d, release %s against release %s", seed, candidate_name, reference_name);
-    idle(4);
+
+    // POWER-ON
+    // Every mapped register and a bank word of each line is read, and a
+    // whole symbol runs on the values that the power-on reset left. The
+    // background traffic stays at reads until then.
+    phase_name = "power-on";
+    while (!powered_up) idle(1);
+    idle(INIT_CYCLES);
+    for (int address = 0; address < 40; address++)
+      if (class_of(12'(address)) != 4) queue_read(12'(address));
+    for (int line = 0; line < LINES; line++) begin
+      queue_read({2'b10, 3'(line), 7'(below(scenario_random, GROUPS))});
+      queue_read({2'b11, 3'(line), 7'(below(scenario_random, GROUPS))});
+    end
+    wait_for_chain(20000);
+    next_start_sync = 1'b0;
+    symbol(SYMBOL_BEATS, -1, 0);
+    idle(100);
+    background_writes = 1'b1;
 
     // REPLAY
     list = cases;

@@ -11,6 +11,7 @@ cycles=${LOCKSTEP_CYCLES:-600000}
 cases=${LOCKSTEP_CASES:-workload,converge,window_sums,window_sums_w2,short_gap}
 jobs=${LOCKSTEP_JOBS:-1}
 plusargs=${LOCKSTEP_PLUSARGS:-}
+first_fail=${LOCKSTEP_FIRST_FAIL:-}          # stop at the first failing seed
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 fail() {
@@ -88,6 +89,7 @@ for seed in $seeds; do
     "") echo "LOCKSTEP FAIL seed $seed ended without a verdict: $(tail -n 1 $log)"; status=1 ;;
     *) echo "$verdict"; status=1 ;;
   esac
+  [ $status != 0 ] && [ -n "$first_fail" ] && break
 done
 [ $status = 0 ] && echo "LOCKSTEP PASS"
 exit $status
