@@ -134,6 +134,17 @@ proc spare_split {net x y kind} {
   # islands without a reset pin in reach, so they are kept from the resizer.
   $buffer setDoNotTouch 1
   $new_net setDoNotTouch 1
+
+  # global_connect passes over dont_touch cells, so the supplies are joined
+  # here.
+  foreach iterm [$buffer getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type eq "POWER"} {
+      $iterm connect [$block findNet VDD]
+    } elseif {$type eq "GROUND"} {
+      $iterm connect [$block findNet VSS]
+    }
+  }
   return $new_net
 }
 

@@ -33,3 +33,10 @@ export GATE_TREE_SINKS = 64
 # the latest sinks were gated groups. Aiming them 0.1 ns early brings both
 # in, since they hold 1,700 of the 3,655 flip-flops.
 export GATE_TARGET_OFFSET = 0.1
+
+# REPAIR
+# Sign-off's timer reads setup 0.06 to 0.18 ns worse than the flow's (run r6:
+# +0.08 ns in the flow on routed parasitics, -0.065 ns at sign-off, on the
+# same path), so repair after the tree and at global route works to a
+# margin.
+export SETUP_SLACK_MARGIN = 0.1
