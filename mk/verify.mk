@@ -82,9 +82,11 @@ ci_benches = bench-part-power bench-top-power bench-part-metal bench-top-metal b
   bench-part-eco bench-part bench
 ci_steps = $(ci_lane) $(ci_power_lane) $(ci_benches)
 
-# Each bench run gets a share of the cores left beside the two lanes, in
-# proportion to its CPU time in CI, in percent. On 15 cores that is 2, 1, 2,
-# 1, 1, 2, 1 and 1 jobs.
+# Each bench run gets a share of the cores, in proportion to its CPU time in
+# CI, in percent, rounded up. On 15 cores that is 3, 2, 3, 2, 2, 3, 2 and 2
+# jobs. The two lanes come on top, so the machine is oversubscribed while
+# they run. Shares of the cores beside the lanes, rounded to the nearest,
+# gave the top benches one job each, and CI took 1,530 s at 3bb33f1.
 ci_weight_bench-part-power = 15
 ci_weight_bench-top-power = 13
 ci_weight_bench-part-metal = 15
@@ -93,7 +95,7 @@ ci_weight_bench-top-eco = 12
 ci_weight_bench-part-eco = 14
 ci_weight_bench-part = 9
 ci_weight_bench = 9
-ci_bench_jobs = $(shell jobs=$$(( (($(CI_CORES) - 2 * $(CI_FLOW_CORES)) * $(ci_weight_$(1)) + 50) / 100 )); \
+ci_bench_jobs = $(shell jobs=$$(( ($(CI_CORES) * $(ci_weight_$(1)) + 99) / 100 )); \
   echo $$(( jobs > 1 ? jobs : 1 )))
 ci_jobs = $(if $(ci_weight_$(1)),$(call ci_bench_jobs,$(1)),$(CI_FLOW_CORES))
 
