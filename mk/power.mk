@@ -40,7 +40,7 @@ power-restart-part:
 	  flow/scripts/spare_loads.tcl flow/scripts/cts_prepare.tcl flow/scripts/cts_prepare_power.tcl \
 	  flow/scripts/gate_clocks.tcl flow/scripts/sram_clocks.tcl \
 	  flow/scripts/held_port_trees.tcl flow/scripts/lockup_clocks.tcl flow/scripts/path_buffers.tcl \
-	  flow/scripts/clock_tree_report.tcl
+	  flow/scripts/clock_tree_report.tcl flow/tone_partition_power/repair.sdc
 	@$(power_restart) 5_1_grt flow/scripts/global_route.tcl
 	@$(power_restart) 6_1_eco flow/scripts/eco_repair.tcl
 

@@ -18,23 +18,29 @@ detailed_placement
 # comes one buffer later, one leaf net at a time.
 set capture_pins [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string first {u_delay_regs.delay_c0[} [$inst getName]] != 0} {
+  if {[string first u_delay_regs.delay_c0 [$inst getName]] != 0} {
     continue
   }
   set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} {
+    continue
+  }
   dict lappend capture_pins [[$clock_pin getNet] getName] [$inst getName]
 }
 set capture_leaf 0
 dict for {net_name names} $capture_pins {
   incr capture_leaf
-  set pins [lmap name $names {get_pins [string map {[ \\[ ] \\]} $name]/CLK}]
+  set pins [lmap name $names {get_pins $name/CLK}]
   lassign [[[[ord::get_db_block] findInst [lindex $names 0]] findITerm CLK] getAvgXY] found x y
   set units [[ord::get_db_block] getDbUnitsPerMicron]
   insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins \
     -buffer_name clkbuf_tone_capture_$capture_leaf -net_name clknet_tone_capture_$capture_leaf \
     -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
 }
-puts "Tone input capture: [dict size $capture_pins] leaf nets delayed"
+if {$capture_leaf == 0} {
+  error "Tone input capture: no delay_c0 flip-flop found"
+}
+puts "Tone input capture: $capture_leaf leaf nets delayed"
 detailed_placement
 
 # SPARE LOADS AND REPAIR

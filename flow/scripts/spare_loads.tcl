@@ -130,11 +130,6 @@ proc spare_split {net x y kind} {
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $new_net
 
-  # Repair after the tree rebuffered these nets in run r5, which left
-  # islands without a reset pin in reach, so they are kept from the resizer.
-  $buffer setDoNotTouch 1
-  $new_net setDoNotTouch 1
-
   # global_connect passes over dont_touch cells, so the supplies are joined
   # here.
   foreach iterm [$buffer getITerms] {
@@ -145,6 +140,12 @@ proc spare_split {net x y kind} {
       $iterm connect [$block findNet VSS]
     }
   }
+
+  # Repair after the tree rebuffered these nets in run r5, which left
+  # islands without a reset pin in reach, so they are kept from the resizer.
+  $buffer setDoNotTouch 1
+  $new_net setDoNotTouch 1
+
   return $new_net
 }
 

@@ -40,3 +40,4 @@ export GATE_TARGET_OFFSET = 0.1
 # same path), so repair after the tree and at global route works to a
 # margin.
 export SETUP_SLACK_MARGIN = 0.1
+export CONSTRAINTS_FILE = $(FLOW_DIR)/tone_partition_power/repair.sdc
