@@ -610,6 +610,49 @@ r5: a buffer behind each gate
     resizer (dont_touch), and a net is split from 80 um so that
     legalization cannot push a load past 100 um.
 
+r6: the RTL with its reset fix, buffered gates and kept spare loads
+    Run r6 is the first full run of the RTL with the gates open during
+    reset, with the buffered gates and the kept spare-load buffers. Its
+    partition skew was 0.372 ns and the block's 0.594 ns (``make
+    clock-skew``), the mean register latency 1.499 ns, every island had
+    its free loads, and hold passed at every corner (fast +0.055 ns, slow
+    +0.172 ns). Sign-off passed gate-level runs, DRC, LVS, mutants and the
+    three lockstep faults, at 38.62 mW::
+
+        SIGNOFF FAIL tone_partition_power (not signed off): 28 passed; failed: grid, ir, slack, record
+        fail setup/func/slow_1p08V_125C: -0.065239 ns (at least 0), tin_valid to u_delay_regs.delay_c0[4]$_DFF_P_/D;
+          2 of 7767 endpoints miss, by 0.0997 ns in all
+        fail pins: 102 supply pins are on no net of their kind (global_connect ties cells that were added late)
+
+    The supply pins are the 51 spare-load buffers, which global_connect
+    passes over now that they are dont_touch; they are now joined where
+    they are made. The setup miss is the tone input path into the delay
+    of the incoming tone (``delay_c0``), which the flow read at +0.08 ns on
+    its own routed parasitics. Its flip-flops sat 0.14 ns ahead of the mean
+    register arrival, to which the input budget is referred, and their
+    outputs have over a nanosecond to spare (worst +1.15 ns into the
+    rotation generator), so their clock now comes through one
+    ``sg13g2_buf_4`` more, added after the tree, and repair after the tree
+    and at global route works to a setup margin of 0.1 ns.
+
+    ``make flat-timing`` with r6's partition and the kept top missed func
+    setup by 0.253 ns, from ``u_part0``'s ``in_sym`` through ``pos_sym`` into
+    the top's superframe counter::
+
+        u_part0/u_input.in_sym$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)   0.178 pF  slew 1.126  1.118 ns
+        u_part0/output3424/X (sg13g2_buf_1)                     0.048 pF  slew 0.316  0.625 ns
+        ... about two dozen gates of the counter's increment ... 9.193 ns arrival, 8.940 ns required
+
+    The top's increment chain takes 4.57 ns of the 4.25 ns (0.6 of the
+    period) that the partition's constraints leave it. Release 1.3 passed
+    flat timing (+0.058 ns) with its own partition, and r4 missed by
+    0.050 ns on the same path. The top is kept,
+    so the partition's repair now reads a flow-only constraint file
+    (``flow/tone_partition_power/repair.sdc``) that asks ``pos_*`` for 0.75
+    of the period. Sign-off keeps the partition's own budget. The other
+    flat items passed: hold +0.040 ns (fast), shift setup +14.06 ns, shift
+    hold +0.040 ns.
+
 After, by kind
 --------------
 

@@ -84,3 +84,5 @@ r2,tone_partition,sign-off,release 2.0,0.056,0.00,-0.017,0,0,513435,53.3,31565,,
 r3,tone_partition,detailed route stopped,release 2.0,,,,,,,,,,release_2_0_power.rst
 r4,tone_partition,sign-off,release 2.0,0.013,0.00,-0.102,0,0,513435,53.3,31565,,release_2_0_power.rst
 tr4,symbol_aligner,sign-off,release 2.0,0.061,0.00,0.103,0,0,,,,,release_2_0_power.rst
+r5,tone_partition,final (checks only),release 2.0 without the reset fix,,,,,,,,,,release_2_0_power.rst
+r6,tone_partition,sign-off,release 2.0,-0.065,-0.10,0.055,0,0,516906,,33449,,release_2_0_power.rst
