@@ -12,6 +12,9 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parent.parent.parent
 DESIGN = ROOT / "designs" / "tone_partition_metal.json"
 CONFIG = ROOT / "signoff" / "tone_partition_metal.toml"
+AFTER_DESIGN = ROOT / "designs" / "tone_partition_power.json"
+AFTER_CONFIG = ROOT / "signoff" / "tone_partition_power.toml"
+AFTER_SOURCE = "build/power/src"
 WORK = ROOT / "build" / "power_split"
 PARTITION = "symbol_aligner_tb.dut.u_part0"
 WORKLOAD = ["+verilator+seed+1", "+test=workload", "+period_ns=7.0765"]
@@ -117,8 +120,9 @@ def counter(register):
     return f"r{[row[1] for row in REGISTERS].index(register)}"
 
 
-def probe_source():
-    counters = [expression for *_, expression, _ in REGISTERS] + [expression for _, expression in EVENTS]
+def probe_source(counters=None):
+    if counters is None:
+        counters = [expression for *_, expression, _ in REGISTERS] + [expression for _, expression in EVENTS]
     lines = [
         "`timescale 1ns/1ps",
         "module power_probe;",
@@ -167,14 +171,19 @@ def probe_source():
     return "\n".join(lines)
 
 
-def run_probe(folder):
+def run_probe(folder, design_file=DESIGN, counters=None, work=WORK / "probe", source=None):
     """Builds the bench on the released RTL with the probe bound into every partition and runs the workload."""
-    design = json.loads(need(DESIGN).read_text())
+    design = json.loads(need(design_file).read_text())
     models = need(folder / "bench" / "models.sv")
-    work = WORK / "probe"
     work.mkdir(parents=True, exist_ok=True)
-    (work / "power_probe.sv").write_text(probe_source())
-    files = [models] + [ROOT / name for name in design["files"] + design["bench"]["files"]] + [work / "power_probe.sv"]
+    (work / "power_probe.sv").write_text(probe_source(counters))
+
+    def located(name):
+        if source and name.startswith(AFTER_SOURCE + "/"):
+            return source / name[len(AFTER_SOURCE) + 1:]
+        return ROOT / name
+
+    files = [models] + [located(name) for name in design["files"] + design["bench"]["files"]] + [work / "power_probe.sv"]
     for file in files:
         need(file)
     folders = sorted({str(file.parent) for file in files[1:-1]})
@@ -194,17 +203,35 @@ def run_probe(folder):
     return text
 
 
-def read_probe():
-    text = need(WORK / "probe" / "run.log").read_text()
-    names = [counter(row[1]) for row in REGISTERS] + [name for name, _ in EVENTS]
+def read_probe(work=WORK / "probe", names=None):
+    text = need(work / "run.log").read_text()
+    if names is None:
+        names = [counter(row[1]) for row in REGISTERS] + [name for name, _ in EVENTS]
     end = float(re.search(r"^PROBE end (\S+)$", text, re.M)[1])
     segments = [{"start": float(start), "class": int(sync), "cycles": int(cycles), "count": {}}
                 for _, start, sync, cycles in re.findall(r"^PROBE segment (\d+) (\S+) (\S+) (\d+)$", text, re.M)]
     for segment, number, value in re.findall(r"^PROBE count (\d+) (\d+) (\d+)$", text, re.M):
         segments[int(segment)]["count"][names[int(number)]] = int(value)
     if len(segments) != 8 or any(len(segment["count"]) != len(names) for segment in segments):
-        raise Missing(f"the probe's counts are incomplete in {WORK / 'probe' / 'run.log'}")
+        raise Missing(f"the probe's counts are incomplete in {work / 'run.log'}")
     return end, segments
+
+
+# RELEASE 2.0 PROBE
+# Release 2.0's probe counts each clock gate's enable instead of release
+# 1.3's load conditions, which its RTL no longer has in the same form.
+def gate_cells(folder):
+    text = need(folder / "layout" / "final.v").read_text()
+    gates = sorted(name.lstrip("\\") for name in re.findall(r"^\s*sg13g2_slgcp_\d+\s+(\S+)", text, re.M))
+    if not gates:
+        raise Missing(f"{folder / 'layout' / 'final.v'} has no clock gate")
+    return gates
+
+
+def after_counters(gates):
+    names = [f"gate {gate}" for gate in gates] + [name for name, _ in EVENTS]
+    expressions = [gate.removesuffix(".u_cell") + ".enable" for gate in gates]
+    return names, expressions + [expression for _, expression in EVENTS]
 
 
 # WINDOWS
@@ -224,13 +251,13 @@ def windows(segments):
     return chosen
 
 
-def write_windows(segments):
-    text = need(CONFIG).read_text()
+def write_windows(segments, config=CONFIG):
+    text = need(config).read_text()
     if "[power]" in text:
-        raise Missing(f"{CONFIG} has a [power] table already")
+        raise Missing(f"{config} has a [power] table already")
     written = []
     for kind, (number, start, end) in windows(segments).items():
-        path = WORK / f"tone_partition_metal_{kind}.toml"
+        path = WORK / f"{config.stem}_{kind}.toml"
         path.write_text(f"{text.rstrip()}\n\n# Symbol {number} of the workload ({kind})\n"
                         f"[power]\nfrom_ns = {start:.3f}\nto_ns = {end:.3f}\n")
         written.append(path)
@@ -490,7 +517,8 @@ class Partition:
 
 
 def register_unit(name, pins):
-    if name == "spare_p16_ff":
+    # Release 1.3 holds STATUS.coef_updated in this spare, release 2.0 leaves its clock tied low.
+    if name == "spare_p16_ff" and not pins["CLK"][0].startswith("spare_"):
         return "u_regs"
     if name.startswith("spare_"):
         return "spares"
@@ -1014,8 +1042,10 @@ def savings(part, kind, probe, groups, tree_full, tree_leaves):
                   f"{len(large)} logic cells above size 1 {mw(part.total(large, 1))}"))
     # Gating and the smaller leaves both save on the same leaves, and the
     # correction read and the smaller tree on the same coef_clk buffers.
-    overlap = leaf_a * (1 - sum(tree_leaves["drawn"][name] for name in leaves) / part.total(leaves))
-    overlap += tree_part * scale * (1 - sum(tree_leaves["drawn"][name] for name in coef_tree) / part.total(coef_tree))
+    totals["overlap a c"] = leaf_a * (1 - sum(tree_leaves["drawn"][name] for name in leaves) / part.total(leaves))
+    totals["overlap b c"] = tree_part * scale * (1 - sum(tree_leaves["drawn"][name] for name in coef_tree)
+                                                 / part.total(coef_tree))
+    overlap = totals["overlap a c"] + totals["overlap b c"]
     return lines, totals, overlap
 
 
@@ -1048,6 +1078,392 @@ def report(folder, data, sync):
     return "\n\n".join(f"{title}\n\n{body}" for title, body in sections) + "\n"
 
 
+# RELEASE 2.0 AGAINST RELEASE 1.3
+# The gated groups of release 2.0, each with its registers in release 1.3
+# (table 5) and a pattern on its gates' names in release 2.0.
+GATED_GROUPS = [
+    ("pending delays", ["pending[l]"], r"u_delay_regs\.g_pending\[\d\]\.u_gate"),
+    ("pilot registers", ["pilot[l]"], r"u_pilot\.g_pilot\[\d\]\.u_gate"),
+    ("reference words", ["word_first", "word_next", "word_current"], r"u_ref_words\.u_\w+_gate"),
+    ("chain request slots", ["unicast_write, _addr, _wdata", "cast_reg_addr, _wdata", "cast_bank_addr, _wdata"],
+     r"u_chain\.u_\w+_gate"),
+    ("bank-access request registers", ["aux_word", "aux_half, aux_data"], r"u_bank_access\.u_(word|data)_gate"),
+    ("bank-access init count", ["init_count"], r"u_bank_access\.u_init_gate"),
+    ("configuration fields", ["amplitude", "pilot_tone"], r"u_regs\.u_\w+_gate"),
+]
+HELD_GATE = r"g_coef_line\[\d\]\.u_gate"
+BANK_GATES = {"u_coef_bank.u_gate.u_cell", "u_error_bank.u_gate.u_cell"}
+HELD_UNIT = "partition: coef_held, coef_hit_c6, coef_hit_c7"
+TOP_REGISTERS |= {"g_coef_line.value": "coef_held, coef_hit_c6, coef_hit_c7",
+                  "coef_hit_c6": "coef_held, coef_hit_c6, coef_hit_c7",
+                  "coef_hit_c7": "coef_held, coef_hit_c6, coef_hit_c7"}
+
+
+class Release:
+    """One release's sign-off with its attribution and each register's clock gate."""
+
+    def __init__(self, folder):
+        self.part = Partition(folder)
+        self.kind, self.unit = attribute(self.part)
+        netlist = self.part.netlist
+        self.driver, self.loads = {}, collections.Counter()
+        for name, (cell, pins) in netlist.items():
+            for pin, nets in pins.items():
+                for net in nets:
+                    if self.part.directions[cell].get(pin) == "output":
+                        self.driver[net] = name
+                    else:
+                        self.loads[net] += 1
+        self.gates = sorted(name for name in netlist if netlist[name][0].startswith("sg13g2_slgcp"))
+        tokens = {re.sub(r"[.\[\]]", "_", gate): gate for gate in self.gates}
+        # Buffers that the flow adds for a gate carry the gate's name with its punctuation made underscores.
+        self.gate_of = {}
+        for name in netlist:
+            if match := re.fullmatch(r"clkbuf_gate_(?:tap|drive|\d+)_(\w+)", name):
+                if match[1] not in tokens:
+                    raise Missing(f"the clock buffer {name} belongs to no clock gate")
+                self.gate_of[name] = tokens[match[1]]
+        self.source = {name: self.clock_source(name) for name in netlist if self.kind[name] == "register"}
+
+    def clock_source(self, name):
+        """The clock gate that a register's clock passes, or None for the free clock."""
+        net = self.part.netlist[name][1]["CLK"][0]
+        while (source := self.driver.get(net)) and self.kind.get(source) == "clock":
+            cell, pins = self.part.netlist[source]
+            if cell.startswith("sg13g2_slgcp"):
+                return source
+            net = pins.get("A", [None])[0]
+        return None
+
+    def leaf_share(self, name):
+        """A register's share of the buffer that drives its clock pin, by count of loads on that net."""
+        net = self.part.netlist[name][1]["CLK"][0]
+        source = self.driver.get(net)
+        if not source or self.kind.get(source) != "clock" or source.startswith("clkbuf_gate") or source in self.gates:
+            return 0.0
+        return self.part.watts(source) / self.loads[net]
+
+    def figure(self, name):
+        return self.part.figures[name]
+
+
+def split_label(release, name):
+    """The row of the before-and-after unit table that an instance belongs to."""
+    kind = release.kind[name]
+    if kind == "clock":
+        if name in BANK_GATES:
+            return f"clock gate {name.split('.')[0]}"
+        if name in release.gates:
+            return "new gates: gate cells"
+        if name in release.gate_of:
+            return {"tap": "new gates: taps (clkbuf_gate_tap_*)",
+                    "drive": "new gates: drive buffers (clkbuf_gate_drive_*)"}.get(
+                name.split("_")[2], "new gates: leaf buffers (clkbuf_gate_*)")
+        if place := tree_place(name):
+            net, level = place
+            return f"tree {net} " + {"leaf": "leaves", "split": "regs split", "delay": "delay"}.get(level, f"level {level}")
+        if name.startswith("clkload"):
+            return "tree dummy loads"
+        if name.startswith("scan_lockup"):
+            return "scan lockup latches and their clock buffers"
+        return "clock, other cells"
+    if kind == "macro":
+        return "SRAM " + name.replace(".u_sram.u_macro", "")
+    if name.startswith("hold"):
+        return "hold buffers"
+    if name.startswith("scan_lockup"):
+        return "scan lockup latches and their clock buffers"
+    if name.startswith(("scan_enable", "scan_input", "scan_output")):
+        return "scan enable and scan port buffers"
+    if name.startswith("spare_load_"):
+        return "spare-load buffers"
+    if name.startswith("spare_") and release.unit[name] in ("spares", "no load", "reset", "scan", "shared"):
+        return "spare islands"
+    if release.unit[name] == "scan":
+        return "scan paths, other logic"
+    return release.unit[name]
+
+
+SPLIT_ORDER = ["shared", "ports", "reset", "no load", "scan paths, other logic",
+               "scan lockup latches and their clock buffers", "scan enable and scan port buffers", "hold buffers",
+               "spare islands", "spare-load buffers", "tree", "tree dummy loads", "clock, other cells",
+               "clock gate u_coef_bank", "clock gate u_error_bank", "new gates: gate cells",
+               "new gates: taps (clkbuf_gate_tap_*)", "new gates: drive buffers (clkbuf_gate_drive_*)",
+               "new gates: leaf buffers (clkbuf_gate_*)", "SRAM"]
+
+
+def unit_rows(release):
+    rows = collections.defaultdict(lambda: [0, 0.0, []])
+    for name in release.part.netlist:
+        row = rows[split_label(release, name)]
+        row[0] += 1
+        row[1] += release.part.watts(name)
+        row[2].append(name)
+    if abs(sum(row[1] for row in rows.values()) * 1e3 - release.figure("power_mw")) > 1e-6 * release.figure("power_mw"):
+        raise Missing(f"the units of {release.part.folder} do not add up to power_mw")
+    return rows
+
+
+def unit_order(label, before):
+    if label.startswith(("u_", "partition")):
+        return (0, -before.get(label, [0, 0.0])[1], label)
+    if label.startswith("tree ") and label != "tree dummy loads":
+        net, level = label.split()[1:3]
+        rank = {"regs": -1, "delay": 98, "leaves": 99}.get(level)
+        return (2, net, rank if rank is not None else int(label.split()[-1]))
+    head = next((index for index, start in enumerate(SPLIT_ORDER) if label.startswith(start)), len(SPLIT_ORDER))
+    return (1 if head < SPLIT_ORDER.index("tree") else 3, head, label)
+
+
+def by_unit_after(before, after):
+    rows = {"1.3": unit_rows(before), "2.0": unit_rows(after)}
+    labels = sorted(set(rows["1.3"]) | set(rows["2.0"]), key=lambda label: unit_order(label, rows["1.3"]))
+    lines = []
+    for label in labels:
+        old, new = rows["1.3"].get(label, [0, 0.0, []]), rows["2.0"].get(label, [0, 0.0, []])
+        clock = label.startswith(("tree", "new gates", "clock"))
+        types = [cell_list(release.part, row[2], 2) if clock and row[0] else "" for release, row in ((before, old), (after, new))]
+        lines.append((label, old[0] or "", mw(old[1]) if old[0] else "", new[0] or "", mw(new[1]) if new[0] else "",
+                      mw(old[1] - new[1]), types[0] if types[0] != types[1] else "", types[1]))
+    sums = [sum(row[column] for row in rows[release].values()) for release in ("1.3", "2.0") for column in (0, 1)]
+    lines.append(("total", sums[0], mw(sums[1]), sums[2], mw(sums[3]), mw(sums[1] - sums[3]), "", ""))
+    headers = ["unit", "cells 1.3", "1.3 mW", "cells 2.0", "2.0 mW", "saving mW", "cell types 1.3", "cell types 2.0"]
+    return table(headers, lines, "lrrrrrll")
+
+
+def by_kind_after(before, after):
+    for release in (before, after):
+        by_kind(release.part)
+    rows = []
+    for label, name in [("total", "power_mw"), ("clock", "clock_power_mw"), ("sequential", "sequential_power_mw"),
+                        ("combinational", "combinational_power_mw"), ("macro", "macro_power_mw"),
+                        ("internal", "internal_power_mw"), ("switching", "switching_power_mw"),
+                        ("leakage", "leakage_power_mw")]:
+        old, new = before.figure(name), after.figure(name)
+        rows.append((label, f"{old:.3f}", f"{new:.3f}", f"{old - new:.3f}", f"{100 * (old - new) / old:.1f}"))
+    return table(["figure", "release 1.3 mW", "release 2.0 mW", "saving mW", "saving %"], rows)
+
+
+def same_symbols(before, after):
+    """Both runs must take their symbols at the same edges, so that one window serves both."""
+    for number, (old, new) in enumerate(zip(before[1], after[1])):
+        if (old["cycles"], old["class"]) != (new["cycles"], new["class"]) or abs(old["start"] - new["start"]) > 0.001:
+            raise Missing(f"segment {number} differs between the releases' probe runs: {old['start']:.3f} ns, "
+                          f"{old['cycles']} cycles against {new['start']:.3f} ns, {new['cycles']} cycles")
+    starts = [segment["start"] for segment in after[1][1:] if segment["cycles"]]
+    return (f"symbol starts: the same in both probe runs, {len(starts)} symbols from {starts[0]:,.3f} ns, "
+            f"{after[1][1]['cycles']:,} cycles apart")
+
+
+def gate_open(segments, names):
+    cycles = sum(segment["cycles"] for segment in segments)
+    return sum(segment["count"][name] for segment in segments for name in names) / (len(names) * cycles)
+
+
+def by_symbol_after(probes, found):
+    chosen = windows(probes["2.0"][1])
+    for release in ("1.3", "2.0"):
+        for label in ("data", "sync"):
+            number, start, stop = chosen[label]
+            if abs(found[release][label]["workload_ns"] - (stop - start)) > 1:
+                raise Missing(f"the {label} window of release {release} does not span symbol {number}")
+    columns = [(release, label) for label in ("data", "sync") for release in ("1.3", "2.0")]
+
+    def field(release, name):
+        return (256 * found[release]["data"][name] + found[release]["sync"][name]) / 257
+
+    rows = []
+    for name in ["power_mw", *(name for name, _ in KINDS[:4]), "internal_power_mw", "switching_power_mw",
+                 "u_coef_bank macros", "u_error_bank macros"]:
+        values = [found[release][label][name] for release, label in columns]
+        mix = [field("1.3", name), field("2.0", name)]
+        rows.append((name, *(f"{value:.3f}" for value in values[:2]), f"{values[0] - values[1]:.3f}",
+                     *(f"{value:.3f}" for value in values[2:]), f"{values[2] - values[3]:.3f}",
+                     *(f"{value:.3f}" for value in mix), f"{mix[0] - mix[1]:.3f}"))
+
+    def counted(release, label, names):
+        number = chosen[label][0]
+        return sum(probes[release][1][number + 1]["count"][name] for name in names)
+
+    reads = ("coef0_read", "coef1_read")
+    rows.append(("correction reads", *(counted(release, label, reads) for release, label in columns[:2]), "",
+                 *(counted(release, label, reads) for release, label in columns[2:]), "", "", "", ""))
+    rows.append(("error reads", *(counted(release, label, ("error0_read", "error1_read"))
+                                  for release, label in columns[:2]), "",
+                 *(counted(release, label, ("error0_read", "error1_read")) for release, label in columns[2:]), "",
+                 "", "", ""))
+    opened = {"1.3": [counter("flops on coef_clk")], "2.0": ["gate u_coef_bank.u_gate.u_cell"]}
+    rows.append(("coef_clk gate open %", *(f"{100 * gate_open([probes[release][1][chosen[label][0] + 1]], opened[release]):.1f}"
+                                           for release, label in columns[:2]), "",
+                 *(f"{100 * gate_open([probes[release][1][chosen[label][0] + 1]], opened[release]):.1f}"
+                   for release, label in columns[2:]), "", "", "", ""))
+    new_gates = [name for name in probes["names"] if name.startswith("gate ") and name[5:] not in BANK_GATES]
+    rows.append(("new gates open %, mean", "", f"{100 * gate_open([probes['2.0'][1][chosen['data'][0] + 1]], new_gates):.2f}",
+                 "", "", f"{100 * gate_open([probes['2.0'][1][chosen['sync'][0] + 1]], new_gates):.2f}", "", "", "", ""))
+    headers = ["figure", f"data {chosen['data'][0]} 1.3", "2.0", "saving", f"sync {chosen['sync'][0]} 1.3", "2.0",
+               "saving", "field 1.3", "2.0", "saving"]
+    return table(headers, rows)
+
+
+# MEASURED SAVINGS
+# Every instance's power goes to one piece, so the pieces add up to power_mw:
+# (a) the gated groups' clock pins and their clock (release 1.3: each
+# register's share of its leaf buffer; release 2.0: the 27 gates, their taps,
+# drive and leaf buffers), (b) the correction banks, coef_clk and its gate,
+# the registers on it, and in release 2.0 the held corrections with their 8
+# gates, buffers and own logic, (c) the rest of the clock tree, error_clk's
+# included, and the rest, which no measure aimed at.
+def measure_pieces(release, gated):
+    part, pieces, groups = release.part, collections.Counter(), collections.Counter()
+    # Rows of (b), which share its total
+    parts = collections.Counter()
+
+    def held(gate):
+        return bool(gate and re.fullmatch(HELD_GATE + r"\.u_cell", gate))
+
+    group_of_gate = {gate: label for gate in release.gates for label, _, pattern in GATED_GROUPS
+                     if re.fullmatch(pattern + r"\.u_cell", gate)}
+    for name in part.netlist:
+        watts, kind = part.watts(name), release.kind[name]
+        if kind == "clock":
+            gate = name if name in release.gates else release.gate_of.get(name)
+            if gate in group_of_gate:
+                pieces["a"] += watts
+                groups[group_of_gate[gate]] += watts
+            elif held(gate):
+                pieces["b"] += watts
+                parts["held corrections' gates and buffers"] += watts
+            elif gate == "u_coef_bank.u_gate.u_cell" or (tree_place(name) or ("",))[0] == "coef_clk":
+                pieces["b"] += watts
+                parts["coef_clk tree and gate"] += watts
+            else:
+                pieces["c"] += watts
+        elif kind == "macro":
+            pieces["b" if name.startswith("u_coef_bank") else "rest"] += watts
+            parts["correction macros"] += watts if name.startswith("u_coef_bank") else 0.0
+        elif kind == "register":
+            source = release.source[name]
+            if name in gated:
+                clock_pin, leaf = part.clock_pin_watts(name), release.leaf_share(name)
+                pieces["a"] += clock_pin + leaf
+                pieces["c"] -= leaf
+                pieces["rest"] += watts - clock_pin
+                groups[gated[name]] += clock_pin + leaf
+            elif source == "u_coef_bank.u_gate.u_cell":
+                pieces["b"] += watts
+                parts["flops on coef_clk"] += watts
+            elif held(source) or release.unit[name] == HELD_UNIT:
+                pieces["b"] += watts
+                parts["held corrections' registers and logic"] += watts
+            else:
+                pieces["rest"] += watts
+        elif release.unit[name] == HELD_UNIT:
+            pieces["b"] += watts
+            parts["held corrections' registers and logic"] += watts
+        else:
+            pieces["rest"] += watts
+    if abs(sum(pieces.values()) * 1e3 - release.figure("power_mw")) > 1e-6 * release.figure("power_mw"):
+        raise Missing(f"the measures' pieces of {part.folder} do not add up to power_mw")
+    if abs(sum(parts.values()) - pieces["b"]) > 1e-9:
+        raise Missing(f"the rows of measure b of {part.folder} do not add up")
+    return pieces, groups, parts
+
+
+def gated_registers(before, after, probe):
+    """{register: group} in each release: release 1.3 by table 5's patterns, release 2.0 by the gate it passes."""
+    _, found = register_table(before.part, before.kind, probe)
+    by_register = {group["register"]: group["names"] for group in found}
+    old = {name: label for label, registers, _ in GATED_GROUPS for register in registers
+           for name in by_register[register]}
+    new = {}
+    for name, gate in after.source.items():
+        for label, _, pattern in GATED_GROUPS:
+            if gate and re.fullmatch(pattern + r"\.u_cell", gate):
+                new[name] = label
+    return old, new, found
+
+
+def measures_after(before, after, probe, expected):
+    old, new, _ = gated_registers(before, after, probe)
+    pieces_old, groups_old, parts_old = measure_pieces(before, old)
+    pieces_new, groups_new, parts_new = measure_pieces(after, new)
+    lines = []
+    for label, registers, _ in GATED_GROUPS:
+        flops_old = sum(1 for group in old.values() if group == label)
+        flops_new = sum(1 for group in new.values() if group == label)
+        gates = sum(1 for gate in after.gates for name, _, pattern in GATED_GROUPS
+                    if name == label and re.fullmatch(pattern + r"\.u_cell", gate))
+        lines.append(("a", label, expected["groups"].get(label, ""), mw(groups_old[label] - groups_new[label]),
+                      f"{flops_old} flops to {flops_new} behind {gates} gate{'s' if gates > 1 else ''}: {mw(groups_old[label])} to "
+                      f"{mw(groups_new[label])}"))
+    labels = {"a": "clock gating", "b": "one correction read per line and group", "c": "clock tree",
+              "rest": "not aimed at by a measure"}
+    methods = {"a": "gated flops' CLK pins, with leaf share (1.3) or gates and buffers (2.0)",
+               "b": "the rows above",
+               "c": "other clock cells, error_clk's included, less the leaf share in a",
+               "rest": "other flops and CLK pins, logic, error macros"}
+    for key in ("a", "b", "c", "rest"):
+        if key == "b":
+            for label in ("correction macros", "flops on coef_clk", "coef_clk tree and gate",
+                          "held corrections' registers and logic", "held corrections' gates and buffers"):
+                lines.append(("b", label, "", mw(parts_old[label] - parts_new[label]),
+                              f"{mw(parts_old[label])} to {mw(parts_new[label])}"))
+        lines.append((key if key != "rest" else "", labels[key], expected.get(key, ""),
+                      mw(pieces_old[key] - pieces_new[key]),
+                      f"{mw(pieces_old[key])} to {mw(pieces_new[key])}: {methods[key]}"))
+    lines.append(("", "counted twice", expected["overlap"], "", "the pieces are disjoint"))
+    lines.append(("a, c", "gating and the tree together", expected["a c"],
+                  mw(pieces_old["a"] + pieces_old["c"] - pieces_new["a"] - pieces_new["c"]),
+                  "the leaves that both count, once"))
+    lines.append(("d", "downsizing after routing", "not made", "", ""))
+    saving = sum(pieces_old.values()) - sum(pieces_new.values())
+    lines.append(("", "all", expected["all"], mw(saving), f"{before.figure('power_mw'):.3f} to "
+                                                         f"{after.figure('power_mw'):.3f} mW"))
+    return table(["measure", "item", "expected mW", "measured mW", "measured as"], lines, "llrrl")
+
+
+def expected_savings(before, probe):
+    """Table 6's figures, from the same code on release 1.3's folder."""
+    groups = register_table(before.part, before.kind, probe)[1]
+    full, leaves = tree_model(before.part, before.kind), tree_model(before.part, before.kind, trunk=False)
+    lines, totals, overlap = savings(before.part, before.kind, probe, groups, full, leaves)
+    rows = {label: value for measure, label, value, _ in lines if measure == "a"}
+    return {"groups": {label: rows[label] for label, _, _ in GATED_GROUPS if label in rows},
+            "a": mw(totals["a"]), "b": mw(totals["b"]), "c": mw(totals["c"]), "overlap": "-" + mw(overlap),
+            "a c": mw(totals["a"] + totals["c"] - totals["overlap a c"]), "b net": mw(totals["b"] - totals["overlap b c"]),
+            "all": mw(totals["a"] + totals["b"] + totals["c"] - overlap)}
+
+
+def window_figures(folder):
+    figures = dict(read_report(folder)["figures"])
+    for name, (cell, *watts) in read_instances(folder).items():
+        if cell.startswith("RM_"):
+            bank = name.split(".")[0]
+            figures[f"{bank} macros"] = figures.get(f"{bank} macros", 0.0) + watts[3] * 1e3
+    return figures
+
+
+def after_report(folder, after_folder, names, args):
+    before, after = Release(folder), Release(after_folder)
+    probes = {"1.3": read_probe(), "2.0": read_probe(WORK / "probe_after", names), "names": names}
+    for release, label in ((before, "1.3"), (after, "2.0")):
+        if abs(probes[label][0] - release.figure("workload_ns")) > 0.01:
+            raise Missing(f"release {label}'s probe run ends at {probes[label][0]} ns and sign-off's at "
+                          f"{release.figure('workload_ns')} ns")
+    symbols = same_symbols(probes["1.3"], probes["2.0"])
+    found = {"1.3": {"data": window_figures(args.data), "sync": window_figures(args.sync)},
+             "2.0": {"data": window_figures(args.after_data), "sync": window_figures(args.after_sync)}}
+    expected = expected_savings(before, probes["1.3"])
+    sections = [
+        ("Table 7: release 1.3 against release 2.0, by kind, whole workload run", by_kind_after(before, after)),
+        ("Table 8: release 1.3 against release 2.0, by unit", by_unit_after(before, after)),
+        ("Table 9: release 1.3 against release 2.0, one data and one sync symbol",
+         by_symbol_after(probes, found) + "\n\n" + symbols),
+        ("Table 10: expected and measured savings by measure", measures_after(before, after, probes["1.3"], expected)),
+    ]
+    return "\n\n".join(f"{title}\n\n{body}" for title, body in sections) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder", nargs="?", type=pathlib.Path, default=ROOT / "build/signoff/tone_partition_metal",
@@ -1056,8 +1472,25 @@ def main():
     parser.add_argument("--windows", action="store_true", help="only write the configurations of the two symbols")
     parser.add_argument("--data", type=pathlib.Path, default=ROOT / "build/signoff/power-window-data")
     parser.add_argument("--sync", type=pathlib.Path, default=ROOT / "build/signoff/power-window-sync")
+    parser.add_argument("--after", type=pathlib.Path, help="sign-off folder of release 2.0's partition")
+    parser.add_argument("--after-src", type=pathlib.Path, default=ROOT / AFTER_SOURCE,
+                        help="release 2.0's patched RTL copy (make power-src)")
+    parser.add_argument("--after-data", type=pathlib.Path, default=ROOT / "build/signoff/power-after-window-data")
+    parser.add_argument("--after-sync", type=pathlib.Path, default=ROOT / "build/signoff/power-after-window-sync")
     args = parser.parse_args()
     try:
+        if args.after:
+            names, expressions = after_counters(gate_cells(args.after))
+            if args.probe:
+                if not (args.after_src / "rtl" / "part" / "tone_partition.sv").is_file():
+                    raise Missing(f"{args.after_src} holds no release 2.0 RTL")
+                run_probe(args.after, AFTER_DESIGN, expressions, WORK / "probe_after", args.after_src)
+            if args.windows:
+                for path in write_windows(read_probe(WORK / "probe_after", names)[1], AFTER_CONFIG):
+                    print(path.relative_to(ROOT))
+                return 0
+            sys.stdout.write(after_report(args.folder, args.after, names, args))
+            return 0
         if args.probe:
             run_probe(args.folder)
         if args.windows:
@@ -1067,6 +1500,9 @@ def main():
         sys.stdout.write(report(args.folder, args.data, args.sync))
     except Missing as error:
         print(f"POWER SPLIT FAIL {error}", file=sys.stderr)
+        return 1
+    except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
+        print(f"POWER SPLIT FAIL unreadable input: {type(error).__name__} {error}", file=sys.stderr)
         return 1
     return 0
 
