@@ -1309,7 +1309,8 @@ def by_symbol_after(probes, found):
 # Every instance's power goes to one piece, so the pieces add up to power_mw:
 # (a) the gated groups' clock pins and their clock (release 1.3: each
 # register's share of its leaf buffer; release 2.0: the 27 gates, their taps,
-# drive and leaf buffers), (b) the correction banks, coef_clk and its gate,
+# drive and leaf buffers), the rest of the gated flip-flops' power apart,
+# (b) the correction banks, coef_clk and its gate,
 # the registers on it, and in release 2.0 the held corrections with their 8
 # gates, buffers and own logic, (c) the rest of the clock tree, error_clk's
 # included, and the rest, which no measure aimed at.
@@ -1347,7 +1348,7 @@ def measure_pieces(release, gated):
                 clock_pin, leaf = part.clock_pin_watts(name), release.leaf_share(name)
                 pieces["a"] += clock_pin + leaf
                 pieces["c"] -= leaf
-                pieces["rest"] += watts - clock_pin
+                pieces["a data"] += watts - clock_pin
                 groups[gated[name]] += clock_pin + leaf
             elif source == "u_coef_bank.u_gate.u_cell":
                 pieces["b"] += watts
@@ -1396,19 +1397,20 @@ def measures_after(before, after, probe, expected):
         lines.append(("a", label, expected["groups"].get(label, ""), mw(groups_old[label] - groups_new[label]),
                       f"{flops_old} flops to {flops_new} behind {gates} gate{'s' if gates > 1 else ''}: {mw(groups_old[label])} to "
                       f"{mw(groups_new[label])}"))
-    labels = {"a": "clock gating", "b": "one correction read per line and group", "c": "clock tree",
-              "rest": "not aimed at by a measure"}
+    labels = {"a": "clock gating", "a data": "gated flops, other than the clock pin",
+              "b": "one correction read per line and group", "c": "clock tree", "rest": "not aimed at by a measure"}
     methods = {"a": "gated flops' CLK pins, with leaf share (1.3) or gates and buffers (2.0)",
+               "a data": "D pins, outputs and scan pins of the same flops",
                "b": "the rows above",
                "c": "other clock cells, error_clk's included, less the leaf share in a",
                "rest": "other flops and CLK pins, logic, error macros"}
-    for key in ("a", "b", "c", "rest"):
+    for key in ("a", "a data", "b", "c", "rest"):
         if key == "b":
             for label in ("correction macros", "flops on coef_clk", "coef_clk tree and gate",
                           "held corrections' registers and logic", "held corrections' gates and buffers"):
                 lines.append(("b", label, "", mw(parts_old[label] - parts_new[label]),
                               f"{mw(parts_old[label])} to {mw(parts_new[label])}"))
-        lines.append((key if key != "rest" else "", labels[key], expected.get(key, ""),
+        lines.append((key.split()[0] if key != "rest" else "", labels[key], expected.get(key, ""),
                       mw(pieces_old[key] - pieces_new[key]),
                       f"{mw(pieces_old[key])} to {mw(pieces_new[key])}: {methods[key]}"))
     lines.append(("", "counted twice", expected["overlap"], "", "the pieces are disjoint"))
