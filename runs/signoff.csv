@@ -58,8 +58,8 @@ symbol_aligner_power,exceptions,35
 symbol_aligner_power,hold_slack_ns,0.103204
 symbol_aligner_power,max_delays_ns,57.0765
 symbol_aligner_power,period_ns,7.0765
-symbol_aligner_power,power_mw,170.414
-symbol_aligner_power,setup_slack_ns,0.06086
+symbol_aligner_power,power_mw,170.708
+symbol_aligner_power,setup_slack_ns,0.425711
 symbol_aligner_power,synth_cells,8296
 symbol_aligner_power,timed_endpoints,9729
 symbol_aligner_power,wire_length_um,808525
@@ -130,19 +130,19 @@ tone_partition_metal,wire_length_um,1.52645e+06
 tone_partition_power,bench_latency_cycles,12
 tone_partition_power,bench_latency_spread_cycles,0
 tone_partition_power,bench_symbol_cycles,32768
-tone_partition_power,cell_area_um2,513435
+tone_partition_power,cell_area_um2,517342
 tone_partition_power,core_area_um2,1.33482e+06
 tone_partition_power,die_area_um2,1.35525e+06
-tone_partition_power,excepted_endpoints,1856
+tone_partition_power,excepted_endpoints,1898
 tone_partition_power,exceptions,7
-tone_partition_power,hold_slack_ns,-0.102354
+tone_partition_power,hold_slack_ns,0.057616
 tone_partition_power,max_delays_ns,28.5383
 tone_partition_power,period_ns,7.0765
-tone_partition_power,power_mw,38.6267
-tone_partition_power,setup_slack_ns,0.013002
-tone_partition_power,synth_cells,31565
-tone_partition_power,timed_endpoints,21312
-tone_partition_power,wire_length_um,1.58464e+06
+tone_partition_power,power_mw,38.6993
+tone_partition_power,setup_slack_ns,0.04037
+tone_partition_power,synth_cells,31726
+tone_partition_power,timed_endpoints,21311
+tone_partition_power,wire_length_um,1.61021e+06
 tone_partition_spare,bench_latency_cycles,12
 tone_partition_spare,bench_latency_spread_cycles,0
 tone_partition_spare,bench_symbol_cycles,32768
