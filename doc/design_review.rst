@@ -659,18 +659,28 @@ by a reader who had no part in it. No sign-off power output was at hand, so
 the reading's power figures are estimates from the typical Liberty files and
 the RTL.
 
-Status after the development run r4 (run record of release 2.0): P1 is
-covered (38.63 mW against the 47.7 mW goal; the held correction is loaded
-on the group's first tone in a good symbol instead of by a tag, because the
-tag's clear terms failed the mutant bar). P2 is covered: the lockstep run
-passes and fails on both planted faults, the group compare dropped standing
-for the tag compare. P3 holds: the active delays are ungated and sign-off's
-gating checks pass. P4 is covered: the rule keeps the outline (56.04%
-expected, 53.3% final) and keeps release 1.0's outline on its placement
-(52.93%). P5 is met by the mean register latency (1.515 ns) but the flat
-timing still misses (func setup -0.050 ns). P6 is covered by the spare-field
-and scan checks, which pass apart from eight islands' free reset loads.
-P7, downsizing, was not made. P8 waits for the top's sign-off.
+Status after the clean run of ``f76ec16`` (run record of release 2.0):
+P1 is covered (38.70 mW against the 47.7 mW goal, 170.71 mW for the block
+against 207.0 mW; the held correction is loaded on the group's first tone
+in a good symbol instead of by a tag, because the tag's clear terms failed
+the mutant bar). P2 is covered: the lockstep run passes and fails on its
+three planted faults, the group compare dropped standing for the tag
+compare. P3 holds: the active delays are ungated and sign-off's gating
+checks pass. P4 is covered: the rule keeps the outline (56.04% expected)
+and keeps release 1.0's outline on its placement (52.93%). P5 is covered:
+the mean register latency of the views is 1.499 ns against 1.486 ns, and
+flat timing passes in both modes. P6 is covered by the spare-field and scan
+checks. P7, downsizing, was not made, since the goals were met without it.
+P8 is covered by sign-off's ``frozen`` check of the kept top.
+
+Two faults that the reading did not trace were found in the runs. Gated
+registers with a reset kept their start values in two-state simulation,
+because the synchronized reset can start low and then never falls (block
+gate-level runs of r4); the gates now open during reset, and the lockstep
+run starts from a power-on reset and has a planted fault for it. The gate
+cell drove its leaves over long wires with a 0.7 ns slew, which put the
+latest gated group 0.35 ns past the tree's estimate (skew 0.690 ns in r4);
+each gate now drives its leaves through a buffer.
 
 .. list-table::
    :header-rows: 1

@@ -171,18 +171,20 @@ changes this:
 * Spare cells. The partition's 32 full islands keep release 1.2's mix, names
   and grid, but they were placed and tied before global placement instead of
   in filler sites after routing. At the clock tree, the reset and
-  ``scan_en`` nets were buffered so that a net of each with a free load lay
+  ``scan_en`` nets were buffered so that a net of each with a free load lies
   within 100 um of every island, where release 1.2 recorded free loads up to
-  about 1 mm away. Those buffers (``spare_load_*``) drive functional loads
-  and are not spares. Repair after the tree can take some of these loads, so
-  the spare list gives each island's free loads and distances as built. No
-  spare is used at either level, and the top's field is release 1.3's.
+  about 1 mm away. Those buffers (``spare_load_*``) drive functional loads,
+  are not spares, and are kept from the resizer, so the loads stay where
+  they were made. The spare list gives each island's free loads and
+  distances as built. No spare is used at either level, and the top's field
+  is release 1.3's.
 * Power. Sign-off holds the partition's workload power to at most
   47.7 mW, 10% below release 1.3, and the block's to at most 207.0 mW, both
-  at the typical corner. Most of the saving is planned in the clock: the
-  gated register groups and a tree of fewer and smaller buffers, beside the
-  correction bank read once a group. The table below gives the partition by
-  kind.
+  at the typical corner. Release 2.0 draws 38.70 mW a partition and
+  170.71 mW a block (release 1.3: 53.07 and 228.19 mW). Most of the saving
+  is in the clock: the gated register groups and a tree of fewer and
+  smaller buffers, beside the correction bank read once a group. The table
+  below gives the partition by kind.
 * Hand-off. ``make handoff`` writes release 2.0's views to
   ``build/handoff/release_2_0`` (``make handoff-power``, read back by
   ``make handoff-power-check``), with the same views as the other releases,
@@ -193,8 +195,8 @@ changes this:
 
 The release 1.3 column is the partition's sign-off on the block bench's
 ``workload`` run at the typical corner (run record of release 2.0's power
-split). The release 2.0 column is the partition's sign-off in the development run
-r4 (flow at ``4254b4f``), which is not a clean run and is not signed off.
+split). The release 2.0 column is the partition's sign-off in the clean run
+of ``f76ec16``.
 
 .. list-table:: Power before and after, one partition (mW)
    :header-rows: 1
@@ -205,16 +207,16 @@ r4 (flow at ``4254b4f``), which is not a clean run and is not signed off.
      - release 2.0
    * - total
      - 53.07
-     - 38.63
+     - 38.70
    * - clock tree and clock gates
      - 20.79
-     - 11.10
+     - 11.09
    * - sequential (flip-flops and latches)
      - 20.84
-     - 17.23
+     - 17.28
    * - combinational
      - 7.67
-     - 7.83
+     - 7.87
    * - SRAM macros
      - 3.77
      - 2.46

@@ -516,29 +516,34 @@ Release 2.0: power recovery
 ---------------------------
 
 Release 2.0 lays the partition out again from RTL to draw less power at
-release 1.3's function, on a new base layout. It has no clean run yet; the
-figures below come from the development build's run r4 (run record of
-release 2.0), made at commit ``4254b4f``'s flow, and it is not signed off.
+release 1.3's function, on a new base layout. Its figures come from the
+clean ``make signoff`` of commit ``f76ec16`` (run record of release 2.0),
+which gave SIGNOFF PASS for both release 2.0 configurations, and
+``signoff run --release`` passed on both on that run's build. The spare
+distance of the kept top's band stays open, as in release 1.2.
 
 * RTL. One patch, ``eco/power.patch``, on top of the two released patches:
   35 clock gates on register groups that load rarely, and one correction
-  read per line and group in a good symbol (``eco/README.rst``). The locked
-  benches pass unchanged at both levels, coverage is 100%, and the lockstep
-  run against release 1.3's RTL passes and fails on both planted faults.
+  read per line and group in a good symbol (``eco/README.rst``). The gates
+  of groups with a reset also open while the reset is asserted. The locked
+  benches pass unchanged at both levels, coverage is 100%, mutants reach
+  93.3% and 85% in the partition, and the lockstep run against release
+  1.3's RTL passes from a power-on reset and fails on its three planted
+  faults.
 * Layout. Release 1.0's outline, pins, pin order and SRAM places. The spare
-  field of release 1.2's plan is placed before the logic. The tree has
+  field of release 1.2's plan is placed before the logic, with a free reset
+  and ``scan_en`` load within 100 um of every island. The tree has
   ``sg13g2_buf_4`` leaves and an ``sg13g2_buf_16`` trunk without dummy
-  loads, and the small gated groups hang on the built tree. Utilization is
-  53.3% (52.7% without spares).
-* Power. 38.63 mW a partition against release 1.3's 53.07 mW and the goal
-  of 47.7 mW, and 170.41 mW for the block against 228.19 mW and the goal of
-  207.0 mW (top sign-off run tr4).
-* Open. Partition skew 0.690 ns and block skew 0.887 ns (limits 0.6 and
-  0.8 ns), hold at the slow corner -0.102 ns on two scan inputs of the
-  latest gated group, flat func setup -0.050 ns and shift hold -0.079 ns,
-  eight islands without a free reset load within 100 um, and the block's
-  gate-level runs, which fail at the first held correction. All are in
-  ``signoff/pending``.
+  loads. The small gated groups hang on the built tree, each gate driving
+  its leaves through a buffer. Partition skew is 0.432 ns, and the mean
+  register latency of the views is within 0.05 ns of what the kept top is
+  balanced to.
+* Timing. Partition setup +0.040 ns at the slow corner and hold +0.058 ns
+  at the fast corner; top setup +0.426 ns. Flat timing of the block passes
+  in both modes.
+* Power. 38.70 mW a partition against release 1.3's 53.07 mW and the goal
+  of 47.7 mW, and 170.71 mW for the block against 228.19 mW and the goal of
+  207.0 mW.
 
 .. image:: images/tone_partition_power.png
    :width: 480

@@ -9,6 +9,7 @@ TIMING_JOBS ?= 4
 TIMING_FLOW ?= build/flow
 timing_level = $(if $(filter command line,$(origin LEVEL)),--level $(LEVEL))
 timing = python3 scripts/timing/timing.py --flow $(TIMING_FLOW) --out $(TIMING_OUT) --jobs $(TIMING_JOBS) \
+  $(foreach config,$(TIMING_CONFIGS),--config $(config)) \
   $(timing_level)
 
 .PHONY: flat-timing clock-skew offset-table hold-area timing-checks leaf-spread

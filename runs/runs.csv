@@ -86,3 +86,5 @@ r4,tone_partition,sign-off,release 2.0,0.013,0.00,-0.102,0,0,513435,53.3,31565,,
 tr4,symbol_aligner,sign-off,release 2.0,0.061,0.00,0.103,0,0,,,,,release_2_0_power.rst
 r5,tone_partition,final (checks only),release 2.0 without the reset fix,,,,,,,,,,release_2_0_power.rst
 r6,tone_partition,sign-off,release 2.0,-0.065,-0.10,0.055,0,0,516906,,33449,,release_2_0_power.rst
+c20,tone_partition,sign-off (clean run of f76ec16),release 2.0,0.040,0.00,0.058,0,0,517342,53.7,33477,,release_2_0_power.rst
+tc20,symbol_aligner,sign-off (clean run of f76ec16),release 2.0,0.426,0.00,0.103,0,0,188634,,,,release_2_0_power.rst

@@ -228,19 +228,22 @@ MOVE_TOLERANCE_NS = 0.001
 PLATFORM_CONFIG = pathlib.Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/ihp-sg13g2")) / "config.mk"
 
 
-def repair_margins(level, report):
+def repair_margins(level, report, variants=()):
     """{"setup" or "hold": (ns, where it is set)}, ORFS's default of 0 where the flow sets none, or None."""
     margins = {"setup": (0.0, "none set, ORFS default"), "hold": (0.0, "none set, ORFS default")}
     found = {}
+    variant_configs = [ROOT / "flow" / variant / "config.mk" for variant in variants
+                       if variant.startswith(level + "_")]
     for path in (PLATFORM_CONFIG, ROOT / "flow" / "common.mk", ROOT / "flow" / "layout.mk",
-                 ROOT / "flow" / level / "config.mk"):
+                 ROOT / "flow" / level / "config.mk", *variant_configs):
         if not path.is_file():
             report.fail(f"repair margins {level}", f"no {path}")
             return None
         text = path.read_text()
         for kind, value in re.findall(r"^\s*(?:export\s+)?(SETUP|HOLD)_SLACK_MARGIN\s*[:?]?=\s*(\S*)", text, re.M):
             shown = path.relative_to(ROOT) if path.is_relative_to(ROOT) else path
-            if number(value) is None or (kind in found and found[kind][0] != number(value)):
+            if number(value) is None or (kind in found and found[kind][0] != number(value)
+                                         and path not in variant_configs):
                 report.fail(f"repair margins {level}", f"{kind}_SLACK_MARGIN = {value} in {shown}")
                 return None
             found[kind] = (number(value), f"{kind}_SLACK_MARGIN in {shown}")
@@ -258,7 +261,7 @@ def offsets(args):
     tables, level_margins = {}, {}
     for level in args.level:
         slow, fast = found.get(f"{level}.slow"), found.get(f"{level}.fast")
-        margins = repair_margins(level, report)
+        margins = repair_margins(level, report, args.config)
         if slow is None or fast is None or margins is None:
             complete = False
             continue
@@ -466,6 +469,8 @@ def main():
     parser.add_argument("--rst", type=pathlib.Path, help="offsets: reStructuredText table to write")
     parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path("build/timing"))
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--config", action="append", default=[],
+                        help="flow configuration of a release, such as tone_partition_power, read after the level's")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds a session")
     args = parser.parse_args()
     if not args.level:

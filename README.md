@@ -11,56 +11,47 @@ interleaved lines each) under a top level (`symbol_aligner`).
 
 <img src="doc/images/symbol_aligner_routed.png" width="160" alt="routed block: top band at the north, four partitions below">
 
-## Targets of release 1.2
+## Targets of release 2.0
 
-Release 1.2 (spare cells for metal-only fixes) is the latest release whose
-sign-off configurations all end in **SIGNOFF PASS**. It is commit `0add466`
-and one clean `make signoff` started from a fresh clone of `dc347e6` with an
-empty `build/` and brought forward to `7d4bbcd` and `0add466` while it ran.
-That run gave SIGNOFF PASS for `tone_partition_spare` (32 checks passed) and
-`symbol_aligner_spare` (33), and `signoff run --release` passed on both on
-its build. One own check is open at release 1.2: the spare distance in the
-top band (see Open). The clean `make signoff` of `e77ca89` gave SIGNOFF PASS
-for both release 1.2 configurations again.
+Release 2.0 (power recovery on a new base layout) is the latest release
+whose sign-off configurations end in **SIGNOFF PASS**. It is commit
+`f76ec16` and one clean `make signoff` of that commit from a fresh clone
+with an empty `build/`, not brought forward while it ran (7,496 s).
+Every figure in the table comes from that run, and `signoff run --release`
+passed on both release 2.0 configurations on its build. The top keeps
+release 1.3's layout, so the channels and the outline are release 1.0's,
+held by sign-off's `frozen` check.
 
-Release 1.2 changes no RTL, constraint, outline or release cell. Where its
-run recorded no figure of its own, the table gives the figure of the latest
-release whose clean run recorded one, and the last column names that run:
-`0add466` (release 1.2), `234ab83` (release 1.1) or `ff48a6e` (release 1.0).
-The cell counts come from the synthesis runs p9 and t5.
-
-| target | limit | measured | source | run |
-|---|---|---|---|---|
-| latency, input to output register | at most 13 cycles | 12 | bench `test=workload` | `ff48a6e` |
-| latency spread over lines and tones | 0 | 0 | bench `test=workload` | `ff48a6e` |
-| cycles of one symbol's output | at most 35,328 | 32,768 | bench `test=workload` | `ff48a6e` |
-| partition setup, slow corner, 7.0765 ns, both modes | >= 0 | +0.0506 ns | sign-off | `0add466` |
-| partition hold, fast corner, both modes | >= 0 | +0.0585 ns | sign-off | `0add466` |
-| top setup (slow) and hold (fast) at its level | >= 0 | setup +0.289 ns, hold +0.103 ns | sign-off | `0add466` |
-| block setup, flat | >= 0 | func +0.058 ns, shift +14.05 ns | `make flat-timing` | func `0add466`, shift `234ab83` |
-| block hold, flat, fast | >= 0 | +0.059 ns | `make flat-timing` | `0add466` |
-| `scan_en` in shift, flat | >= 0 | setup +35.08 ns, hold +0.339 ns | `make flat-timing` | `234ab83` |
-| insertion in a partition, from its pin | at most 2.7 ns | 1.656 ns | `make clock-skew` | `234ab83`, the same at `0add466` |
-| skew in a partition | at most 0.6 ns | 0.228 ns | `make clock-skew` | `234ab83`, the same at `0add466` |
-| insertion from the block pin | at most 5.1 ns | 2.807 ns | `make clock-skew` | `234ab83`, the same at `0add466` |
-| skew across the block | at most 0.8 ns | 0.435 ns | `make clock-skew` | `234ab83`, the same at `0add466` |
-| scheduled offsets (18 SRAM clock pins) | each at most 1.2 ns | 0.42 to 0.49 ns early, each closing its input hold | `doc/offset_table.rst` | `ff48a6e` |
-| hold buffers | under 10% of cell area at each level | partition 0.48%, top 0.82% | `make hold-area` | `234ab83` |
-| static IR drop, worst rail | partition 2.0%, top 1.0% (shares of 3%) | partition 0.185%, top 0.279% | `make ir-checks` | `234ab83` |
-| partition utilization | 53% | 53.5% with spares, 52.9% without | `make floorplan-final` | `0add466` |
-| channels between partitions | at most 30 um | 26.46 um | `make floorplan-final` | `ff48a6e` |
-| outline, partition and block | at most 1,356,000 and 6,530,000 um2 | 1,355,248 and 6,528,356 um2 (block 1,799.04 x 3,628.80 um, aspect 2.02) | sign-off | `ff48a6e`, kept by sign-off `frozen` at `0add466` |
-| DRC, LVS, antennas, router, both levels | clean | clean | sign-off | `0add466` |
-| scan chains | every flop on a chain | 8 chains of 1,805 to 1,812 flops on `clk_core`, 164 on `clk_ring`, 32 on `clk_afe` | `make scan-shift` | `ff48a6e`, shift through every chain passes at `0add466` |
-| spare area, partition and top | at most 1.5% | 5,472 um2 (1.07%) and 2,707 um2 (1.46%) | `make spare-field` | `0add466` |
-| largest distance to each spare type: partition, top band, top groups | 200, 200 and 100 um | 189.1 um, 230.8 um (open), 92.2 um | `make spare-field` | `0add466` |
-| cells added and nets rerouted, partition | at most 440 and 600 | 385 and 157 | sign-off `frozen` | `0add466` |
-| cells added and nets rerouted, top | at most 250 and 450 | 221 and 62 | sign-off `frozen` | `0add466` |
-| power, workload | | partition 53.06 mW, block 228.14 mW (the partitions' own runs included) | sign-off | `0add466` |
-| partition cells (buffers and ties apart) | about 19,000 | 26,188 | synthesis | run p9 |
-| top cells of its own | about 12,000 | 7,560 | synthesis | run t5 |
-| coverage, lines and branches | 90% | top 99.3% and 98.4%, partition 100% and 100% | sign-off | `ff48a6e` |
-| mutants caught, all and control | 85% of 30, 70% of 20 | top 100% and 100%, partition 93.3% and 85% (80% by the block bench alone) | sign-off | `234ab83` |
+| target | limit | measured | source |
+|---|---|---|---|
+| latency, input to output register | at most 13 cycles | 12 | bench `test=workload` |
+| latency spread over lines and tones | 0 | 0 | bench `test=workload` |
+| cycles of one symbol's output | at most 35,328 | 32,768 | bench `test=workload` |
+| partition setup, slow corner, 7.0765 ns | >= 0 | func +0.040 ns, shift +6.530 ns | sign-off |
+| partition hold, fast corner, both modes | >= 0 | +0.058 ns | sign-off |
+| top setup (slow) and hold (fast) at its level | >= 0 | setup +0.426 ns, hold +0.103 ns | sign-off |
+| block setup, flat | >= 0 | func +0.025 ns, shift +14.07 ns | `make flat-timing` |
+| block hold, flat, fast | >= 0 | +0.058 ns | `make flat-timing` |
+| `scan_en` in shift, flat | >= 0 | setup +35.02 ns, hold +0.338 ns | `make flat-timing` |
+| insertion in a partition, from its pin | at most 2.7 ns | 1.868 ns | `make clock-skew` |
+| skew in a partition | at most 0.6 ns | 0.432 ns | `make clock-skew` |
+| insertion from the block pin | at most 5.1 ns | 3.024 ns | `make clock-skew` |
+| skew across the block | at most 0.8 ns | 0.651 ns | `make clock-skew` |
+| mean register latency of the partition (the kept top is balanced to 1.486 ns) | within 0.05 ns | 1.4945 ns | partition views |
+| scheduled offsets (18 SRAM clock pins) | each at most 1.2 ns | 0.434 to 0.486 ns early, each closing its input hold | `doc/offset_table_power.rst` |
+| hold buffers | under 10% of cell area at each level | partition 0.98%, top 0.81% | `make hold-area` |
+| static IR drop, worst rail | partition 2.0%, top 1.0% (shares of 3%) | partition 0.359%, top 0.279% | `make ir-drop-part`, `make ir-drop-top` |
+| partition utilization | 53% | 53.7% with spares | `make floorplan-final` |
+| channels between partitions | at most 30 um | 26.46 um | `make floorplan-final` |
+| outline, partition and block | at most 1,356,000 and 6,530,000 um2 | 1,355,248 and 6,528,356 um2 | sign-off `frozen` |
+| DRC, LVS, antennas, router, both levels | clean | clean | sign-off |
+| scan chains | every flop on a chain | 8 chains of 447 to 449 flops a partition and 1,933 to 1,941 at the block on `clk_core`, 164 on `clk_ring`, 32 on `clk_afe`; shift through every chain passes | `make scan-shift` |
+| spare field, partition | release 1.2's plan, a free reset and `scan_en` load within 100 um of each island | 32 full islands as planned, a free reset and `scan_en` load within 100 um of all 32 | `make spare-field` |
+| top frozen against release 1.3 | no cell added, no net rerouted | 0 cells added, 0 nets rerouted, no change to ports, pins, placement, clock tree or base layers | sign-off `frozen` |
+| power, workload | partition at most 47.7 mW, block at most 207.0 mW | partition 38.70 mW, block 170.71 mW (release 1.3: 53.07 and 228.19 mW) | sign-off |
+| partition cells | about 19,000 | 31,726 synthesized, 25,449 logic cells placed | sign-off |
+| coverage, lines and branches | 90% | top 99.3% and 98.6%, partition 100% and 100% | sign-off |
+| mutants caught, all and control | 85% of 30, 70% of 20 | top 100% and 95%, partition 93.3% and 85% | sign-off |
 
 ## Releases
 
@@ -72,8 +63,8 @@ notes (`doc/releases.rst`), and each clean run in its run record.
 | 1.0 | the block from RTL to GDS at both levels, RTL frozen at `88ac742` | `ff48a6e` | `make signoff` from a fresh clone, 3,699 s (`runs/release_1_0.rst`) | SIGNOFF PASS at both levels, every own check passing, `signoff/pending` empty; `signoff run --release` passed |
 | 1.1 | ECO 1: a start fewer than 16 idle cycles after a good symbol sets `STATUS.seq_error`; 2 cells added and 23 nets rerouted in the partition | `234ab83` | `make signoff` from a fresh clone, 7,772 s, runs e7 and te3 (`runs/eco_1_short_gap.rst`) | SIGNOFF PASS for both release 1.0 and both ECO configurations, `signoff/pending` empty; `signoff run --release` passed in runs e6 and te2 |
 | 1.2 | spare cells for metal-only fixes: 385 in the partition, 221 at the top; no RTL, constraint or release cell changed | `0add466` | `make signoff` from a fresh clone of `dc347e6`, brought forward to `7d4bbcd` and `0add466`, 11,835 s (`runs/release_1_2_spares.rst`) | SIGNOFF PASS for all six configurations; the spare-field check of the top band open and listed; `signoff run --release` passed |
-| 1.3 | the first metal-only fix: `STATUS.coef_updated` wired from ten spare cells on Metal1 to Metal5 | `e77ca89` | `make signoff` from a fresh clone, not brought forward, 7,693 s (`runs/release_1_3_metal.rst`) | SIGNOFF OPEN for both release 1.3 configurations on nets rerouted (43 against 40); releases 1.0 to 1.2 SIGNOFF PASS; verdict line SIGNOFF FAIL on `make metal-timing`, a lane setting fixed at `08decc8` and passed on that build; `signoff run --release` not run |
-| 2.0 | power recovery on a new base layout: 35 clock gates, one correction read per line and group, a tree of `sg13g2_buf_4` leaves, the spare field placed before the logic; partition 38.63 mW against 53.07 mW | not released (development run r4 at `4254b4f`) | not run | partition SIGNOFF FAIL in run r4 on two hold endpoints at the slow corner (listed after the run); skew, flat timing and spare free loads open (`runs/release_2_0_power.rst`) |
+| 1.3 | the first metal-only fix: `STATUS.coef_updated` wired from ten spare cells on Metal1 to Metal5 | `e77ca89` | `make signoff` from a fresh clone, not brought forward, 7,693 s (`runs/release_1_3_metal.rst`) | SIGNOFF OPEN for both release 1.3 configurations on nets rerouted (43 against 40), listed; the clean run of `f76ec16` gave the same, with `make metal-timing` passing; `signoff run --release` not run |
+| 2.0 | power recovery on a new base layout: 35 clock gates, one correction read per line and group, a tree of `sg13g2_buf_4` leaves with each gate behind a buffer, the spare field placed before the logic; partition 38.70 mW against 53.07 mW, block 170.71 mW against 228.19 mW | `f76ec16` | `make signoff` from a fresh clone, not brought forward, 7,496 s (`runs/release_2_0_power.rst`) | SIGNOFF PASS for both release 2.0 configurations and `signoff run --release` passed on both; in the same run releases 1.0 to 1.2 SIGNOFF PASS and release 1.3 OPEN on its listed goal; verdict line SIGNOFF OPEN, every failure listed |
 
 ## Closed and open
 
@@ -82,7 +73,8 @@ Closed:
   (`doc/interface.rst`), the design review table (`doc/design_review.rst`),
   the constraint and floorplan notes, the integration notes
   (`doc/integration.rst`), the release notes (`doc/releases.rst`) and the
-  offset table (`doc/offset_table.rst`, written by `make offset-doc`).
+  offset tables (`doc/offset_table.rst` and `doc/offset_table_power.rst`,
+  written by `make offset-doc` and `make power-offset-doc`).
 - The bit-accurate reference model (`model/`) and its cases (`tests/cases/`).
 - The RTL of both levels (`rtl/`), frozen at `88ac742`, and the
   self-checking testbenches (`tb/`): the block bench with nine runs, and a
@@ -94,13 +86,19 @@ Closed:
   `make handoff-check` (release 1.0).
 - ECO 1 for release 1.1, release 1.2's spare field and release 1.3's fix.
   The release notes list what each of them delivered.
+- Release 2.0: its RTL patch (`eco/power.patch`), the lockstep run against
+  release 1.3's RTL from a power-on reset with its three planted faults
+  (`make lockstep`, `make lockstep-faults`), the partition's flow
+  (`flow/tone_partition_power/`), both sign-off configurations, its own
+  checks (`make power-checks`), its hand-off (`make handoff-power`) and the
+  power split before and after (`runs/release_2_0_power.rst`).
 - The unread-SRAM fault of the offset check is in `tests/faults/`
   (`unread_sram.tcl`, run by `make faults-layout`).
 - The project's own checks, each seen to fail on a planted fault
   (`tests/faults/`): scan shift simulation through every chain, flat timing
   across the hierarchy (with `scan_en` in shift), skew and insertion, the SRAM
   offset table, hold-buffer area, IR drop per level, the floorplan and scan
-  check, and the four-state simulation.
+  check, the spare field and the four-state simulation.
 
 `signoff/pending` lists these misses:
 
@@ -108,45 +106,27 @@ Closed:
 |---|---|---|
 | `spare-field` | release 1.2, top band: largest distance from a band cell to the nearest spare of each full-island type | 209.2 um (flip-flop) to 230.8 um (tie) against 200 um, after three attempts |
 | `tone_partition_metal:goals:nets_rerouted` | release 1.3, partition: nets rerouted | 43 against the goal of 40 set before the first run (24 of the fix and 19 rewritten by the router), after four runs |
-| `tone_partition_power:slack:hold/*/slow_1p08V_125C` | release 2.0, partition hold at the slow corner, run r4 | -0.102 ns on 2 of 7,766 endpoints (scan inputs of the latest gated group) |
-| `clock-skew` | release 2.0, run r4 | partition 0.690 ns against 0.6 ns, block 0.887 ns against 0.8 ns |
-| `flat-timing` | release 2.0, run r4 | func setup -0.050 ns, shift hold -0.079 ns at the slow corner |
-| `symbol_aligner_power:levels` | release 2.0, block | its partition's release 2.0 sign-off is not passed |
-| `symbol_aligner_power:gatesim` | release 2.0, block gate-level runs, run r4 | 7 runs fail at the first tone that takes a held correction, on both netlists; the partition's own gate-level runs pass; not diagnosed |
-| `spare-field` (same row as above) | release 2.0, run r4: free reset load within 100 um | 8 of 32 islands miss (nearest 96.7 to 164 um) |
 
 Open:
-- Release 2.0 (power recovery) is in main but not signed off and has no
-  clean run. Its development run r4 (flow at `4254b4f`, run record
-  `runs/release_2_0_power.rst`) meets the partition power goal, 38.63 mW
-  against 47.7 mW (release 1.3: 53.07 mW), with setup +0.013 ns,
-  utilization 53.3% and a routed mean register latency of 1.515 ns against
-  the top's 1.486 ns. It misses partition skew (0.690 ns), block skew
-  (0.887 ns), hold at the slow corner on two scan inputs of the latest
-  gated group (-0.102 ns), flat func setup (-0.050 ns) and shift hold
-  (-0.079 ns), and a free reset load near 8 of 32 islands. The cause of the
-  skew and hold misses is the wire from the buffers that hang the gated
-  groups on the register tree, which the estimate at the tree reads short.
-  The top's sign-off with release 2.0 views (run tr4) gives a block power
-  of 170.41 mW against the goal of 207.0 mW (release 1.3: 228.19 mW), top
-  setup +0.061 ns and hold +0.103 ns, and passes frozen (no cell added, no
-  net rerouted), DRC, LVS, IR, coverage and mutants. It ends SIGNOFF FAIL
-  on levels (its partition is not signed off) and on gate-level
-  simulation: 7 block bench runs fail on
-  both netlists at the first tone that takes a held correction, while the
-  partition's own gate-level runs of the same bench pass. These runs model
-  each partition by its RTL beside the top's netlist, and a zero-delay race
-  between the SRAM model's read data and the gated held-correction
-  registers is suspected; it is not diagnosed. `signoff run
-  --release` and the power split of release 2.0 by measure, unit and
-  symbol type are not done. The release 2.0 hand-off (`make handoff-power`)
-  builds and reads back from run r4.
-  The interface specification now leaves undefined the value of a tone
-  outside a symbol in the 13 cycles after an updating symbol, which
-  release 1.3 and release 2.0 give differently (interface specification,
-  section Release 2.0).
-- CI with release 2.0's steps passed at `4254b4f` in 2,557 s on 7 cores
-  shared with layout runs; it has not been timed on an idle machine.
+- The clean run of `f76ec16` ended SIGNOFF OPEN, not PASS: release 1.3's
+  goal on nets rerouted and the release 1.2 top band's spare distance,
+  which the spare-field checks of releases 1.2, 1.3 and 2.0 all read,
+  since release 2.0 keeps release 1.3's top.
+- Release 2.0 was not downsized after routing (design review, P7): the
+  power goals were met with 9.0 mW (partition) and 36.3 mW (block) to
+  spare. Of the savings expected before the runs, gating gave 6.32 of
+  6.95 mW, the correction read 1.13 of 2.70 mW (the correction register's
+  own gate still opens on 93% of a symbol's cycles) and the tree 7.58 of
+  10.14 mW (run r6, power split in `runs/release_2_0_power.rst`).
+- The interface specification leaves undefined the value of a tone outside
+  a symbol in the 13 cycles after an updating symbol, which release 1.3 and
+  release 2.0 give differently (interface specification, section Release
+  2.0). The lockstep run leaves that case out unless asked
+  (`+outside_tail`).
+- CI passed at `f76ec16` in 2,251 s at the lowest priority beside a clean
+  `make signoff`; it was not timed on an idle machine and may not meet the
+  20-minute aim (1,530 s at `3bb33f1`, before the bench runs' shares were
+  raised).
 - Release 1.3 is not signed off. Its partition misses the goal on nets
   rerouted, 43 against 40 set before the first run (`signoff/pending`).
   Besides the fix's own 24 nets, the detailed router rewrites about 19 nets
@@ -154,10 +134,6 @@ Open:
   runs that tested four causes did not change that
   (`runs/release_1_3_metal.rst`). The top is open with it. Holding every
   other net's wires as special nets while the fix is routed was not tried.
-- The clean run at `e77ca89` ended SIGNOFF FAIL on `make metal-timing`
-  alone, a fault of its lane's settings that was fixed at `08decc8` and
-  passed on that run's build. No clean run of `08decc8` or later has been
-  made.
 - Release 1.3, spare field: with p16's nine used cells, the distance from
   the band to the nearest free spare grows to 356 um for the MUX2 near the
   north pin gap. The spare-field check holds the field as placed
@@ -209,10 +185,10 @@ NumPy and pytest. Only the IHP SG13G2 kit is used.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs pytest (and GNU time where it is missing), then `make -j ci` |
-| `make -j ci` | model checks of release 1.0 and of the patched model, sign-off lock, design, bench, coverage and mutants at both levels for release 1.0, for the ECO and for release 1.3 (each with its planted faults), the short-gap proof and its fault run, the four-state simulation, the partition through placement with its checks, `signoff --early` on both levels, on the ECO's partition netlist, with release 1.2's partition configuration and on release 1.3's reference netlist, the floorplan check and the planted faults that need only the placed partition. The six bench runs go side by side with the other steps, each step's log in `build/ci/`, and a table of verdicts and times ends the run. 758 s (12.6 minutes) at `222d59b` from a clean clone with an empty HOME, on this otherwise idle 15-core machine (949 s at `b6c0bac` beside a clean `make signoff`) |
+| `make -j ci` | model checks of release 1.0 and of the patched model, sign-off lock, design, bench, coverage and mutants at both levels for release 1.0, for the ECO, for release 1.3 and for release 2.0 (each with its planted faults), the short-gap proof and its fault run, the four-state simulation, the lockstep run of release 2.0 against release 1.3 and its faults, the partition of release 1.0 and of release 2.0 through placement with their checks, `signoff --early` on both levels, on the ECO's partition netlist, with release 1.2's partition configuration, on release 1.3's reference netlist and on release 2.0's placed partition, the floorplan check and the planted faults that need only the placed partition. The eight bench runs go side by side with two lanes of the other steps, each step's log in `build/ci/`, and a table of verdicts and times ends the run. 1,530 s at `3bb33f1`; 2,251 s at `f76ec16` at the lowest priority beside a clean `make signoff` |
 | `make final-part`, `make final-top` | each level to GDS with its ECO (the top builds the partition and its views first) |
-| `make signoff` | 7,693 s at `e77ca89`: every release from a clean checkout: both levels to GDS, then ECO 1, release 1.2's spare stage and release 1.3's metal fix one after another, and beside them, as soon as each release is built, its two sign-off runs and its own checks in a lane of their own (`build/signoff-run/` holds each step's log and verdict). It ends with a table of the steps and a verdict line: PASS, OPEN when every failure is listed in `signoff/pending` or is a sign-off run that ended open (exit 0, the open items printed), or FAIL. Outside CI; the sequential form took 11,835 s for three releases |
-| `make handoff`, `make handoff-check` | the hand-off views of release 1.0 in `build/handoff/`, of release 1.1 in `build/handoff/release_1_1/`, of release 1.2 in `build/handoff/release_1_2/` and of release 1.3 in `build/handoff/release_1_3/` (with a spare list for each level, which marks the used spares from release 1.3 on), each with its manifest, and their read-back |
+| `make signoff` | 7,496 s at `f76ec16`: every release from a clean checkout: both levels to GDS, then ECO 1, release 1.2's spare stage and release 1.3's metal fix one after another, release 2.0's partition beside them and its top once release 1.3 is built, and, as soon as each release is built, its two sign-off runs and its own checks in a lane of their own (`build/signoff-run/` holds each step's log and verdict). It ends with a table of the steps and a verdict line: PASS, OPEN when every failure is listed in `signoff/pending` or is a sign-off run that ended open (exit 0, the open items printed), or FAIL. Outside CI |
+| `make handoff`, `make handoff-check` | the hand-off views of release 1.0 in `build/handoff/`, of release 1.1 in `build/handoff/release_1_1/`, of release 1.2 in `build/handoff/release_1_2/` and of release 1.3 in `build/handoff/release_1_3/` and of release 2.0 in `build/handoff/release_2_0/` (with a spare list for each level, which marks the used spares from release 1.3 on), each with its manifest, and their read-back |
 | `make scan-shift`, `make timing-checks`, `make ir-checks`, `make floorplan-final`, `make faults-layout` | the own checks on the routed levels |
 | `make scan-timing-part STAGE=6_final`, `make scan-timing-top STAGE=6_final` | shift-mode timing of `scan_en`, the lockup latches and the hops between segments |
 | `make cases` | regenerates `tests/cases/` from the model |
