@@ -166,9 +166,7 @@ Open:
 - Five partition mutants survive. Each is argued in `tb/README.rst` to change
   no behaviour at the partition's ports under the interface specification.
   Mutant 100 is caught only by the partition chain bench, which sign-off does
-  not count at a release. At release 2.0's top, mutant 101 (every pilot
-  register loads on each line's pilot tone) survives the locked benches and
-  is caught only by the lockstep run (`tb/README.rst`).
+  not count at a release.
 - The GDS of each level has filler cells but no metal density fill, and the
   kit's density rules were not run. Crosstalk, electromigration and dynamic
   IR drop were not checked (integration notes).
