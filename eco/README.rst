@@ -348,9 +348,10 @@ Tests
 Both sign-off runs pass with the benches unchanged, each with 100% of lines
 and branches covered. The partition's mutants are those of release 1.3
 (28 of 30 and 17 of 20 caught, the survivors that ``tb/README.rst``
-argues). At the top 29 of 30 and 19 of 20 are caught. Its two survivors come
-from expressions that release 1.3 already had and that the patch's edits
-brought into the draw:
+argues). At the top 30 of 30 and 19 of 20 are caught in the clean run of
+``f76ec16`` (29 and 19 in an earlier draw). Its survivor there, mutant 101,
+and mutant 23 of the earlier draw come from expressions that release 1.3
+already had and that the patch's edits brought into the draw:
 
 .. list-table::
    :header-rows: 1
