@@ -117,7 +117,9 @@ Open:
   spare. Of the savings expected before the runs, gating gave 6.32 of
   6.95 mW, the correction read 1.13 of 2.70 mW (the correction register's
   own gate still opens on 93% of a symbol's cycles) and the tree 7.58 of
-  10.14 mW (run r6, power split in `runs/release_2_0_power.rst`).
+  10.14 mW (run r6, power split in `runs/release_2_0_power.rst`). The
+  split after the changes is of development run r6 (38.62 mW), not of the
+  clean run (38.70 mW).
 - The interface specification leaves undefined the value of a tone outside
   a symbol in the 13 cycles after an updating symbol, which release 1.3 and
   release 2.0 give differently (interface specification, section Release
