@@ -130,7 +130,7 @@ A tone that the input register captures at edge k writes its sum at edge
 k + 17 (Error accumulator) and, when it updates its group's correction, the
 correction at edge k + 19 (Sign-LMS updater). Its output leaves at edge
 k + 12, so the last writes of a symbol land up to seven cycles after its last
-output. With a gap of 16 or more idle cycles every write of a symbol lands
+output. With a gap of 16 or more cycles every write of a symbol lands
 before the next symbol's first bank access. A shorter gap is defined below.
 
 Latency
@@ -164,13 +164,20 @@ The input stage tracks the expected line and tone of the current symbol. A
 * a line number of ``LINES`` or more
 
 A break sets the sticky bit ``STATUS.seq_error`` and marks the symbol broken
-until the next ``tin_sym``. A short gap (below) sets the bit too, but breaks
-neither symbol. A ``tin_sym`` tone that is line 0 of tone 0 starts
-a good symbol, even right after a break. In a broken symbol every tone is
-still rotated, corrected and output, but no accumulator or updater bank write
-lands from the cycle of the break to the end of the symbol. This includes
-writes of tones that entered before the break and had not yet landed. Sums
-and corrections written before that cycle keep their new values.
+until the next ``tin_sym``. Each later break sets ``seq_error`` again. After a
+gap, every later tone of the symbol is outside a symbol and so is a break. A
+valid tone without ``tin_sym`` after a good symbol has ended sets
+``seq_error`` but breaks no symbol. The writes of the symbol that has ended
+still land, unless a short gap drops them. A short gap (below) sets the bit
+too, but breaks neither symbol. A ``tin_sym`` tone that is line 0 of tone 0
+starts a good symbol, even right after a break.
+
+In a broken symbol every tone is still rotated, corrected and output, but no
+accumulator or updater bank write of the symbol lands after edge x + 1, where
+x is the edge at which the input register captures the break. This includes
+writes of tones that entered before the break. Sums and corrections written at
+edge x + 1 or earlier keep their new values. The output value of a tone whose
+line is ``LINES`` or more is not defined.
 
 Short gap
 ~~~~~~~~~
@@ -181,9 +188,10 @@ corrections undefined, and it did not detect the case. Release 1.1 defines it
 as follows.
 
 A *short gap* is a start (an accepted ``tin_sym`` tone) that the input
-register captures fewer than 16 idle cycles after the last tone of a good
-symbol. With that last tone captured at edge a and G idle cycles (0 to 15)
-after it, the start is captured at edge b = a + G + 1. A short gap:
+register captures fewer than 16 cycles after the last tone of a good symbol,
+whether those cycles are idle or carry tones outside a symbol. With that last
+tone captured at edge a and G such cycles (0 to 15) after it, the start is
+captured at edge b = a + G + 1. A short gap:
 
 * sets ``STATUS.seq_error`` at edge b + 1, whatever the earlier symbol's class
   and ``CTRL``, so also after a data symbol and with ``acc_en`` at 0
@@ -249,11 +257,11 @@ missing from the running sums.
 
 A start after a broken symbol is no short gap, whatever the gap. It sets no
 error bit unless it is a break itself, and drops no write, because the break
-has already stopped the broken symbol's writes. A gap of 16 or more idle
+has already stopped the broken symbol's writes. A gap of 16 or more
 cycles, and a start after a broken symbol, behave exactly as in release 1.0.
 
 A symbol that has no bank write pending, a data symbol or any symbol with
-``acc_en`` at 0, leaves G - 12 cycles in a gap of 13 to 15 in which no
+``acc_en`` at 0, leaves G - 12 cycles in an idle gap of 13 to 15 in which no
 accepted tone is in c0 to c12, and a bank access that waits for the gap is
 served there (Service of requests). After a sync symbol with ``acc_en`` at 1
 the accumulator holds the earlier symbol's tones until the new symbol's first
@@ -295,7 +303,8 @@ For an accepted tone of line l, tone k, input ``x = tin_re + j tin_im``:
    (``x_re w_re - x_im w_im``, ``x_re w_im + x_im w_re``).
 4. Correction. ``y = sat_16((u * c + 2^13) >>> 14)`` on each component, where
    c is the correction entry ``C[l][k / 32]`` (16-bit signed components, 1.0
-   being 16384) as it stood when the symbol's first tone was accepted.
+   being 16384) that a bank read at stage c6 of the tone returns. In a good
+   symbol this is its value when the symbol's first tone reads the bank.
 5. Output. ``tout_re = y_re``, ``tout_im = y_im``.
 
 Multiplying by the rotation before the correction lets the error term use
@@ -392,8 +401,13 @@ Init
 After ``rst_core_n`` is released, each partition writes ``C = 16384 + 0j`` and
 ``ESUM = 0`` into every entry in 256 cycles, then sets ``STATUS.init_done``.
 Until then it drops tones and holds every chain access that reaches it,
-without an answer. Register values after reset are 0 unless a table says
-otherwise. The tone table is not initialized.
+without an answer. Counting edge 1 as the first ``clk_core`` edge at which the
+partition's reset synchronizer takes ``rst_core_n`` high, ``init_done`` is set
+at edge 259, and the first start accepted is the one captured at edge 260.
+Register values after reset are 0 unless a table says otherwise.
+
+The tone table is not initialized. It keeps its words through a core reset,
+and ``TT_WORD0`` returns to 0, so software writes table word 0 again.
 
 Partition ports
 ---------------
@@ -473,9 +487,10 @@ A partition keeps a pending sync code. The code is loaded when ``dn_sync_in``
 with bit 2 set arrives. When the first tone of a symbol (an accepted
 ``tin_sym``) passes stage c8 of the pipeline, eight edges after its input
 edge, the symbol takes the pending code as its class and the pending code is
-cleared. The top sends the code two edges after partition 0's input edge of
-the first tone (Superframe counter), so it reaches P3 five edges after that
-edge, ahead of stage c8.
+cleared. A code that arrives on the edge at which a symbol takes its class is
+kept for the next symbol. The top sends the code two edges after partition 0's
+input edge of the first tone (Superframe counter), so it reaches P3 five edges
+after that edge, ahead of stage c8.
 
 Service of requests
 ~~~~~~~~~~~~~~~~~~~
@@ -656,7 +671,8 @@ Frames
 ~~~~~~
 
 A frame is one 64-bit word with ``ring_*_valid``. The node forwards every
-frame that is not a request for it, one ``clk_ring`` edge later, in order.
+frame that is not a request for it, in order. A frame on ``ring_in_*`` at edge
+n is on ``ring_out_*`` from edge n, so the next node takes it at edge n + 1.
 
 =========== ======== ===============================================
 bits        field    meaning
@@ -678,14 +694,16 @@ A request (kind 0 or 1) with ``dst = ring_id`` is taken off the ring.
   write). It sends it in the first cycle in which it has no frame to forward.
 * When the node already has an access in progress, or a response waiting to
   be sent, it answers at once with status busy, in the slot that the request
-  left free. The request is not executed.
+  left free. The request is not executed. A busy or error answer given at
+  once takes that slot, and a waiting response goes in a later free cycle.
 * A frame of kind 3 for this node is dropped.
 
 A frame for another node, and a response, is forwarded unchanged.
 
 Status error is returned for an unmapped address, for a read of the broadcast
 region, for an access that meets a core reset, and for a request that
-arrives in the two cycles after the node leaves a ring reset (Resets).
+arrives in the two cycles after the node leaves a ring reset (Resets). The
+data of a busy or error response is not defined.
 
 Register space
 ~~~~~~~~~~~~~~
@@ -765,7 +783,8 @@ Top registers
    * - 0x00B
      - ``NCO_COUNT``
      - R
-     - NCO words handed to ``clk_afe`` since reset, modulo 2^32
+     - NCO words that the afe side has loaded since the core reset, modulo
+       2^32. A word offered before a core reset is not counted
 
 Superframe counter
 ~~~~~~~~~~~~~~~~~~
@@ -792,25 +811,28 @@ Pilot loop
 ~~~~~~~~~~
 
 With ``loop_en`` set, the loop runs once a symbol, when partition 0's ``pos``
-shows the first accepted line of tone ``LOOP_PILOT_TONE + 5``. That is at least
-``L + 8`` cycles after every pilot capture of the symbol. For each global
-line g with ``LINE_EN[g]`` set, in increasing g:
+shows the first accepted line of tone ``LOOP_PILOT_TONE + 5``. That is
+4 ``LINES`` - 11 cycles after the symbol's last pilot capture. The loop waits
+while a ring access to a partition is outstanding, and a trigger that comes
+before the loop has finished is ignored. For each global line g with
+``LINE_EN[g]`` set, in increasing g:
 
 1. read ``PILOT[l]`` of partition p over the chain, giving y
-2. ``e = y_re * d_im - y_im * d_re``, with d from ``PILOT_REF`` (17 bits).
+2. ``e = y_re * d_im - y_im * d_re``, with d from ``PILOT_REF`` (18 bits).
    This is the pilot's phase lag, so a positive e calls for a larger delay
 3. ``F[g] = sat_32(F[g] + (e << ki))``
 4. ``Q[g] = sat_32(Q[g] + (e << kp) + F[g])``, using the new ``F[g]``
 5. write ``Q[g][31:8]`` to ``DELAY_PENDING[l]`` of partition p
 
 The loop state is word 2 g = ``{32'b0, F[g]}`` and word 2 g + 1 =
-``{sext_32(e), Q[g]}`` of the 64 x 64 macro. After the last line, with
+``{sext_32(e), Q[g]}`` of the 64 x 64 macro. After the last enabled line,
+or, when none is enabled, once the loop has stepped through ``LINE_EN``, with
 ``nco_en`` set, ``NCO_ACC = sat_24(NCO_ACC + ((sum of F[g] over enabled lines) >>> nco_shift))``
 and the new value is offered to ``clk_afe`` as the symbol's NCO word. A ring
 write of ``NCO_ACC`` that lands while the loop is forming this sum wins,
 because software sets an absolute offset: the symbol's addition is dropped
 and its word carries the written value. A ring access to the loop state
-waits while the loop runs. The top's init clears
+waits while the loop runs and while the top's init runs. The top's init clears
 all 64 words after reset.
 
 NCO word
@@ -865,10 +887,12 @@ between its clock edges.
      - all ``clk_core`` logic: register space, chain, partitions, loop,
        counters; the inits then run (256 cycles in the partitions, 64 at the
        top)
-     - the ring node answers the access in progress with status error,
-       and every request until the release has passed the core's
-       synchronizer and then the node's (two ``clk_core`` and two
-       ``clk_ring`` edges). The afe side of the NCO handshake returns to
+     - the ring node answers the access in progress with status error in
+       the first free cycle. Once the reset has passed the node's
+       synchronizer, a request that arrives before the release has passed the
+       core's synchronizer and then the node's (two ``clk_core`` and two
+       ``clk_ring`` edges) is answered at once with status error, in the slot
+       that it left free. The afe side of the NCO handshake returns to
        idle, and an offered word stays until taken
      - 200 ns
    * - ``rst_ring_n``

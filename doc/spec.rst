@@ -106,15 +106,15 @@ Pilot loop and NCO steering
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each partition captures the output of the pilot tone of every line into a pilot
-register. Once a symbol, at least L + 8 cycles after the last capture, the top's
-loop reads the pilot register of each enabled line over the chain, takes the
-phase error as the cross product with the pilot's reference point, and runs a
-PI loop with shift gains. The integral term ``F`` is the line's frequency
+register. Once a symbol, 4 ``LINES`` - 11 cycles after the last capture, the
+top's loop reads the pilot register of each enabled line over the chain, takes
+the phase error as the cross product with the pilot's reference point, and runs
+a PI loop with shift gains. The integral term ``F`` is the line's frequency
 offset and the proportional path gives the new delay, which is written to the
 line's pending delay register. The loop state is two words a line in the
 64 x 64 macro.
 
-After the last line, the top adds the scaled sum of the enabled lines'
+After the last enabled line, the top adds the scaled sum of the enabled lines'
 frequency terms into ``NCO_ACC`` and offers the result to ``clk_afe`` as that
 symbol's NCO word. Each word is the absolute frequency offset of the sample
 clock, so a lost or skipped word loses no correction. The loop needs at most 64
@@ -190,9 +190,9 @@ write on c19 is thirteen cycles after the coefficient read on c6. The error
 write lands before the next read of the same entry, ``LINES`` cycles after the
 first, for ``LINES`` of 6 and 8. The correction is written at the last tone of
 its group, so the next read of that entry comes in the next symbol, and a
-gap of at least 16 idle cycles between symbols keeps it clear of the write.
+gap of at least 16 cycles between symbols keeps it clear of the write.
 Release 1.0 left a shorter gap undefined. From release 1.1 a start fewer than
-16 idle cycles after a good symbol drops that symbol's bank writes that have
+16 cycles after a good symbol drops that symbol's bank writes that have
 not yet reached the write stage (Special cases, Short gap), so no write can
 meet a read of the next symbol.
 
@@ -1055,13 +1055,15 @@ Special cases
 Sequence breaks
    A break (a gap, a wrong line or tone, or ``tin_sym`` inside a symbol) sets
    the sticky ``seq_error`` bit. The symbol is still rotated, corrected and
-   output, but no bank write of the accumulator or updater lands from the
-   break to the end of the symbol, including writes of tones that entered
-   before it. Tones 0 to 15 of the next symbol take their quadrants from
-   ``TT_WORD0``, so a truncated symbol cannot leave a stale table word behind.
+   output, but no bank write of the accumulator or updater lands after
+   edge x + 1, where x is the edge at which the input register captures the
+   break, including writes of tones that entered before it. Sums and
+   corrections written at edge x + 1 or earlier keep their new values. Tones
+   0 to 15 of the next symbol take their quadrants from ``TT_WORD0``, so a
+   truncated symbol cannot leave a stale table word behind.
 
 Short gap (release 1.1)
-   A start that the input register captures fewer than 16 idle cycles after
+   A start that the input register captures fewer than 16 cycles after
    the last tone of a good symbol sets ``seq_error`` and drops every bank
    write of that symbol that is not yet registered at that edge; writes
    already registered land one edge later. The new symbol is taken as after a
