@@ -221,3 +221,7 @@ include mk/power_src.mk
 include mk/power.mk
 include mk/lockstep.mk
 include mk/power_checks.mk
+include mk/broadcast_src.mk
+include mk/broadcast_bench.mk
+include mk/broadcast.mk
+include mk/broadcast_checks.mk

@@ -806,3 +806,186 @@ layout, or the effect of the floorplan steps on the islands. These wait for
 release 2.0's first runs. Accumulating the error sums in registers a group
 at a time was considered and not taken, because under a short gap it drops
 a whole group's terms where release 1.3 drops only the late ones.
+
+Release 2.1: broadcast writes and LINES
+---------------------------------------
+
+Release 2.1 mends two faults of release 2.0 without a new layout of the
+partition. A partition holds one broadcast of each kind until it can serve
+it, and a second broadcast replaced the first, so broadcast writes answered
+at once were lost during a symbol and during init. The block's ``LINES`` did
+not reach the partitions. The first plan sent a ring broadcast as four
+answered partition writes, P0 first. It was read against the requirements
+and the changed specifications by a reader who had no part in it and who
+worked the cases in a directed simulation of the release 2.1 RTL of that
+plan (B1 to B10). The plan was changed after the reading, as the table says,
+and the changed plan was read again in the same way by a second reader
+(N1 to N6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - B1
+     - Four partition writes land one after another, and a bank write is
+       served only at a free cycle of a gap. P1 to P3 needed the gap to last
+       9, 20 and 33 cycles more than P0. A write that came near the end of a
+       2,560-cycle gap before a window's last sync symbol landed in P0 and P1
+       before the update and in P2 and P3 after it, which then overwrote
+       their update of ``C[0][0]``.
+     - serious
+     - The broadcast goes down the chain as one broadcast again, which
+       reaches P0 to P3 on four successive edges, and is followed by an
+       answered read of each partition, which that partition serves only
+       after the broadcast. Partitions still serve it in their own first
+       free cycles, so it lands in two gaps when their ``CTRL`` differ or
+       when it reaches P0 in the last three free cycles of a gap, as in
+       every release (N3). The interface specification says so.
+     - bench runs ``chain`` and ``resets_alone``
+   * - B2
+     - Loop accesses could go between the four writes, so a loop write of
+       ``DELAY_PENDING`` and a broadcast to the same register landed in an
+       order that the text did not give.
+     - minor
+     - With one broadcast, each partition takes the loop's write and the
+       broadcast in the order in which they left the top.
+     - Register space
+   * - B3
+     - A ring reset reaches the core through two flip-flops, so a write of
+       the sequence could still leave after the reset, against the text.
+     - minor
+     - The broadcast leaves once. A ring reset after that lets it land in
+       every partition and drops only the reads and the answer.
+     - Register space
+   * - B4
+     - The short-gap table held at ``LINES`` = 8 only. At 6, a gap of 0
+       also drops the tone-4093 sums of lines 3 to 5, and the lines that
+       keep their correction are G + ``LINES`` - 17 and G + ``LINES`` - 16.
+     - minor
+     - The table gives the dropped lines as formulas in G and ``LINES``,
+       measured at both values in 40 directed cases of the partition.
+     - Short gap
+   * - B5
+     - Register broadcasts written one partition at a time spread over 24
+       cycles or more, so a ``CTRL`` write about 20 cycles before a sync
+       symbol's start reached P0 and P1 in time and P2 and P3 not.
+     - minor
+     - Fixed by B1's change: a broadcast reaches the partitions on four
+       successive edges, as before release 2.1.
+     - Register space
+   * - B6
+     - A ``WINDOW`` write cut by a ring reset before its copy has left the
+       top leaves the top's W written and the partitions' not.
+     - minor
+     - A ring reset lets a decoded ``WINDOW`` write finish with its copy
+       and the reads that follow it (N1).
+     - Register space
+   * - B7
+     - A bank access, and now a broadcast bank write, waits for a gap with
+       enough free cycles. A stream of short gaps keeps it unanswered, the
+       ring answers busy and the loop waits.
+     - minor
+     - No change, since a bank access always waited so. The text says so.
+     - Service of requests
+   * - B8
+     - "No partition holds two requests" was false: during init P0 held the
+       ``TT_WORD0`` broadcast and a partition write together.
+     - minor
+     - It now says two answered requests, and that a held broadcast is
+       served before a held request of its kind.
+     - Partition chain
+   * - B9
+     - ``ID`` is the same in releases 2.0 and 2.1, so software cannot tell
+       whether a broadcast's answer means that every partition has it.
+     - minor
+     - No change. A release field is a new register function, which this
+       release does not add. It is listed in the README.
+     - none
+   * - B10
+     - After a ring reset that meets a held bank access, the first request
+       waits up to a symbol for its answer, while the resets table calls
+       edge 5 normal operation.
+     - minor
+     - No change, as in every release. It is listed in the README.
+     - none
+
+The reading found no fault in back-to-back broadcasts in a symbol or during
+init, two writes of table word 0 during init, a table word 0 write followed
+by a partition write during init, a ``WINDOW`` write during init, a core
+reset in the middle of a broadcast, the sequencer's broadcasts beside a
+held bank write, answers meeting on the chain, deadlock, and ``LINES`` = 6
+at the ports (``ID``, ``LINE_EN``, the loop's 24 lines, the unmapped
+addresses of lines 6 and 7 and the loop's start 13 cycles after the last
+capture). It did not read the netlist ECO or the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - N1
+     - A ring reset in the cycle in which a broadcast left the top, or while
+       its first read waited behind a loop access, sent the bridge to idle
+       without the reads. The next broadcast then replaced the first in
+       every partition, and ``C[0][5]`` kept its old value.
+     - serious
+     - A ring reset lets a started broadcast, a write of table word 0 and a
+       decoded ``WINDOW`` write finish with their reads, unanswered. A new
+       ring request waits for that.
+     - Register space, Resets
+   * - N2
+     - The same cut after a write of table word 0 during init let a
+       ``WINDOW`` copy replace ``TT_WORD0`` in every partition, so tones 0
+       to 15 took wrong reference codes.
+     - serious
+     - Fixed with N1.
+     - Register space
+   * - N3
+     - A held bank broadcast landed in different gaps in partitions whose
+       ``CTRL`` differ, since each serves it in its own first free cycle
+       (G - 12, G - 16 or G - 18 of them after a data, accumulating or
+       updating symbol).
+     - minor
+     - The text says so, and that the write is answered in the first gap in
+       which P3's read is served.
+     - Register space
+   * - N4
+     - At ``LINES`` = 6 a broadcast to a bank address of line 6 or 7, which
+       the partitions ignore, was followed by a bank read that waited for a
+       gap.
+     - minor
+     - The read is a bank read only for a bank address of a line below
+       ``LINES``, the partition's own test.
+     - Register space
+   * - N5
+     - "A table write takes effect from the next fetch of that word" is
+       false for word 0, which each partition takes when it serves the
+       ``TT_WORD0`` broadcast, within a symbol if one is running.
+     - minor
+     - The text says so.
+     - Tone-table sequencer
+   * - N6
+     - The loop's accesses can go between a broadcast and its reads.
+     - minor
+     - The text says so, and that each partition takes them in the order in
+       which they left the top.
+     - Register space
+
+The second reading found no fault in the broadcast's four successive edges,
+the split in the last three free cycles of a gap, back-to-back broadcasts,
+writes of table word 0 before and after broadcast writes during init,
+``WINDOW`` during init and in a symbol, ``TT_NEXT`` beside a held broadcast,
+side effects of the reads (none), a core reset while a read waits, a ring
+reset while a read is on the chain, starvation, deadlock and ``LINES`` = 6.
+Its cases of N1, N2 and N4 were not run again on the changed RTL; the bench's
+``chain`` and ``resets_alone`` runs and the ``LINES`` = 6 run cover the
+broadcasts without a ring reset.

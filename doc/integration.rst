@@ -159,8 +159,12 @@ changes this:
   The top's own layout is unchanged.
 * Timing. The partition's timing views and parasitics are new, and the top
   is timed with them. The scheduled SRAM clock offsets were derived again
-  from the new clock tree and stand in the offset table of release 2.0
-  (SRAM clock offsets of release 2.0).
+  from the new clock tree. The partition's flow also clocks the tone input
+  register (``u_delay_regs.delay_c0``) one buffer late and hangs its gated
+  register groups from taps of their own, and both kinds stand with the
+  SRAM pins in the offset table of release 2.0 (Scheduled clock offsets of
+  release 2.0). They lie inside the partition, and its timing views include
+  them.
 * Scan. Each partition has 258 more flip-flops (the held corrections and two
   pipeline bits), spread over its segments of chains 0 to 7, so each
   segment is about 32 flip-flops longer and each of these chains about 130
@@ -190,8 +194,8 @@ changes this:
   ``make handoff-power-check``), with the same views as the other releases,
   a spare list for each level with a ``used`` column that is 0 for every
   spare, and the release's offset table (``offset_table.rst``). The
-  read-back holds the table's rows to the SRAM clock pins of the handed-off
-  netlists.
+  read-back holds the rows of its SRAM tables to the SRAM clock pins of the
+  handed-off netlists.
 
 The release 1.3 column is the partition's sign-off on the block bench's
 ``workload`` run at the typical corner (run record of release 2.0's power

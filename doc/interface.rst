@@ -205,46 +205,38 @@ captured at edge b = a + G + 1. A short gap:
 Count the earlier symbol's tones back from its last one, so that the tone of
 line l and tone k is d = LINES (4095 - k) + (LINES - 1 - l) places before it.
 Its sum write lands exactly when d >= 15 - G, and its correction write exactly
-when d >= 17 - G. Only group 127 is written by dropped writes. At ``LINES`` =
-8 the writes that a short gap drops are:
+when d >= 17 - G. Only group 127 is written by dropped writes, and the
+writes that a short gap drops are:
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 50 40
+   :widths: 50 50
 
-   * - G
-     - sum writes dropped (a term, or the clear of an update)
-     - correction updates dropped (tone 4095)
-   * - 0 to 6
-     - tone 4095 of every line, tone 4094 of lines G + 1 to 7
-     - every line
-   * - 7
-     - tone 4095 of every line
-     - every line
-   * - 8, 9
-     - tone 4095 of lines G - 7 to 7
-     - every line
-   * - 10 to 14
-     - tone 4095 of lines G - 7 to 7
-     - lines G - 9 to 7
-   * - 15
-     - none
-     - lines 6 and 7
-   * - 16 or more
-     - none
-     - none
+   * - write of the earlier symbol
+     - lines dropped
+   * - sum of tone 4095 (a term, or the clear of an update)
+     - G + LINES - 15 to LINES - 1
+   * - sum of tone 4094
+     - G + 2 LINES - 15 to LINES - 1
+   * - sum of tone 4093
+     - G + 3 LINES - 15 to LINES - 1
+   * - correction update of tone 4095
+     - G + LINES - 17 to LINES - 1
+
+A range that starts below 0 covers every line, and one that starts at
+``LINES`` or more is empty. Terms of tone 4093 are dropped only at ``LINES``
+= 6 with G of 2 or less.
 
 Afterwards, for each line l of group 127:
 
-* ``ESUM[l][127]`` holds the line's last sum write that landed: the sum
-  through tone 4093 when both of its last terms were dropped, through tone
-  4094 when only the term of tone 4095 was dropped, and otherwise the value
-  that tone 4095 wrote (0 when it updated the correction).
+* ``ESUM[l][127]`` holds the line's last sum write that landed, which is the
+  sum through the tone of that write (tone 4092 at the earliest), or 0 when
+  it was the clear of an update.
 * ``C[l][127]`` holds the updated correction when its write landed, and
   otherwise the correction that the earlier symbol used. A correction that
-  lands always has its sum clear landed too. For G = 8 to 15 the lines
-  G - 9 and G - 8 (those from 0 to 7) have their sum cleared but keep their
-  correction, so that group skips one update.
+  lands always has its sum clear landed too. Lines G + LINES - 17 and
+  G + LINES - 16 (those from 0 to LINES - 1) have their sum cleared but keep
+  their correction, so that group skips one update.
 * An update that landed applies from the new symbol on.
 
 The top's window count goes on as usual, with the earlier symbol counted in
@@ -470,12 +462,17 @@ at edge n + 4.
   this partition. With ``dn_hops`` non-zero it is passed on with ``dn_hops``
   less one.
 * A request with ``dn_bcast`` 1 is a write. Every partition takes it and
-  passes it on. A broadcast is never answered.
+  passes it on. A broadcast is never answered. A partition holds one
+  broadcast register write and one broadcast bank write, each until it is
+  served (Service of requests), and a broadcast that arrives while one of its
+  kind is held replaces it. The top therefore follows every broadcast that a
+  ring access causes with an answered read of each partition (Register
+  space).
 * Every other request, read or write, is answered once by the partition that
   takes it with a one-cycle ``up_valid`` and ``up_rdata`` (the read value, or 0
   for a write). Answers from below are passed up with one register a hop.
 * The master keeps at most one answered request outstanding, so answers never
-  meet and no partition holds two requests.
+  meet and no partition holds two answered requests.
 * ``dn_sync`` is a separate one-cycle code that every partition takes and
   passes on. Bit 2 means a sync symbol, bit 1 the first and bit 0 the last of a
   window. A code with bit 2 clear is ignored.
@@ -502,6 +499,10 @@ Service of requests
   The access sees every write of the symbol before it, and a write lands before
   any tone accepted after it was served.
 * Any access is held without an answer until init is done.
+* A bank access waits for such a cycle however long it takes. Meanwhile the
+  ring node answers busy to every later request, and the pilot loop waits.
+* A held broadcast is served before a held request of the same kind
+  (register or bank).
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
@@ -721,8 +722,29 @@ address         target
 =============== ====================================================
 
 A partition or broadcast access goes through the chain master. A broadcast
-write is done when it has left the top. Every other address outside this
-table is unmapped.
+write goes down the chain as one broadcast, which reaches P0 to P3 on four
+successive edges. Each partition then gets an answered read of its own, P0
+first, each sent when the one before it is answered: a read of ``C[0][0]``
+after a broadcast to a bank address of a line below ``LINES``, and of
+``CTRL`` after any other. A partition serves the read only after the
+broadcast (Service of requests), and the ring answers the write done when
+P3's read is answered, so no broadcast can replace another in a partition.
+Each partition serves a held bank broadcast in its own first free cycle, so
+partitions whose ``CTRL`` differ, and a broadcast that reaches P0 in the last
+three free cycles of a gap, can land it in different gaps. The write is
+answered in the first gap in which P3's read is served, and a broadcast
+during init after init. The pilot loop's accesses can go between the
+broadcast and its reads, and each partition takes them in the order in which
+they left the top. A ring reset lets a broadcast that the top has started
+finish with its reads, unanswered, and the same holds for a decoded
+``WINDOW`` write, so that the partitions' W follows the top's. Every other
+address outside this table is unmapped.
+
+Release 2.1 delivers broadcast writes this way, and the write of table word 0
+(Tone-table sequencer). Earlier releases answer them when the broadcast leaves
+the top, so that a second broadcast that reaches a partition before it has
+served the first replaces it there, and their partitions keep ``LINES`` at 8
+whatever the block's ``LINES``.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -747,7 +769,8 @@ Top registers
      - ``WINDOW``
      - RW
      - [2:0] W; a write restarts the window at its first sync symbol and is
-       broadcast to every partition's ``WINDOW`` before it is answered
+       copied to every partition's ``WINDOW`` as a broadcast write to 0x8008
+       is, before it is answered
    * - 0x003
      - ``LOOP_PILOT_TONE``
      - RW
@@ -802,10 +825,13 @@ Tone-table sequencer
 
 When partition 0's ``pos`` shows the first accepted line of tone 16 w, for
 w = 0 to 254, the top reads table word w + 1 and broadcasts it to ``TT_NEXT``.
-A ring write of table word 0 also broadcasts the word to ``TT_WORD0`` before
-it is answered. The sequencer has priority over ring accesses to the table,
-which wait for a free cycle. A table write takes effect from the next fetch
-of that word.
+A ring write of table word 0 also broadcasts the word to ``TT_WORD0``, and
+it is answered as a broadcast write is, after each partition's read (Register
+space), so during init only after init. The sequencer has priority over ring
+accesses to the table, which wait for a free cycle. A table write takes
+effect from the next fetch of that word, and a write of word 0 also in each
+partition's ``TT_WORD0`` from the edge at which that partition serves the
+broadcast, within a symbol if one is running.
 
 Pilot loop
 ~~~~~~~~~~
@@ -900,7 +926,9 @@ between its clock edges.
        are lost
      - the core side of the ring handshake returns to idle. An access that
        the chain master has already sent completes, and its answer is
-       discarded. A new ring request is taken only after that
+       discarded, and a started broadcast, write of table word 0 or
+       ``WINDOW`` write completes with its reads (Register space). A new
+       ring request is taken only after that
      - 200 ns
    * - ``rst_afe_n``
      - ``nco_valid`` falls and the afe side of the handshake clears

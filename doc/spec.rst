@@ -213,7 +213,10 @@ north edge to the south edge, answers come up, and P(n)'s south pins face
 P(n+1)'s north pins across the channel. A request reaches P3 four edges after
 the top drives it. Tone-table broadcasts and sync codes are not answered and
 take priority over loop and ring traffic, and the master keeps one answered
-access outstanding, so answers never meet.
+access outstanding, so answers never meet. A partition holds one broadcast of
+each kind until it can serve it, so a broadcast that a ring access causes is
+answered only after an answered read of each partition, which that partition
+serves after the broadcast.
 
 Top level
 ---------
@@ -1067,7 +1070,7 @@ Short gap (release 1.1)
    the last tone of a good symbol sets ``seq_error`` and drops every bank
    write of that symbol that is not yet registered at that edge; writes
    already registered land one edge later. The new symbol is taken as after a
-   long gap. The interface specification, section Short gap, lists for each
+   long gap. The interface specification, section Short gap, gives for each
    gap from 0 to 15 which sums, clears and corrections land. A gap of 16 or
    more, and a start after a broken symbol, behave as in release 1.0.
 

@@ -371,3 +371,80 @@ already had and that the patch's edits brought into the draw:
      - ``PILOT[7]`` also loads the pilot captures of lines 0 to 6, and line
        7's own capture overwrites them within the same eight cycles, long
        before the loop reads it
+
+Release 2.1: broadcast writes and LINES
+=======================================
+
+Release 2.1 mends two faults of release 2.0 at the top, with a functional
+ECO on release 2.0's routed top. The partition, its RTL and its layout are
+release 2.0's.
+
+A partition holds one broadcast register write and one broadcast bank write
+until it can serve them, a register write until init is done and a bank
+write until the gap after a symbol, and a second broadcast of the same kind
+replaces the held one. Release 2.0's top answered a ring broadcast as soon as
+it left the top, so software sent the next one at once, and all but the
+last of a symbol's broadcast bank writes, or of the broadcast register writes
+during init, were lost in every partition. Release 2.1 follows each broadcast
+that a ring access causes (a broadcast write, the copy of a ``WINDOW`` write
+and the ``TT_WORD0`` broadcast of a write of table word 0) with an answered
+read of each partition, P0 first, and answers the ring after P3's read. A
+partition serves a held request only after a held broadcast of its kind, so
+each read's answer shows that its partition has taken the broadcast. A ring
+reset lets a started broadcast finish with its reads, unanswered, since a
+broadcast left without them could still be replaced. The tone-table
+sequencer's ``TT_NEXT`` broadcasts come only while tones are accepted, when
+every register broadcast is served at once, and are not followed by reads.
+
+The top also instantiated its partitions without ``LINES``, so a block built
+with ``LINES`` = 6 took six-line symbols as broken and mapped lines 6 and 7.
+The four instances now take the block's ``LINES``. At the default of 8 the
+top's netlist does not change.
+
+Change
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - file
+     - change
+   * - ``rtl/top/reg_bridge.sv``
+     - after a broadcast has left, or a write of table word 0 is done, the
+       held address turns into a read of each partition in turn (0xC000 on,
+       partition in bits 13:12, a bank read for a bank address of a line
+       below ``LINES``), answered after partition 3's; a ``WINDOW`` write
+       becomes a broadcast to 0x008 at decode, whose bits 2:0 the
+       partitions take; a ring reset does not cut such a sequence;
+       ``chain_write``, so that the reads are reads
+   * - ``rtl/top/symbol_aligner.sv``
+     - ``chain_write`` to the chain master; ``LINES`` to the four partitions
+
+The sequence is counted in the held address's unused bits rather than in a
+register of its own, so that the ECO adds no flip-flop to the released top,
+whose flip-flops are all on its scan chains.
+
+Build
+-----
+
+The change is ``broadcast.patch`` in this folder, which applies after the
+three patches of release 2.0, and the bench's tests are
+``broadcast_bench.patch``, which applies after it. ``make broadcast-src``
+copies ``rtl/``, ``tb/`` and ``model/`` to ``build/broadcast/src`` and applies
+the five patches there, and the release 2.1 design file
+(``designs/symbol_aligner_broadcast.json``) reads that copy.
+
+``make broadcast`` synthesizes the patched top with the release's script and
+runs ``flow/scripts/eco/functional_eco.tcl`` on release 2.0's routed top, as
+release 1.1 did on the partition. ``functional_patch.py`` finds the changed
+endpoints by simulation of both netlists. It reads the partition's timing
+view as a macro whose outputs are drawn like an SRAM's, and expands range
+connections such as ``scan_in[7:0]``. Each changed register gets a copy of
+its new cone, which reuses release nets of equal structure only, and the
+release gates that then drive nothing are removed. Release 1.1's way, a new
+gate on a shared release net wherever random values showed it right, gave
+patches here that sign-off's equivalence check refused, because a write of
+``WINDOW`` at decode is too rare a state for random values. A full net that
+a gate drives sends its new loads to a release buffer's output among its
+loads, or moves its nearest release loads behind the new buffers.

@@ -11,14 +11,16 @@ handoff = python3 flow/scripts/handoff/handoff.py --flow $(HANDOFF_FLOW) --out $
 
 .PHONY: handoff handoff-check handoff-eco handoff-eco-check handoff-spare handoff-spare-check
 .PHONY: handoff-metal handoff-metal-check handoff-power handoff-power-check
+.PHONY: handoff-broadcast handoff-broadcast-check
 
-# make handoff writes release 1.0 and then releases 1.1 to 2.0 beside it.
+# make handoff writes release 1.0 and then releases 1.1 to 2.1 beside it.
 handoff:
 	$(handoff) build
 	$(handoff_eco) build
 	$(handoff_spare) build
 	$(handoff_metal) build
 	$(MAKE) --no-print-directory handoff-power
+	$(MAKE) --no-print-directory handoff-broadcast
 
 handoff-check:
 	$(handoff) check
@@ -26,6 +28,7 @@ handoff-check:
 	$(handoff_spare) check
 	$(handoff_metal) check
 	$(handoff_power) check
+	$(handoff_broadcast) check
 
 # Release 1.1 is the ECO'd block. Its views go to a folder of their own inside
 # release 1.0's, which the release's own build leaves as it is.
@@ -86,10 +89,33 @@ handoff_power = python3 flow/scripts/handoff/handoff.py --flow $(HANDOFF_POWER_F
 
 $(handoff_power_offsets): $(HANDOFF_POWER_FLOW)/tone_partition/results/6_final.odb \
   $(HANDOFF_POWER_FLOW)/symbol_aligner/results/6_final.odb
-	$(MAKE) --no-print-directory offset-table TIMING_FLOW=$(HANDOFF_POWER_FLOW) TIMING_OUT=$(HANDOFF_POWER_TIMING)
+	$(MAKE) --no-print-directory offset-table TIMING_FLOW=$(HANDOFF_POWER_FLOW) TIMING_OUT=$(HANDOFF_POWER_TIMING) \
+	  TIMING_CONFIGS=tone_partition_power OFFSET_JUDGE=limits
 
 handoff-power: $(handoff_power_offsets)
 	$(handoff_power) build
 
 handoff-power-check:
 	$(handoff_power) check
+
+# Release 2.1 keeps release 2.0's partition and changes the top by a
+# functional ECO. Its flow folder links release 2.0's partition.
+BROADCAST_FLOW ?= $(CURDIR)/build/broadcast/flow
+BROADCAST_CHECKS ?= build/broadcast/checks
+HANDOFF_BROADCAST_FLOW ?= $(BROADCAST_FLOW)
+HANDOFF_BROADCAST_OUT ?= $(HANDOFF_OUT)/release_2_1
+HANDOFF_BROADCAST_TIMING ?= $(BROADCAST_CHECKS)/timing
+handoff_broadcast_offsets = $(HANDOFF_BROADCAST_TIMING)/offset_table.rst
+handoff_broadcast = python3 flow/scripts/handoff/handoff.py --flow $(HANDOFF_BROADCAST_FLOW) \
+  --out $(HANDOFF_BROADCAST_OUT) --jobs $(HANDOFF_JOBS) --release 2.1 $(addprefix --patch ,$(BROADCAST_PATCHES)) \
+  --spares --designed tone_partition --top-eco --offsets $(handoff_broadcast_offsets)
+
+$(handoff_broadcast_offsets): $(HANDOFF_BROADCAST_FLOW)/tone_partition/results/6_final.odb \
+  $(HANDOFF_BROADCAST_FLOW)/symbol_aligner/results/6_final.odb
+	$(MAKE) --no-print-directory offset-table $(broadcast_settings) TIMING_OUT=$(HANDOFF_BROADCAST_TIMING)
+
+handoff-broadcast: $(handoff_broadcast_offsets)
+	$(handoff_broadcast) build
+
+handoff-broadcast-check:
+	$(handoff_broadcast) check

@@ -20,7 +20,8 @@ metal_settings = SPARE_FLOW=$(METAL_FLOW) METAL_CHECKS=$(METAL_CHECKS) \
 
 metal_steps = scan-shift-part scan-shift-top flat-timing clock-skew offset-table hold-area \
   metal-activity ir-drop-part ir-drop-top metal-fourstate metal-fourstate-fault \
-  floorplan-final-part floorplan-final-top spare-field metal-spare-fault
+  floorplan-final-part floorplan-final-top spare-field-part spare-field-top spare-field-top-band \
+  metal-spare-fault
 
 .PHONY: metal-checks metal-activity metal-fourstate metal-fourstate-fault metal-spare-fault
 

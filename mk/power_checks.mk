@@ -17,15 +17,18 @@ power_settings = SPARE_FLOW=$(POWER_CHECK_FLOW) SPARE_DESIGNED_LEVELS=tone_parti
   POWER_CHECKS=$(POWER_CHECKS) \
   SCAN_FLOW=$(POWER_CHECK_FLOW) SCAN_OUT=$(POWER_CHECKS)/scan_shift \
   TIMING_FLOW=$(POWER_CHECK_FLOW) TIMING_OUT=$(POWER_CHECKS)/timing TIMING_CONFIGS=tone_partition_power \
+  OFFSET_JUDGE=limits \
   IR_FLOW=$(POWER_CHECK_FLOW) IR_OUT=$(POWER_CHECKS)/ir_drop \
   IR_SIGNOFF_PART=$(POWER_SIGNOFF_PART) IR_SIGNOFF_TOP=$(POWER_SIGNOFF_TOP) \
   FLOORPLAN_FLOW=$(POWER_CHECK_FLOW)
 
-power_steps = scan-shift-part scan-shift-top flat-timing clock-skew offset-table hold-area \
+power_steps = scan-shift-part scan-shift-top flat-timing clock-skew offset-table offset-closing hold-area \
   power-activity ir-drop-part ir-drop-top power-fourstate power-fourstate-fault \
-  floorplan-final-part floorplan-final-top spare-field power-spare-fault
+  floorplan-final-part floorplan-final-top spare-field-part spare-field-top spare-field-top-band \
+  power-spare-fault power-offset-fault
 
-.PHONY: power-checks power-activity power-fourstate power-fourstate-fault power-spare-fault power-offset-doc
+.PHONY: power-checks power-activity power-fourstate power-fourstate-fault power-spare-fault power-offset-fault
+.PHONY: power-offset-doc
 
 # Without the activity file the IR drop falls back to its default activity
 # and still passes, so a missing file fails here instead.
@@ -56,11 +59,25 @@ power-fourstate-fault: power-src
 power-spare-fault:
 	SPARE_FLOW=$(POWER_CHECK_FLOW) SPARE_FAULT_WORK=$(POWER_CHECKS)/faults_spare_load sh tests/faults/spare_free_load.sh
 
-# The release 2.0 offset table in doc/, in the form of release 1.0's.
+# A copy of the partition with one delay_c0 leaf clocked past the offset
+# limit.
+power-offset-fault:
+	FAULTS_FLOW=$(POWER_CHECK_FLOW) FAULTS_WORK=$(POWER_CHECKS)/faults_offset sh tests/faults/offset_leaves.sh
+
+# The release 2.0 offset table in doc/. The table is written whenever every
+# figure was measured, also when an offset fails, so that the doc lists the
+# miss. The target then fails with the check.
 power-offset-doc:
-	$(MAKE) --no-print-directory offset-table $(power_settings)
-	sed -e '1s/.*/SRAM clock offsets of release 2.0/' -e '2s/.*/=================================/' \
-	  $(POWER_CHECKS)/timing/offset_table.rst > doc/offset_table_power.rst
+	@status=0; \
+	$(MAKE) --no-print-directory offset-table $(power_settings) || status=1; \
+	if [ -f $(POWER_CHECKS)/timing/offset_table.rst ]; then \
+	  sed -e '1s/$$/ of release 2.0/' -e '2s/$$/===============/' \
+	    $(POWER_CHECKS)/timing/offset_table.rst > doc/offset_table_power.rst; \
+	else \
+	  echo "no offset table in $(POWER_CHECKS)/timing, doc/offset_table_power.rst left as it was"; \
+	  status=1; \
+	fi; \
+	exit $$status
 
 power-checks:
 	@status=0; \

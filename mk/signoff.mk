@@ -2,7 +2,8 @@
 # Both levels from a clean checkout to GDS, then the sign-off command on each
 # level and the project's own checks, for release 1.0 and for the releases
 # built on it: the ECO of release 1.1, release 1.2's spare field, release
-# 1.3's metal fix and release 2.0's new partition layout.
+# 1.3's metal fix, release 2.0's new partition layout and release 2.1's ECO
+# of the top.
 
 SIGNOFF_OUT = build/signoff
 
@@ -40,7 +41,7 @@ offset-doc: offset-table
 # 1.0, then the ECO, the spare field and the metal fix, one after another.
 # Release 2.0's partition needs only its patched source, so its flow runs
 # beside them, and its top, which keeps release 1.3's, waits for the metal
-# fix. Each release's sign-off runs and own checks follow in a lane of their own
+# fix. Release 2.1's ECO of the top follows release 2.0's top. Each release's sign-off runs and own checks follow in a lane of their own
 # as soon as its layout is built, beside the flow lane and the other
 # releases' lanes. Every step of a lane runs even when an earlier one failed;
 # a lane whose layout failed is not run. The patched sources are made once at
@@ -49,24 +50,30 @@ offset-doc: offset-table
 # in signoff/pending or is a sign-off run that ended open (exit 0), or FAIL.
 SO_OUT = build/signoff-run
 SO_JOBS ?= 6
-so_shared = -o eco-src -o metal-src -o power-src
-so_flow = final-top eco1 spare metal power-views-part power-top
+so_shared = -o eco-src -o metal-src -o power-src -o broadcast-src
+so_flow = final-top eco1 spare metal power-views-part power-top broadcast
 so_lane_r10 = signoff-part signoff-top scan-shift timing-checks ir-checks fourstate floorplan-final faults-layout
 so_lane_r11 = signoff-part-eco signoff-top-eco $(eco_steps)
 so_lane_r12 = signoff-part-spare signoff-top-spare $(spare_steps)
 so_lane_r13 = signoff-part-metal signoff-top-metal $(metal_steps) metal-timing
 so_lane_r20 = signoff-part-power signoff-top-power $(power_steps)
+so_lane_r21 = signoff-top-broadcast $(broadcast_steps)
 so_settings_r10 =
 so_settings_r11 = $(eco_settings)
 so_settings_r12 = $(spare_settings)
 so_settings_r13 = $(metal_settings)
 so_settings_r20 = $(power_settings)
+so_settings_r21 = $(broadcast_settings)
 so_needs_r10 = final-top
 so_needs_r11 = eco1
 so_needs_r12 = spare
 so_needs_r13 = metal metal-synth-part
 so_needs_r20 = power-views-part power-top
-so_lanes = r10 r11 r12 r13 r20
+so_needs_r21 = broadcast
+so_lanes = r10 r11 r12 r13 r20 r21
+# Release 2.1's top is timed with release 2.0's partition sign-off report, so
+# its lane waits for that step's result.
+so_waits_r21 = r20.signoff-part-power
 
 # One step: its verdict and time go to SO_OUT/LANE.STEP.result, its output to
 # the .log beside it.
@@ -83,7 +90,7 @@ so-start:
 	@rm -rf $(SO_OUT)
 	@mkdir -p $(SO_OUT)
 	@date +%s > $(SO_OUT)/start
-	@$(MAKE) --no-print-directory eco-src metal-src power-src > $(SO_OUT)/sources.log 2>&1 || \
+	@$(MAKE) --no-print-directory eco-src metal-src power-src broadcast-src > $(SO_OUT)/sources.log 2>&1 || \
 	  (echo "sources FAIL, see $(SO_OUT)/sources.log"; exit 1)
 
 so/metal-synth-part: so-start
@@ -119,9 +126,20 @@ so/power-top: so/metal so/power-views-part
 	  echo "$$(date +%H:%M) flow power-top NOT-RUN"; \
 	fi
 
+so/broadcast: so/power-top
+	@if grep -q '^PASS' $(SO_OUT)/flow.power-top.result; then \
+	  $(call so_step,flow,broadcast,-o power-views-part -o power-top); \
+	else \
+	  echo "NOT-RUN 0 needs power-top" > $(SO_OUT)/flow.broadcast.result; \
+	  echo "$$(date +%H:%M) flow broadcast NOT-RUN"; \
+	fi
+
 $(foreach lane,$(so_lanes),$(eval so-lane/$(lane): $(addprefix so/,$(so_needs_$(lane)))))
 $(addprefix so-lane/,$(so_lanes)): so-lane/%:
-	@blocked=; \
+	@for wait in $(so_waits_$*); do \
+	  while [ ! -f $(SO_OUT)/$$wait.result ]; do sleep 30; done; \
+	done; \
+	blocked=; \
 	for need in $(so_needs_$*); do \
 	  grep -q '^PASS' $(SO_OUT)/flow.$$need.result || blocked="$$blocked $$need"; \
 	done; \

@@ -20,7 +20,7 @@ spare_settings = SPARE_FLOW=$(SPARE_FLOW) SPARE_CHECKS=$(SPARE_CHECKS) \
 
 spare_steps = scan-shift-part scan-shift-top flat-timing clock-skew offset-table hold-area \
   spare-activity ir-drop-part ir-drop-top spare-fourstate floorplan-final-part floorplan-final-top \
-  spare-field spare-field-fault spare-scan-faults
+  spare-field-part spare-field-top spare-field-top-band spare-field-fault spare-scan-faults
 
 .PHONY: spare-checks spare-activity spare-fourstate spare-scan-faults
 

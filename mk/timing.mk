@@ -1,6 +1,9 @@
 # TIMING
-# Flat timing of the block, clock skew and insertion, SRAM clock offsets and
-# hold buffer area, each judged against the specification's limits. LEVEL on
+# Flat timing of the block, clock skew and insertion, scheduled clock offsets
+# and hold buffer area, each judged against the specification's limits. The
+# offsets are those of the SRAM clock pins and of the flip-flop groups that a
+# release's flow clocks apart from the tree, which must be found when
+# TIMING_CONFIGS names that flow's configuration. LEVEL on
 # the command line picks one level, otherwise a check runs at every level it
 # applies to. Results and session logs go to build/timing.
 
@@ -12,7 +15,7 @@ timing = python3 scripts/timing/timing.py --flow $(TIMING_FLOW) --out $(TIMING_O
   $(foreach config,$(TIMING_CONFIGS),--config $(config)) \
   $(timing_level)
 
-.PHONY: flat-timing clock-skew offset-table hold-area timing-checks leaf-spread
+.PHONY: flat-timing clock-skew offset-table offset-closing hold-area timing-checks leaf-spread
 
 flat-timing:
 	$(timing) flat
@@ -20,8 +23,14 @@ flat-timing:
 clock-skew:
 	$(timing) skew
 
+# OFFSET_JUDGE=limits leaves the rule that every scheduled flip-flop group
+# closes a check to offset-closing, so that a pending row can name it alone.
+OFFSET_JUDGE ?= all
 offset-table:
-	$(timing) offsets --rst $(TIMING_OUT)/offset_table.rst
+	$(timing) offsets --judge $(OFFSET_JUDGE) --rst $(TIMING_OUT)/offset_table.rst
+
+offset-closing:
+	$(timing) offsets --judge closing
 
 hold-area:
 	$(timing) hold

@@ -68,7 +68,8 @@ faults: ci-place
 # make -j ci runs each step below in a make of its own, with its output in
 # build/ci/STEP.log, and prints a line as each step ends. The bench runs go
 # side by side, and the other steps follow one another in two lanes beside
-# them, each on CI_FLOW_CORES: the releases up to 1.3, and release 2.0. A step is not run when a step that it needs failed, and ci
+# them, each on CI_FLOW_CORES: the releases up to 1.3, and releases 2.0 and
+# 2.1. A step is not run when a step that it needs failed, and ci
 # fails unless every step passed.
 
 CI_OUT = build/ci
@@ -77,16 +78,17 @@ CI_FLOW_CORES = 2
 
 ci_lane = model-test eco-src metal-src model-test-eco eco-proof eco-proof-fault fourstate \
   ci-place early-part floorplan-check faults early-top early-eco early-spare early-metal
-ci_power_lane = power-src lockstep lockstep-faults power-ci-place early-power
-ci_benches = bench-part-power bench-top-power bench-part-metal bench-top-metal bench-top-eco \
+ci_power_lane = power-src broadcast-src lockstep lockstep-faults power-ci-place early-power bench-lines6
+ci_benches = bench-top-broadcast bench-part-power bench-top-power bench-part-metal bench-top-metal bench-top-eco \
   bench-part-eco bench-part bench
 ci_steps = $(ci_lane) $(ci_power_lane) $(ci_benches)
 
 # Each bench run gets a share of the cores, in proportion to its CPU time in
-# CI, in percent, rounded up. On 15 cores that is 3, 2, 3, 2, 2, 3, 2 and 2
-# jobs. The two lanes come on top, so the machine is oversubscribed while
+# CI, in percent, rounded up. On 15 cores that is 2, 3, 2, 3, 2, 2, 3, 2 and
+# 2 jobs. The two lanes come on top, so the machine is oversubscribed while
 # they run. Shares of the cores beside the lanes, rounded to the nearest,
 # gave the top benches one job each, and CI took 1,530 s at 3bb33f1.
+ci_weight_bench-top-broadcast = 13
 ci_weight_bench-part-power = 15
 ci_weight_bench-top-power = 13
 ci_weight_bench-part-metal = 15
@@ -101,12 +103,13 @@ ci_jobs = $(if $(ci_weight_$(1)),$(call ci_bench_jobs,$(1)),$(CI_FLOW_CORES))
 
 # Steps that others need. The makes of the other steps take them as done, so
 # that build/eco/src and the placed partition are written once.
-ci_shared = eco-src metal-src power-src ci-place power-ci-place
+ci_shared = eco-src metal-src power-src broadcast-src ci-place power-ci-place
 ci/model-test-eco ci/eco-proof ci/eco-proof-fault ci/early-eco ci/early-spare ci/bench-top-eco ci/bench-part-eco: ci/eco-src
 ci/early-metal ci/bench-top-metal ci/bench-part-metal ci/lockstep ci/lockstep-faults: ci/metal-src
 ci/lockstep ci/lockstep-faults ci/power-ci-place ci/bench-top-power ci/bench-part-power: ci/power-src
 ci/early-part ci/floorplan-check ci/faults ci/early-top: ci/ci-place
 ci/early-power: ci/power-ci-place
+ci/bench-top-broadcast ci/bench-lines6: ci/broadcast-src
 
 ci_previous = ci-start
 $(foreach step,$(ci_lane),$(eval ci/$(step): | $(ci_previous))$(eval ci_previous = ci/$(step)))

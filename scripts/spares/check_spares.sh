@@ -6,11 +6,14 @@
 #   SPARE_DESIGNED_LEVELS in the environment can name such levels instead
 #   [--reach-list FILE], with --designed: every free reset, scan_en and clock
 #   net within reach of each island
+#   [--top-band apart|only], at the top: judge every rule but the band's
+#   distance (apart), or that distance alone (only)
 level=
 flow=build/spare/flow
 used=
 designed=0
 reach_list=
+top_band=
 while [ $# -gt 0 ]; do
   case $1 in
     --level) level=$2; shift 2 ;;
@@ -18,6 +21,7 @@ while [ $# -gt 0 ]; do
     --used) used=$2; shift 2 ;;
     --designed) designed=1; shift ;;
     --reach-list) reach_list=$2; shift 2 ;;
+    --top-band) top_band=$2; shift 2 ;;
     *) echo "unknown option $1"; echo "SPARE FIELD FAIL"; exit 2 ;;
   esac
 done
@@ -25,6 +29,17 @@ done
 case $level in
   tone_partition|symbol_aligner) ;;
   *) echo "--level must be tone_partition or symbol_aligner"; echo "SPARE FIELD FAIL"; exit 2 ;;
+esac
+
+case $top_band in
+  '') ;;
+  apart|only)
+    if [ $level != symbol_aligner ]; then
+      echo "--top-band applies to the top only"
+      echo "SPARE FIELD FAIL"
+      exit 2
+    fi ;;
+  *) echo "--top-band must be apart or only"; echo "SPARE FIELD FAIL"; exit 2 ;;
 esac
 
 case " $SPARE_DESIGNED_LEVELS " in
@@ -37,4 +52,5 @@ if [ $designed = 1 ] && [ $level != tone_partition ]; then
 fi
 
 SPARE_LEVEL=$level SPARE_FLOW=$flow SPARE_USED=$used SPARE_DESIGNED=$designed SPARE_REACH_LIST=$reach_list \
+  SPARE_TOP_BAND=$top_band \
   exec openroad -exit -no_init -no_splash "$(dirname "$0")/check_spares.tcl"

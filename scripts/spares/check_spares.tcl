@@ -1,8 +1,12 @@
-# SPARE_LEVEL, SPARE_FLOW and SPARE_DESIGNED are set by check_spares.sh.
+# SPARE_LEVEL, SPARE_FLOW, SPARE_DESIGNED and SPARE_TOP_BAND are set by
+# check_spares.sh.
 set level $::env(SPARE_LEVEL)
 set results $::env(SPARE_FLOW)/$level/results
 set designed [expr {[info exists ::env(SPARE_DESIGNED)] && $::env(SPARE_DESIGNED) eq "1"}]
+set top_band [expr {[info exists ::env(SPARE_TOP_BAND)] ? $::env(SPARE_TOP_BAND) : ""}]
 set failures 0
+set shown 1
+set band_judged 0
 
 set full_mix {
   sg13g2_sdfrbpq_1 1  sg13g2_inv_1 2  sg13g2_nand2_1 1  sg13g2_nor2_1 1  sg13g2_nand3_1 1
@@ -15,8 +19,24 @@ set reduced_mix {
 set area_limit 1.5
 set planned [dict create tone_partition "32 full (10 by 3 and one at each pin gap)" symbol_aligner "about 10 full, 16 reduced"]
 
+# TOP BAND APART
+# The top band's distance missed in release 1.2 and is listed as open, so
+# it can be judged in a step of its own. With SPARE_TOP_BAND apart its line
+# is shown as APART and not counted, and with only every other item is left
+# out, details included.
 proc report {name figure limit verdict} {
-  global failures
+  global failures top_band shown band_judged
+  set band [expr {$name eq "band_distance"}]
+  set shown [expr {$top_band ne "only" || $band}]
+  if {!$shown} {
+    return
+  }
+  if {$top_band eq "apart" && $band} {
+    set verdict APART
+  }
+  if {$top_band eq "only" && $band} {
+    set band_judged 1
+  }
   if {$verdict eq "FAIL"} {
     incr failures
   }
@@ -28,6 +48,9 @@ proc verdict {ok} {
 }
 
 proc detail {lines} {
+  if {!$::shown} {
+    return
+  }
   foreach line [lrange $lines 0 9] {
     puts "    $line"
   }
@@ -199,9 +222,11 @@ report islands "[llength $full] full, [llength $reduced] reduced, [llength $spar
 set share [expr {$own_area > 0 ? 100.0 * $spare_area / $own_area : 100.0}]
 report spare_area [format "%.0f um2 = %.2f%% of %.0f um2" $spare_area $share $own_area] \
   "<= $area_limit%" [verdict [expr {$share <= $area_limit}]]
-puts "    spare area: every spare_* cell, its tie cell included"
-puts "    own area: every other core cell, tie cells and antenna diodes included,"
-puts "    without fill, decap and tap cells, SRAMs and partitions"
+if {$shown} {
+  puts "    spare area: every spare_* cell, its tie cell included"
+  puts "    own area: every other core cell, tie cells and antenna diodes included,"
+  puts "    without fill, decap and tap cells, SRAMs and partitions"
+}
 
 set incomplete $unnamed
 set complete 0
@@ -462,8 +487,10 @@ foreach name $used_names {
   regexp {^spare_([A-Za-z0-9]+)_(\w+)$} $name -> island suffix
   dict lappend by_island $island $suffix
 }
-dict for {island suffixes} $by_island {
-  puts "    $island: [join $suffixes { }]"
+if {$shown} {
+  dict for {island suffixes} $by_island {
+    puts "    $island: [join $suffixes { }]"
+  }
 }
 detail $differences
 
@@ -773,11 +800,14 @@ foreach {field field_spares} $fields {
   }
 
   set group_worst [dict create]
-  set far {}
+  set far [dict create]
   if {$field eq "free"} {
     puts "    free spares only, [llength $used] used aside"
   }
   dict for {region settings} $regions {
+    if {$top_band eq "only" && $region ne "band"} {
+      continue
+    }
     set limit [dict get $settings limit]
     set region_cells [dict get $settings cells]
     if {[dict get $settings kinds] eq "full"} {
@@ -795,8 +825,9 @@ foreach {field field_spares} $fields {
           lappend points {*}[dict get $spare_points "$kind $type"]
         }
       }
+      set item [expr {$level eq "tone_partition" ? "distance" : $region eq "band" ? "band_distance" : "group_distance"}]
       if {$points eq ""} {
-        lappend far "$region: no $type spare"
+        dict lappend far $item "$region: no $type spare"
         puts [format "      %-18s no spare" $type]
         continue
       }
@@ -831,11 +862,12 @@ foreach {field field_spares} $fields {
           [place_text $cell_x $cell_y] $spare_name [place_text $spare_x $spare_y]]
         continue
       }
-      set mark [expr {$worst <= $limit ? "" : $field eq "placed" ? "FAIL" : "over"}]
+      set judged [expr {$field eq "placed" && !($top_band eq "apart" && $region eq "band")}]
+      set mark [expr {$worst <= $limit ? "" : $judged ? "FAIL" : "over"}]
       puts [format "      %-18s %7.1f um  %s %s to %s %s %s" $type $worst $cell_name \
         [place_text $cell_x $cell_y] $spare_name [place_text $spare_x $spare_y] $mark]
       if {$worst > $limit} {
-        lappend far [format "%s %s %.1f um > %d um at %s" $region $type $worst $limit $cell_name]
+        dict lappend far $item [format "%s %s %.1f um > %d um at %s" $region $type $worst $limit $cell_name]
       }
       set group [expr {$region eq "band" ? "band" : "groups"}]
       if {![dict exists $group_worst $group] || $worst > [dict get $group_worst $group]} {
@@ -844,13 +876,24 @@ foreach {field field_spares} $fields {
     }
   }
   set worst_text [join [lmap {group worst} $group_worst {format "%.1f um %s" $worst $group}] ", "]
-  if {$field eq "placed"} {
-    report distance "worst $worst_text, [llength $far] over" \
-      "200 um band, 100 um groups" [verdict [expr {$far eq "" && $worst_text ne ""}]]
+  set all_far [concat {*}[dict values $far]]
+  if {$field eq "free"} {
+    report free_distance "worst $worst_text, [llength $all_far] over" "200 um band, 100 um groups" INFO
+    detail $all_far
+  } elseif {$level eq "tone_partition"} {
+    report distance "worst $worst_text, [llength $all_far] over" \
+      "200 um" [verdict [expr {$all_far eq "" && $worst_text ne ""}]]
+    detail $all_far
   } else {
-    report free_distance "worst $worst_text, [llength $far] over" "200 um band, 100 um groups" INFO
+    # At the top the band and the groups are judged apart.
+    foreach {item group limit_text} {band_distance band "200 um band" group_distance groups "100 um groups"} {
+      set item_far [expr {[dict exists $far $item] ? [dict get $far $item] : {}}]
+      set worst_group [expr {[dict exists $group_worst $group] ? [format "%.1f um" [dict get $group_worst $group]] : ""}]
+      report $item "worst $worst_group, [llength $item_far] over" $limit_text \
+        [verdict [expr {$item_far eq "" && $worst_group ne ""}]]
+      detail $item_far
+    }
   }
-  detail $far
 }
 
 # RESET AND SCAN_EN TREES
@@ -1293,9 +1336,13 @@ if {$designed} {
   detail [concat $reserved_faults $far_leaves]
 }
 
+if {$top_band eq "only" && !$band_judged} {
+  give_up "the top band's distance was not measured"
+}
+set scope [dict get {"" "" apart " (top band's distance apart)" only " (top band's distance)"} $top_band]
 if {$failures == 0} {
-  puts "SPARE FIELD PASS"
+  puts "SPARE FIELD$scope PASS"
   exit 0
 }
-puts "SPARE FIELD FAIL"
+puts "SPARE FIELD$scope FAIL"
 exit 1

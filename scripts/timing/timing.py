@@ -29,8 +29,9 @@ TOOLS = {
 
 
 class Report:
-    def __init__(self, title, path):
+    def __init__(self, title, path, judged="all"):
         self.title = title
+        self.judged = judged
         self.failures = []
         path.parent.mkdir(parents=True, exist_ok=True)
         self.log = open(path, "w")
@@ -39,14 +40,19 @@ class Report:
         print(text, flush=True)
         self.log.write(text + "\n")
 
-    def item(self, name, measured, limit, ok):
+    # Items of a part that another step judges are reported as INFO. A
+    # failure to measure counts in every step.
+    def item(self, name, measured, limit, ok, part="limits"):
+        if ok is not None and part != "run" and self.judged not in ("all", part):
+            limit = f"{limit}, judged apart" if limit else "judged apart"
+            ok = None
         verdict = "INFO" if ok is None else ("PASS" if ok else "FAIL")
         if ok is False:
             self.failures.append(name)
         self.line(f"{name:<46} {measured:<40} {limit:<20} {verdict}")
 
     def fail(self, name, reason):
-        self.item(name, reason, "", False)
+        self.item(name, reason, "", False, part="run")
 
     def finish(self):
         if self.failures:
@@ -217,25 +223,41 @@ def skew(args):
     return report.finish()
 
 
-# SRAM CLOCK OFFSETS
+# SCHEDULED CLOCK OFFSETS
 # Each SRAM is timed as built and with its clock moved to the register mean.
 # An offset closes a check that falls below the flow's repair margin at the
 # mean and that the offset raises.
 SRAM_CHECKS = [("read_setup", "slow", "setup"), ("input_setup", "slow", "setup"),
                ("input_hold", "slow", "hold"), ("input_hold", "fast", "hold")]
-CHECK_WORDS = {"read_setup": "read setup", "input_setup": "input setup", "input_hold": "input hold"}
+CHECK_WORDS = {"read_setup": "read setup", "input_setup": "input setup", "input_hold": "input hold",
+               "output_setup": "output setup"}
 MOVE_TOLERANCE_NS = 0.001
 PLATFORM_CONFIG = pathlib.Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/ihp-sg13g2")) / "config.mk"
+
+# Flip-flop groups that a flow configuration clocks apart from the tree,
+# besides the SRAM pins, and the level that holds them: the delay_c0 leaves
+# one buffer late (TONE INPUT CAPTURE in cts_repair_power.tcl) and the small
+# gated groups aimed ahead of the register mean (gate_clocks.tcl). They are
+# timed as the SRAMs are, the delay_c0 leaves from the tone ports alone.
+SCHEDULED_LEAVES = {"tone_partition_power": (PARTITION, ("capture", "gate"))}
+LEAF_WORDS = {"capture": ("delay_c0 leaf", "delay_c0 leaves"), "gate": ("gated group", "gated groups")}
+LEAF_CHECKS = [("input_setup", "slow", "setup"), ("input_hold", "slow", "hold"),
+               ("input_hold", "fast", "hold"), ("output_setup", "slow", "setup")]
+
+
+def config_files(level, variants):
+    variant_configs = [ROOT / "flow" / variant / "config.mk" for variant in variants
+                       if variant.startswith(level + "_")]
+    return variant_configs, (PLATFORM_CONFIG, ROOT / "flow" / "common.mk", ROOT / "flow" / "layout.mk",
+                             ROOT / "flow" / level / "config.mk", *variant_configs)
 
 
 def repair_margins(level, report, variants=()):
     """{"setup" or "hold": (ns, where it is set)}, ORFS's default of 0 where the flow sets none, or None."""
     margins = {"setup": (0.0, "none set, ORFS default"), "hold": (0.0, "none set, ORFS default")}
     found = {}
-    variant_configs = [ROOT / "flow" / variant / "config.mk" for variant in variants
-                       if variant.startswith(level + "_")]
-    for path in (PLATFORM_CONFIG, ROOT / "flow" / "common.mk", ROOT / "flow" / "layout.mk",
-                 ROOT / "flow" / level / "config.mk", *variant_configs):
+    variant_configs, paths = config_files(level, variants)
+    for path in paths:
         if not path.is_file():
             report.fail(f"repair margins {level}", f"no {path}")
             return None
@@ -251,14 +273,80 @@ def repair_margins(level, report, variants=()):
     return margins
 
 
+def gate_target(level, variants):
+    """GATE_TARGET_OFFSET of the level's flow configuration in ns, or None."""
+    value = None
+    for path in config_files(level, variants)[1]:
+        if path.is_file():
+            for found in re.findall(r"^\s*(?:export\s+)?GATE_TARGET_OFFSET\s*[:?]?=\s*(\S*)", path.read_text(), re.M):
+                value = number(found)
+    return value
+
+
+def judge_offset(report, row, checks, moves, paths, margins):
+    """Judges one SRAM pin or flip-flop group: the what-if's shift, the slack
+    of each check as built and at the mean, the limit, and what it closes.
+    Returns False when a figure is missing."""
+    complete = True
+    name = row["name"]
+    for corner in ("slow", "fast"):
+        if (name, corner) not in moves:
+            report.fail(f"moved {name} {corner}", "no what-if in the session's report")
+            complete = False
+            continue
+        shift, moved, restored = (float(value) for value in moves[name, corner])
+        ok = abs(moved - shift) <= MOVE_TOLERANCE_NS and abs(restored) <= MOVE_TOLERANCE_NS
+        complete = complete and ok
+        report.item(f"moved {name} {corner}", f"{moved:+.4f} ns for {shift:+.4f}, back {restored:+.4f}",
+                    f"within {MOVE_TOLERANCE_NS} ns", ok)
+
+    for check, corner, kind in checks:
+        figures = {}
+        for state in ("built", "mean"):
+            found_path = paths.get((name, corner, check, state), ["none"])
+            if found_path[0] == "none" or len(found_path) != 3:
+                report.fail(f"path {name}", f"no {CHECK_WORDS[check]} path at {corner}, {state}")
+                complete = False
+                continue
+            slack, start, end = found_path
+            figures[state] = (float(slack), start, end)
+            report.line(f"    {CHECK_WORDS[check]:<12} {corner} {state:<5} {float(slack):+.3f} ns  {start} -> {end}")
+        if len(figures) < 2:
+            continue
+        row["checks"][check, corner] = figures
+        built, mean = figures["built"][0], figures["mean"][0]
+        if mean < margins[kind][0] and built > mean:
+            row["closes"].append((check, corner, *figures["mean"]))
+
+    schedule = "scheduled" if row["scheduled"] else "not scheduled"
+    report.item(f"offset {name}", f"{row['offset']:+.3f} ns, {schedule}", f"|offset| <= {OFFSET_LIMIT_NS} ns",
+                abs(row["offset"]) <= OFFSET_LIMIT_NS)
+    if row["closes"]:
+        closed = ", ".join(f"{CHECK_WORDS[check]} {corner} {slack:+.3f}" for check, corner, slack, _, _ in row["closes"])
+        report.item(f"closes {name}", f"{closed} ns at the mean", "below margin", True)
+    else:
+        report.item(f"closes {name}", "closes nothing, raises no check below its margin at the mean",
+                    "scheduled offsets" if row["scheduled"] else "not scheduled",
+                    False if row["scheduled"] else None, part="closing" if row.get("kind", "sram") != "sram" else "limits")
+    return complete
+
+
 def offsets(args):
-    report = Report("SRAM OFFSETS", args.out / "offset-table.log")
-    sessions = [level_session(args, f"{level}.{corner}", level, "sram_offsets.tcl", CORNER=corner, MODE="func")
+    log = "offset-closing.log" if args.judge == "closing" else "offset-table.log"
+    report = Report("CLOCK OFFSETS", args.out / log, args.judge)
+    if args.rst:
+        args.rst.unlink(missing_ok=True)
+    sessions = [level_session(args, f"{level}.{corner}", level, "clock_offsets.tcl", CORNER=corner, MODE="func")
                 for level in args.level for corner in ("slow", "fast")]
     found = run_sessions(args, "offsets", sessions, report)
     complete = len(found) == len(sessions)
+    expected_leaves = {}
+    for config in args.config:
+        if config in SCHEDULED_LEAVES:
+            level, kinds = SCHEDULED_LEAVES[config]
+            expected_leaves.setdefault(level, set()).update(kinds)
 
-    tables, level_margins = {}, {}
+    tables, leaf_tables, level_margins, targets = {}, {}, {}, {}
     for level in args.level:
         slow, fast = found.get(f"{level}.slow"), found.get(f"{level}.fast")
         margins = repair_margins(level, report, args.config)
@@ -286,51 +374,7 @@ def offsets(args):
                    "scheduled": abs(float(offset)) >= SCHEDULED_NS, "checks": {}, "closes": []}
             report.line(f"  {row['pin']}: arrival {arrival} ns, level mean {means[group]:.3f} ns, "
                         f"offset {row['offset']:+.3f} ns slow and {row['fast_offset']:+.3f} ns fast")
-
-            # clock shift of the what-if
-            for corner in ("slow", "fast"):
-                if (name, corner) not in moves:
-                    report.fail(f"moved {name} {corner}", "no what-if in the session's report")
-                    complete = False
-                    continue
-                shift, moved, restored = (float(value) for value in moves[name, corner])
-                ok = abs(moved - shift) <= MOVE_TOLERANCE_NS and abs(restored) <= MOVE_TOLERANCE_NS
-                complete = complete and ok
-                report.item(f"moved {name} {corner}", f"{moved:+.4f} ns for {shift:+.4f}, back {restored:+.4f}",
-                            f"within {MOVE_TOLERANCE_NS} ns", ok)
-
-            # slack as built and at the mean
-            for check, corner, kind in SRAM_CHECKS:
-                figures = {}
-                for state in ("built", "mean"):
-                    found_path = paths.get((name, corner, check, state), ["none"])
-                    if found_path[0] == "none" or len(found_path) != 3:
-                        report.fail(f"path {name}", f"no {CHECK_WORDS[check]} path at {corner}, {state}")
-                        complete = False
-                        continue
-                    slack, start, end = found_path
-                    figures[state] = (float(slack), start, end)
-                    report.line(f"    {CHECK_WORDS[check]:<12} {corner} {state:<5} {float(slack):+.3f} ns  "
-                                f"{start} -> {end}")
-                if len(figures) < 2:
-                    continue
-                row["checks"][check, corner] = figures
-                margin = margins[kind][0]
-                built, mean = figures["built"][0], figures["mean"][0]
-                if mean < margin and built > mean:
-                    row["closes"].append((check, corner, *figures["mean"]))
-
-            schedule = "scheduled" if row["scheduled"] else "not scheduled"
-            report.item(f"offset {name}", f"{row['offset']:+.3f} ns, {schedule}", f"|offset| <= {OFFSET_LIMIT_NS} ns",
-                        abs(row["offset"]) <= OFFSET_LIMIT_NS)
-            if row["closes"]:
-                closed = ", ".join(f"{CHECK_WORDS[check]} {corner} {slack:+.3f}"
-                                   for check, corner, slack, _, _ in row["closes"])
-                report.item(f"closes {name}", f"{closed} ns at the mean", "below margin", True)
-            else:
-                report.item(f"closes {name}", "closes nothing, raises no check below its margin at the mean",
-                            "scheduled offsets" if row["scheduled"] else "not scheduled",
-                            False if row["scheduled"] else None)
+            complete = judge_offset(report, row, SRAM_CHECKS, moves, paths, margins) and complete
             rows.append(row)
         if not rows:
             report.fail(level, "no SRAM in the session's report")
@@ -338,12 +382,45 @@ def offsets(args):
             continue
         tables[level] = rows
 
+        # SCHEDULED LEAVES
+        leaves = {corner: {record[1]: record for record in field(records, "leaf")}
+                  for corner, records in (("slow", slow), ("fast", fast))}
+        leaf_rows = []
+        if leaves["slow"]:
+            report.line(f"Scheduled flip-flop groups of {level}, each timed as built and moved to the register mean")
+        for kind, name, group, _, count, arrival, offset, added in leaves["slow"].values():
+            if group not in means or name not in leaves["fast"]:
+                report.fail(f"offset {name}", "missing from a session's report")
+                complete = False
+                continue
+            row = {"kind": kind, "name": name, "pin": name, "count": int(count), "arrival": float(arrival),
+                   "mean": means[group], "offset": float(offset), "fast_offset": float(leaves["fast"][name][6]),
+                   "added": float(added), "scheduled": abs(float(offset)) >= SCHEDULED_NS, "checks": {},
+                   "closes": []}
+            report.line(f"  {LEAF_WORDS[kind][0]} {name}: {count} flip-flops, mean arrival {arrival} ns, level mean "
+                        f"{means[group]:.3f} ns, offset {row['offset']:+.3f} ns slow and {row['fast_offset']:+.3f} ns "
+                        f"fast, {row['added']:.3f} ns below its feed")
+            complete = judge_offset(report, row, LEAF_CHECKS, moves, paths, margins) and complete
+            leaf_rows.append(row)
+        for kind in sorted(expected_leaves.get(level, ())):
+            if not any(row["kind"] == kind for row in leaf_rows):
+                report.fail(f"{LEAF_WORDS[kind][1]} of {level}", "none found, though the flow configuration makes them")
+                complete = False
+        counts = field(slow, "capture_count")
+        if "capture" in expected_leaves.get(level, ()):
+            total, captured = (int(value) for value in counts[0]) if counts else (0, 0)
+            report.item(f"delay_c0 flip-flops of {level}", f"{captured} of {total} behind a capture buffer",
+                        "all", total > 0 and captured == total)
+        leaf_tables[level] = leaf_rows
+        targets[level] = gate_target(level, args.config)
+
     if args.rst and complete and len(tables) == len(args.level):
-        write_rst(args.rst, tables, level_margins)
+        write_rst(args.rst, tables, leaf_tables, level_margins, targets)
         report.line(f"Table written to {args.rst}")
     elif args.rst:
         report.fail("offset table", f"{args.rst} not written, figures are missing")
-    nothing = [row["pin"] for rows in tables.values() for row in rows if row["scheduled"] and not row["closes"]]
+    nothing = [row["pin"] for level_tables in (tables, leaf_tables) for rows in level_tables.values() for row in rows
+               if row["scheduled"] and not row["closes"]]
     if nothing:
         report.line(f"Scheduled offsets that close nothing, to be reduced: {len(nothing)}")
         for pin in nothing:
@@ -351,8 +428,9 @@ def offsets(args):
     return report.finish()
 
 
-def write_rst(path, tables, level_margins):
+def write_rst(path, tables, leaf_tables, level_margins, targets):
     titles = {PARTITION: "Partition", TOP: "Top"}
+    leaves = [row for rows in leaf_tables.values() for row in rows]
     fast = [row["fast_offset"] for rows in tables.values() for row in rows]
     design = (
         "Every SRAM clock pin (A_CLK) is hung on the clock tree ahead of the flip-flops of its level. The offset "
@@ -361,6 +439,9 @@ def write_rst(path, tables, level_margins):
         f"{SCHEDULED_NS} ns or more either way counts as scheduled, and no offset may exceed {OFFSET_LIMIT_NS} ns. "
         "At the top, the SRAMs of each partition are compared with that partition's flip-flops and the top's own "
         "SRAMs with the top's flip-flops, timed flat.")
+    paragraphs = [design]
+    if leaves:
+        paragraphs.append(leaf_design(leaf_tables, targets))
     method = (
         "Each pin is timed on the routed database with sign-off's extraction (capacitance scaled by 1.12 at the "
         "slow corner and 0.88 at the fast one), as built and again with its clock at the register mean. For the "
@@ -368,26 +449,29 @@ def write_rst(path, tables, level_margins):
         f"alone. The fast-corner offsets are {min(fast):.3f} to {max(fast):.3f} ns. The checks are the read path "
         "from the SRAM's outputs (setup at the slow corner) and the paths into its inputs (setup at the slow "
         "corner, hold at both). Each slack is given as built and at the mean, in that order.")
+    paragraphs.append(method)
+    if leaves:
+        paragraphs.append(
+            "A flip-flop group is moved to the mean in the same way, each of its clock pins by the group's offset. "
+            "Its checks are the paths into its flip-flops (setup at the slow corner, hold at both) and out of them "
+            "(setup at the slow corner). For the delay_c0 leaves the paths into the flip-flops are those from the "
+            "tone ports (``tin_*``) alone.")
     if len({str(margin) for margin in level_margins.values()}) == 1:
         margins = [margin_sentence(next(iter(level_margins.values())), "")]
     else:
         margins = [margin_sentence(margin, f" at the {titles.get(level, level).lower()}")
                    for level, margin in level_margins.items()]
-    closing = " ".join([
+    paragraphs.append(" ".join([
         "An offset closes a check that falls below the flow's repair margin at the mean and that the offset raises.",
         *margins, "A scheduled offset that closes nothing is marked so and fails the check, and it should then be "
-        "reduced."])
-    rows = [row for level_rows in tables.values() for row in level_rows]
-    counts = {check: sum(1 for row in rows if check in {closed[0] for closed in row["closes"]})
-              for check in CHECK_WORDS}
-    ranked = [f"{CHECK_WORDS[check]} at {count} of {len(rows)} pins" if count else f"{CHECK_WORDS[check]} at no pin"
-              for check, count in sorted(counts.items(), key=lambda item: -item[1])]
-    nothing = sum(1 for row in rows if row["scheduled"] and not row["closes"])
-    result = f"The offsets close {', '.join(ranked[:-1])} and {ranked[-1]}. " + (
-        "Every scheduled offset closes a check." if not nothing else "One scheduled offset closes nothing."
-        if nothing == 1 else f"{nothing} scheduled offsets close nothing.")
-    lines = ["SRAM clock offsets", "==================", ""]
-    for paragraph in (design, method, closing, result):
+        "reduced."]))
+    paragraphs.append(closing_sentence([row for rows in tables.values() for row in rows], ("pin", "pins"),
+                                       "The SRAM offsets" if leaves else "The offsets"))
+    if leaves:
+        paragraphs += leaf_result(leaf_tables, targets)
+    title = "Scheduled clock offsets" if leaves else "SRAM clock offsets"
+    lines = [title, "=" * len(title), ""]
+    for paragraph in paragraphs:
         lines += [*textwrap.wrap(paragraph, 100), ""]
     lines.append("The tables are written by ``scripts/timing/timing.py offsets`` from the routed results.")
     header = ["Clock pin", "Offset (ns)", "Read setup, slow (ns)", "Input setup, slow (ns)", "Input hold, slow (ns)",
@@ -396,11 +480,99 @@ def write_rst(path, tables, level_margins):
         title = titles.get(level, level)
         lines += ["", title, "-" * len(title), "", f".. list-table:: SRAM clock offsets of {level}",
                   "   :header-rows: 1", ""]
-        for cells in [header] + [table_cells(row) for row in rows]:
-            lines.append(f"   * - {cells[0]}")
-            lines += [f"     - {cell}" for cell in cells[1:]]
+        lines += list_rows([header] + [table_cells(row, SRAM_CHECKS) for row in rows])
+        for kind, caption, first in (("capture", "Delay_c0 clock leaves", "Clock leaf"),
+                                     ("gate", "Gated group offsets", "Clock gate")):
+            listed = [row for row in leaf_tables.get(level, []) if row["kind"] == kind and row["scheduled"]]
+            if not listed:
+                continue
+            inputs = " from ``tin_*``" if kind == "capture" else ""
+            leaf_header = [first, "Flip-flops", "Offset (ns)", f"Input setup{inputs}, slow (ns)",
+                           f"Input hold{inputs}, slow (ns)", f"Input hold{inputs}, fast (ns)",
+                           "Output setup, slow (ns)", "Closes"]
+            lines += ["", f".. list-table:: {caption} of {level}", "   :header-rows: 1", ""]
+            cells = [table_cells(row, LEAF_CHECKS) for row in listed]
+            lines += list_rows([leaf_header] + [[first_cell, str(row["count"]), *rest]
+                                                for row, (first_cell, *rest) in zip(listed, cells)])
     path.parent.mkdir(parents=True, exist_ok=True)
     path.write_text("\n".join(lines) + "\n")
+
+
+def list_rows(rows):
+    lines = []
+    for cells in rows:
+        lines.append(f"   * - {cells[0]}")
+        lines += [f"     - {cell}" for cell in cells[1:]]
+    return lines
+
+
+def leaf_design(leaf_tables, targets):
+    levels = [level for level, rows in leaf_tables.items() if rows]
+    kinds = {row["kind"] for rows in leaf_tables.values() for row in rows}
+    target = next((targets[level] for level in levels if targets.get(level) is not None), None)
+    where = " and ".join(f"``{level}``" for level in levels)
+    sentences = [f"The flow of {where} also clocks flip-flop groups apart from the tree, and they are listed here "
+                 "as well."]
+    if "capture" in kinds:
+        sentences.append("Each clock leaf of the tone input register ``u_delay_regs.delay_c0`` is driven through "
+                         "one ``sg13g2_buf_4`` (``clkbuf_tone_capture_*``) to close the setup of the tone ports "
+                         "into it.")
+    if "gate" in kinds:
+        aim = f"{target:g} ns ahead of the register mean" if target is not None else "ahead of the register mean"
+        sentences.append("Each gated group of a clock gate that was taken off the tree hangs from a tap buffer of "
+                         f"its own (``clkbuf_gate_tap_*``), on the branch that brings it closest to {aim} "
+                         "(``GATE_TARGET_OFFSET``).")
+    sentences.append("The offset of a group is the register mean less the mean arrival of its flip-flops, and the "
+                     "rules above apply to it. The groups are measured on the level's own database, so the top's "
+                     "table holds the SRAM pins alone.")
+    return " ".join(sentences)
+
+
+def closing_sentence(rows, nouns, subject):
+    checks = sorted({check for row in rows for check, _ in row["checks"]}, key=list(CHECK_WORDS).index)
+    counts = {check: sum(1 for row in rows if check in {closed[0] for closed in row["closes"]}) for check in checks}
+    ranked = [f"{CHECK_WORDS[check]} at {count} of {len(rows)} {nouns[1]}" if count
+              else f"{CHECK_WORDS[check]} at no {nouns[0]}"
+              for check, count in sorted(counts.items(), key=lambda item: -item[1])]
+    nothing = sum(1 for row in rows if row["scheduled"] and not row["closes"])
+    listed = ranked[0] if len(ranked) == 1 else f"{', '.join(ranked[:-1])} and {ranked[-1]}"
+    return f"{subject} close {listed}. " + (
+        "Every scheduled offset closes a check." if not nothing else "One scheduled offset closes nothing."
+        if nothing == 1 else f"Of the scheduled offsets, {nothing} close nothing.")
+
+
+def leaf_result(leaf_tables, targets):
+    """One paragraph for each kind of group."""
+    paragraphs = []
+    for kind, nouns in (("capture", ("leaf", "leaves")), ("gate", ("group", "groups"))):
+        noun = LEAF_WORDS[kind][1]
+        rows = [row for level_rows in leaf_tables.values() for row in level_rows if row["kind"] == kind]
+        if not rows:
+            continue
+        scheduled = [row for row in rows if row["scheduled"]]
+        offsets = [row["offset"] for row in rows]
+        sentences = []
+        if len(scheduled) == len(rows):
+            text = f"All {len(rows)} {noun} are scheduled and listed"
+        else:
+            text = (f"Of the {len(rows)} {noun}, {len(scheduled)} are scheduled and listed, and the other "
+                    f"{len(rows) - len(scheduled)} lie within {SCHEDULED_NS} ns of the mean")
+        sentences.append(f"{text}. Their offsets are {min(offsets):+.3f} to {max(offsets):+.3f} ns.")
+        if kind == "capture":
+            added = [row["added"] for row in rows]
+            sentences.append(f"The buffer and its wire put each leaf {min(added):.3f} to {max(added):.3f} ns "
+                             "after the tree's own leaf net.")
+        late = [row for row in scheduled if row["offset"] < 0]
+        aims = [target for target in targets.values() if target is not None]
+        if kind == "gate" and late and aims:
+            sentences.append(f"Of the listed groups, {len(late)} lie later than the mean, where the flow aimed "
+                             f"them {aims[0]:g} ns early." if len(late) > 1 else
+                             f"One of the listed groups lies later than the mean, where the flow aimed it "
+                             f"{aims[0]:g} ns early.")
+        if scheduled:
+            sentences.append(closing_sentence(scheduled, nouns, f"The offsets of the scheduled {noun}"))
+        paragraphs.append(" ".join(sentences))
+    return paragraphs
 
 
 def margin_sentence(margins, where):
@@ -415,12 +587,12 @@ def margin_sentence(margins, where):
             f"{margins['hold'][0]:g} ns for hold ({words['hold']}).")
 
 
-def table_cells(row):
+def table_cells(row, checks):
     def pin(name):
         return name.removeprefix(f"{row['name']}/")
 
     figures = [f"{row['checks'][check, corner]['built'][0]:+.3f} / {row['checks'][check, corner]['mean'][0]:+.3f}"
-               for check, corner, _ in SRAM_CHECKS]
+               for check, corner, _ in checks]
     if not row["closes"]:
         closes = "closes nothing" if row["scheduled"] else "closes nothing, not scheduled"
     else:
@@ -467,6 +639,9 @@ def main():
     parser.add_argument("--constraints", type=pathlib.Path, default=pathlib.Path("constraints"))
     parser.add_argument("--odb", type=pathlib.Path, help="database in place of the level's 6_final.odb")
     parser.add_argument("--rst", type=pathlib.Path, help="offsets: reStructuredText table to write")
+    parser.add_argument("--judge", choices=["all", "limits", "closing"], default="all",
+                        help="offsets: judge every item, or only the limits, or only whether each scheduled "
+                             "flip-flop group's offset closes a check")
     parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path("build/timing"))
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--config", action="append", default=[],

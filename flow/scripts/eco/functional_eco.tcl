@@ -27,6 +27,7 @@ exec python3 $::env(ECO_PATCH_SCRIPT) \
   --prefix $prefix \
   --changed {*}$::env(ECO_CHANGED) \
   --ignore-ports {*}$::env(ECO_IGNORE_PORTS) \
+  {*}[expr {[info exists ::env(ECO_PATCH_OPTIONS)] ? $::env(ECO_PATCH_OPTIONS) : ""}] \
   --tcl $results/6_0_patch.tcl \
   --list $results/6_0_patch.txt >@ stdout 2>@ stderr
 
@@ -53,9 +54,11 @@ proc eco_inst {name} {
   return $inst
 }
 
-# A removed cell's nets lose it and are routed again, and a net left with
-# no pin goes too.
+# A removed cell's nets lose it and are routed again. A net left with no pin
+# goes after global routing, since the incremental router still holds the
+# nets whose pins changed.
 set ::removed_nets {}
+set ::empty_nets {}
 proc eco_remove {name} {
   set inst [eco_inst $name]
   set nets {}
@@ -67,7 +70,7 @@ proc eco_remove {name} {
   odb::dbInst_destroy $inst
   foreach net $nets {
     if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-      odb::dbNet_destroy $net
+      lappend ::empty_nets [$net getName]
     } else {
       lappend ::removed_nets [$net getName]
     }
@@ -163,7 +166,9 @@ dict for {name net} $nets {
   set groups [expr {int(ceil([llength $new_loads] / 7.0))}]
 
   # A release buffer's net that is already full sends its new loads to the
-  # buffer's input net instead, which carries the same value.
+  # buffer's input net instead, which carries the same value. A full net
+  # that a gate drives sends them to the output of a release buffer among its
+  # loads that has room for them or for their buffers.
   while {$kept + $groups > 8} {
     set driver NULL
     foreach iterm [$net getITerms] {
@@ -171,7 +176,67 @@ dict for {name net} $nets {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    if {$driver ne "NULL" && ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      set target NULL
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![dict exists $before [$inst getName]] ||
+            ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+          continue
+        }
+        set output [[$inst findITerm X] getNet]
+        set others [expr {[llength [$output getITerms]] - 1 + [llength [$output getBTerms]]}]
+        if {$others + $groups <= 8 && ($target eq "NULL" || $others < $target_others)} {
+          set target $output
+          set target_others $others
+        }
+      }
+      if {$target eq "NULL"} {
+        # The release loads nearest to the new ones then join them behind
+        # the new buffers, until the net has room for the buffers.
+        set xs {}
+        set ys {}
+        foreach load $new_loads {
+          lappend xs [lindex $load 0]
+          lappend ys [lindex $load 1]
+        }
+        set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+        set release_loads {}
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {[$iterm isInputSignal] && [dict exists $before [$inst getName]]} {
+            lassign [$inst getLocation] load_x load_y
+            lappend release_loads [list [expr {abs($load_x - $x) + abs($load_y - $y)}] $load_x $load_y $inst [$iterm getMTerm]]
+          }
+        }
+        set release_loads [lsort -real -index 0 $release_loads]
+        set moved 0
+        while {$kept + $groups > 8} {
+          lappend new_loads [lrange [lindex $release_loads $moved] 1 end]
+          incr moved
+          incr kept -1
+          set groups [expr {int(ceil([llength $new_loads] / 7.0))}]
+        }
+        puts "ECO: $name is full, so $moved of its release loads go behind the new buffers"
+        break
+      }
+      foreach load $new_loads {
+        lassign $load x y load_inst mterm
+        set iterm [$load_inst findITerm [$mterm getName]]
+        $iterm disconnect
+        $iterm connect $target
+      }
+      puts "ECO: new loads of a full net moved to [$target getName], a release buffer's output with $target_others other loads"
+      set net $target
+      set name [$net getName]
+      set kept $target_others
+      if {$kept + [llength $new_loads] <= 8} {
+        set groups 0
+      }
+      break
+    }
+    if {$driver eq "NULL"} {
       error "ECO: $name keeps $kept release loads and needs $groups buffers"
     }
     set net [[$driver findITerm A] getNet]
@@ -298,11 +363,25 @@ dict for {name net} $rerouted {
 }
 puts "ECO: [dict size $rerouted] nets routed again"
 global_route -end_incremental
+foreach name [lsort -unique $::empty_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    odb::dbNet_destroy $net
+  }
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 
 # The router's cleanup can lengthen other nets, so antennas are checked and
 # repaired again, as after the first routing.
+# Where the diodes need more free sites than the gaps around the new cells,
+# the fill goes first (ECO_FILL_FOR_DIODES); it is placed again below.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  if {[info exists ::env(ECO_FILL_FOR_DIODES)]} {
+    remove_fillers
+  }
   repair_antennas
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 }

@@ -55,7 +55,7 @@ def read_liberty(path, cells):
         if re.search(r'\bff(_bank)? *\(|\blatch(_bank)? *\(|clock_gating_integrated_cell|statetable', body):
             kind = 'sequential'
         pins = {}
-        for pin in re.finditer(r'\n    (pin|bus) \("?([A-Za-z0-9_]+)"?\) \{', body):
+        for pin in re.finditer(r'\n    (pin|bus) ?\("?([A-Za-z0-9_]+)"?(?:\[\d+\])?"?\) \{', body):
             pin_body = body[pin.end():pin.end() + 4000]
             direction = re.search(r'direction : "?(\w+)"?', pin_body)
             function = re.search(r'\bfunction : "([^"]*)"', pin_body.split('\n    pin')[0])
@@ -65,6 +65,11 @@ def read_liberty(path, cells):
                 'function': function.group(1) if function else None,
                 'clock': bool(clock),
             }
+        # A hardened block's timing view has outputs without a function. Its
+        # outputs are drawn like a macro's, and its inputs are endpoints.
+        outputs = [data for data in pins.values() if data['direction'] == 'output']
+        if kind == 'logic' and outputs and not any(data['function'] for data in outputs):
+            kind = 'macro'
         cells[name] = {'kind': kind, 'pins': pins}
 
 
@@ -185,6 +190,13 @@ class Netlist:
                 index += 1
                 continue
             name = normal(token)
+            part = re.match(r'^(.*)\[(\d+):(\d+)\]$', name)
+            if part:
+                high, low = int(part.group(2)), int(part.group(3))
+                step = -1 if high >= low else 1
+                bits.extend(f'{part.group(1)}[{bit}]' for bit in range(high, low + step, step))
+                index += 1
+                continue
             if index + 1 < len(tokens) and tokens[index + 1] == '[':
                 high = int(tokens[index + 2])
                 low = high
@@ -704,6 +716,7 @@ class Builder:
 
 # PATCH
 def main():
+    global WORDS, BITS, MASK
     parser = argparse.ArgumentParser()
     parser.add_argument('--release', required=True, help='netlist of the routed database')
     parser.add_argument('--release-synthesis', required=True, help='netlist that synthesis gave the release')
@@ -716,9 +729,14 @@ def main():
                         help='release nets that new cones may use: none, equal structure, or also equal simulated function')
     parser.add_argument('--no-rectify', dest='rectify', action='store_false',
                         help='copy every changed cone, without patching release nets in place')
+    parser.add_argument('--words', type=int, default=WORDS,
+                        help='64-bit words of random values per net; more find rarer differences')
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--list', required=True)
     args = parser.parse_args()
+    WORDS = args.words
+    BITS = WORDS * 64
+    MASK = (1 << BITS) - 1
 
     cells = {}
     for path in args.liberty:

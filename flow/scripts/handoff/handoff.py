@@ -398,9 +398,10 @@ def spare_summary(rows):
 
 
 # OFFSET TABLE
-# The SRAM clock offset table of the offset check goes with the views. Its
-# rows must name exactly the SRAM clock pins of the level's netlist, the
-# top's own and those inside each partition instance.
+# The offset table of the offset check goes with the views. The rows of its
+# SRAM tables must name exactly the SRAM clock pins of the level's netlist,
+# the top's own and those inside each partition instance. Its tables of
+# flip-flop groups are not read here.
 OFFSET_TABLE = "offset_table.rst"
 
 
@@ -412,6 +413,9 @@ def offset_rows(path):
         if caption:
             level = caption.group(1)
             tables[level] = []
+            continue
+        if line.startswith(".. list-table::"):
+            level = None
             continue
         cell = re.match(r"   (\*| ) - (.*)$", line)
         if level is None or cell is None:
@@ -666,9 +670,22 @@ manifest.tsv lists every file with its size and SHA-256, and
 the offset table included."""
         spare_view = ("\n| spare list | LEVEL_spares.csv | the level's spare records, the used spares marked from "
                       "the netlist, checked against the netlist and the routed database |")
+    # Release 2.1 keeps release 2.0's partition and changes the top by a
+    # functional ECO on its routed database.
+    if args.top_eco:
+        names = [str(patch.relative_to(ROOT)) for patch in args.patch]
+        listed = ", ".join(names[:-2]) + " and " + names[-2] if len(names) > 2 else "".join(names[:-1])
+        origin = f"""These views
+were built by `make handoff-broadcast` from the routed databases in
+{args.flow}, at commit {args.commit} ({tree} tree). The partition is
+release 2.0's, laid out from the RTL of release 1.0 with {listed} applied.
+The top's layout is release 2.0's with a functional ECO of {names[-1]}, the
+last of the patches, whose SHA-256 are {digests}. manifest.tsv lists every
+file with its size and SHA-256, and `make handoff-broadcast-check` reads each
+of them back, the spare lists and the offset table included."""
     if args.offsets:
-        spare_view += ("\n| SRAM clock offsets | offset_table.rst, both levels | the offset check on the routed "
-                       "databases, its pins held to the netlists |")
+        spare_view += ("\n| scheduled clock offsets | offset_table.rst, both levels | the offset check on the routed "
+                       "databases, its SRAM pins held to the netlists |")
 
     text = f"""# Hand-off views of the symbol aligner{title}
 
@@ -964,6 +981,8 @@ def main():
     parser.add_argument("--designed", action="append", default=[], choices=LEVELS, metavar="LEVEL",
                         help="a level whose spare field was placed before the logic, whose spare_load_* buffers "
                              "are functional; every spare list then marks the used spares")
+    parser.add_argument("--top-eco", action="store_true",
+                        help="a release whose top is a functional ECO on the previous release's top")
     parser.add_argument("--offsets", type=pathlib.Path,
                         help="the SRAM clock offset table of both levels, handed off beside the views")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds a session")

@@ -38,7 +38,7 @@ held by sign-off's `frozen` check.
 | insertion from the block pin | at most 5.1 ns | 3.024 ns | `make clock-skew` |
 | skew across the block | at most 0.8 ns | 0.651 ns | `make clock-skew` |
 | mean register latency of the partition (the kept top is balanced to 1.486 ns) | within 0.05 ns | 1.4945 ns | partition views |
-| scheduled offsets (18 SRAM clock pins) | each at most 1.2 ns | 0.434 to 0.486 ns early, each closing its input hold | `doc/offset_table_power.rst` |
+| scheduled offsets: 18 SRAM clock pins, and in each partition the 14 `delay_c0` clock leaves and the gated groups 0.1 ns or more from the register mean | each at most 1.2 ns, each closing a check | SRAM pins 0.434 to 0.486 ns early, each closing its input hold; `delay_c0` leaves 0.188 to 0.228 ns late, 13 closing the setup from `tin_*` and one closing nothing; 13 of 35 gated groups scheduled, 0.227 ns late to 0.142 ns early, 8 closing input hold and 5 closing nothing; the check fails on these 6 | `doc/offset_table_power.rst` |
 | hold buffers | under 10% of cell area at each level | partition 0.98%, top 0.81% | `make hold-area` |
 | static IR drop, worst rail | partition 2.0%, top 1.0% (shares of 3%) | partition 0.359%, top 0.279% | `make ir-drop-part`, `make ir-drop-top` |
 | partition utilization | 53% | 53.7% with spares | `make floorplan-final` |
@@ -46,7 +46,7 @@ held by sign-off's `frozen` check.
 | outline, partition and block | at most 1,356,000 and 6,530,000 um2 | 1,355,248 and 6,528,356 um2 | sign-off `frozen` |
 | DRC, LVS, antennas, router, both levels | clean | clean | sign-off |
 | scan chains | every flop on a chain | 8 chains of 447 to 449 flops a partition and 1,933 to 1,941 at the block on `clk_core`, 164 on `clk_ring`, 32 on `clk_afe`; shift through every chain passes | `make scan-shift` |
-| spare field, partition | release 1.2's plan, a free reset and `scan_en` load within 100 um of each island | 32 full islands as planned, a free reset and `scan_en` load within 100 um of all 32 | `make spare-field` |
+| spare field, partition | release 1.2's plan, a free reset and `scan_en` load within 100 um of each island | 32 full islands as planned, a free reset and `scan_en` load within 100 um of all 32 | `make spare-field-part` |
 | top frozen against release 1.3 | no cell added, no net rerouted | 0 cells added, 0 nets rerouted, no change to ports, pins, placement, clock tree or base layers | sign-off `frozen` |
 | power, workload | partition at most 47.7 mW, block at most 207.0 mW | partition 38.70 mW, block 170.71 mW (release 1.3: 53.07 and 228.19 mW) | sign-off |
 | partition cells | about 19,000 | 31,726 synthesized, 25,449 logic cells placed | sign-off |
@@ -96,18 +96,28 @@ Closed:
   (`unread_sram.tcl`, run by `make faults-layout`).
 - The project's own checks, each seen to fail on a planted fault
   (`tests/faults/`): scan shift simulation through every chain, flat timing
-  across the hierarchy (with `scan_en` in shift), skew and insertion, the SRAM
-  offset table, hold-buffer area, IR drop per level, the floorplan and scan
-  check, the spare field and the four-state simulation.
+  across the hierarchy (with `scan_en` in shift), skew and insertion, the
+  offset table (its SRAM pins, and release 2.0's `delay_c0` leaves by
+  `make power-offset-fault`), hold-buffer area, IR drop per level, the
+  floorplan and scan check, the spare field at each level and the
+  four-state simulation.
 
 `signoff/pending` lists these misses:
 
 | key | miss | figure |
 |---|---|---|
-| `spare-field` | release 1.2, top band: largest distance from a band cell to the nearest spare of each full-island type | 209.2 um (flip-flop) to 230.8 um (tie) against 200 um, after three attempts |
+| `spare-field-top-band` | release 1.2, top band: largest distance from a band cell to the nearest spare of each full-island type | 209.2 um (flip-flop) to 230.8 um (tie) against 200 um, after three attempts |
 | `tone_partition_metal:goals:nets_rerouted` | release 1.3, partition: nets rerouted | 43 against the goal of 40 set before the first run (24 of the fix and 19 rewritten by the router), after four runs |
 
 Open:
+- Release 2.0's offset check fails. Besides the SRAM pins it measures the
+  partition's `delay_c0` clock leaves and gated register groups, and six of
+  them lie 0.1 ns or more from the register mean while closing no check:
+  the leaf `clkbuf_tone_capture_410205` (0.188 ns late) and the gated groups
+  of `u_regs.u_pilot_tone_gate`, `u_regs.u_amplitude_gate`,
+  `u_pilot.g_pilot[7]`, `u_pilot.g_pilot[3]` (0.100 to 0.227 ns late,
+  where the flow aimed them 0.1 ns early) and `u_ref_words.u_next_gate`
+  (0.107 ns early). `doc/offset_table_power.rst` lists them.
 - The clean run of `f76ec16` ended SIGNOFF OPEN, not PASS: release 1.3's
   goal on nets rerouted and the release 1.2 top band's spare distance,
   which the spare-field checks of releases 1.2, 1.3 and 2.0 all read,
@@ -196,7 +206,7 @@ NumPy and pytest. Only the IHP SG13G2 kit is used.
 | `make eco1-image` | the ECO'd partition's picture with the ECO's cells in red |
 | `make spare` | release 1.2: the spare stage on the routed release 1.1 partition, its views, and the stage on the routed release 1.1 top with the new partition merged |
 | `make signoff-part-spare`, `make signoff-top-spare`, `make spare-checks` | release 1.2's sign-off at each level and the own checks on the release 1.2 block, the spare-field check and the scan faults included |
-| `make spare-field`, `make spare-field-fault`, `make spare-scan-faults` | the spare field against the plan (count, area, tie-off, outputs, distances, free loads) and the planted faults of the spare-field and scan checks |
+| `make spare-field-part`, `make spare-field-top`, `make spare-field-top-band`, `make spare-field-fault`, `make spare-scan-faults` | the spare field against the plan (count, area, tie-off, outputs, distances, free loads), one step a level and one for the top band's distance (`make spare-field` runs all three), and the planted faults of the spare-field and scan checks |
 | `make leaf-spread TIMING_FLOW=build/spare/flow` | clock arrival spread inside each leaf and over each level's flip-flops, a report for metal-only fixes |
 | `make spare-image` | both levels' pictures with the spare islands in red |
 | `make metal` | release 1.3: the metal-only fix on the routed release 1.2 partition, its views, and the top merged again with its chain list rewritten |
