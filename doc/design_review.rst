@@ -820,7 +820,7 @@ and the changed specifications by a reader who had no part in it and who
 worked the cases in a directed simulation of the release 2.1 RTL of that
 plan (B1 to B10). The plan was changed after the reading, as the table says,
 and the changed plan was read again in the same way by a second reader
-(N1 to N6).
+(N1 to N6). The bench found one more fault after that (N7).
 
 .. list-table::
    :header-rows: 1
@@ -979,6 +979,16 @@ capture). It did not read the netlist ECO or the layout.
      - The text says so, and that each partition takes them in the order in
        which they left the top.
      - Register space
+   * - N7
+     - Found by the bench after N1's fix, not by the reading. When a
+       sequence that a ring reset cut ended after the ring was back, the
+       top answered the ring's next request done without carrying it out,
+       so a second broadcast of ``STEP`` was lost in every partition.
+     - serious
+     - A cut sequence is marked in the held answer's error bit and ends
+       without an answer. The next request is then taken as new.
+     - bench run ``resets_min`` (a ring reset swept over a broadcast and a
+       write of table word 0)
 
 The second reading found no fault in the broadcast's four successive edges,
 the split in the last three free cycles of a gap, back-to-back broadcasts,
@@ -986,6 +996,7 @@ writes of table word 0 before and after broadcast writes during init,
 ``WINDOW`` during init and in a symbol, ``TT_NEXT`` beside a held broadcast,
 side effects of the reads (none), a core reset while a read waits, a ring
 reset while a read is on the chain, starvation, deadlock and ``LINES`` = 6.
-Its cases of N1, N2 and N4 were not run again on the changed RTL; the bench's
-``chain`` and ``resets_alone`` runs and the ``LINES`` = 6 run cover the
-broadcasts without a ring reset.
+The reader's directed cases were run again on the final release 2.1 RTL and
+all pass, N1, N2 and N4 among them. They are not part of the project; the
+bench's ``chain``, ``resets_alone`` and ``resets_min`` runs and the
+``LINES`` = 6 run stand for them.

@@ -225,6 +225,33 @@ of ``f76ec16``.
      - 3.77
      - 2.46
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with a functional ECO of the top, on its routed
+database. The partition is release 2.0's. For chip integration it changes
+this:
+
+* Behaviour at the ring. A broadcast write (0x8000 to 0x8FFF), a write of
+  ``WINDOW`` and a write of table word 0 are answered only when every
+  partition has taken the broadcast that they cause (interface
+  specification, section Register space). A broadcast bank write sent in a
+  symbol is therefore answered in the gap after it, and any of them during
+  init after init, where release 2.0 answered at once and lost all but the
+  last of the writes that a partition held. Meanwhile the ring answers busy
+  to other requests, so software that sends several broadcast bank writes
+  in a symbol retries on busy, as for partition bank accesses. A ring reset
+  lets such a write finish in every partition, unanswered.
+* ``LINES``. The block's ``LINES`` now reaches the partitions. At the
+  default of 8 nothing changes. A block built with 6 takes six-line
+  symbols and unmaps lines 6 and 7, which release 2.0 did not.
+* Outline, pins, clock tree and the partition's layout are release 2.0's.
+  The top's base layers change where the ECO's cells stand, so release 2.1
+  needs a new mask set of the top band's base layers and metal; it is not a
+  metal-only change of release 2.0.
+* ``ID`` reads the same as in release 2.0, so software cannot tell the two
+  releases apart from the ring.
+
 Unless a table says otherwise, the figures below are release 1.0's.
 
 Outline

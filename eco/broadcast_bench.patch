@@ -6,8 +6,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  exact number of idle cycles before the next one starts.
  
 +Since release 2.1 a broadcast write, and the copy of a ``WINDOW`` write,
-+reaches the partitions as one answered write each, and the ring answers it
-+only when partition 3 has taken its write. A broadcast bank write sent in a
++is followed by an answered read of each partition, and the ring answers it
++only after partition 3's read. A broadcast bank write sent in a
 +symbol therefore holds the ring until the gap, and a request that meets it
 +is answered busy and sent again. The model applies every write when it is
 +answered. A held request keeps its tag, so the peer gives each new request

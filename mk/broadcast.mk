@@ -31,6 +31,10 @@ BROADCAST_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p
 # decode, which sign-off's equivalence check found (runs b2 and b3). The
 # patch's own check then simulates 1,024 words of random values.
 BROADCAST_WORDS = 1024
+# The copied cones come from synthesis at the smallest drive and missed setup
+# by up to 0.19 ns at sign-off (run b5), so once they are routed they are
+# upsized on the routed parasitics, to this setup margin.
+BROADCAST_SIZEUP_MARGIN = 0.1
 BROADCAST_TOP_FILES = 6_final.sdc 6_1_fill.sdc scan_chains.txt spare_islands.csv spare_cells.csv spare_loads.csv
 
 .PHONY: broadcast broadcast-synth-top broadcast-top
@@ -55,6 +59,11 @@ broadcast-top: broadcast-synth-top
 	  ECO_RELEASE_SYNTHESIS=$(POWER_TOP)/1_2_yosys.v ECO_LIBERTY="$(BROADCAST_LIBERTY)" \
 	  ECO_CHANGED="$(BROADCAST_CHANGED)" ECO_IGNORE_PORTS="scan_out*" ECO_PADDING=$(ECO_PADDING) \
 	  ECO_PATCH_OPTIONS="--no-rectify --reuse structure --words $(BROADCAST_WORDS)" ECO_FILL_FOR_DIODES=1
+	$(call broadcast_orfs,symbol_aligner) do-6_report
+	$(call broadcast_orfs_script,symbol_aligner,eco/eco_sizeup,6_1_fill) ECO_PREFIX=eco21_ \
+	  ECO_SIZEUP_MARGIN=$(BROADCAST_SIZEUP_MARGIN)
+	test -f $(BROADCAST_TOP)/6_1_eco.odb
+	cp $(BROADCAST_TOP)/6_1_eco.odb $(BROADCAST_TOP)/6_1_fill.odb
 	$(call broadcast_orfs,symbol_aligner) do-6_report do-gds
 
 # SIGN-OFF OF RELEASE 2.1

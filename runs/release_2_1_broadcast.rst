@@ -1,0 +1,93 @@
+Release 2.1: broadcast writes and LINES
+=======================================
+
+Release 2.0 lost broadcast writes. A partition holds one broadcast of each
+kind until it can serve it, and the top answered a ring broadcast as soon as
+it left, so a second broadcast that reached a partition before the first was
+served replaced it. The block bench with the release 2.1 tests
+(``eco/broadcast_bench.patch``) on release 2.0's RTL printed::
+
+    BENCH FAIL 1095753.1 ns chain: broadcast bank write answered inside the symbol
+    BENCH FAIL 1334753.1 ns chain: read 00004801: 3c00fc00, expected 11111111
+    BENCH FAIL 627553.1 ns resets_alone: broadcast register write answered before the partitions' init could have finished
+    BENCH FAIL 631653.1 ns resets_alone: read 00004002: 00000000, expected 000073a1
+
+and the top did not pass ``LINES`` to its partitions, so a block built with
+``LINES`` = 6 took six-line symbols as broken (``make bench-lines6`` on
+release 2.0's RTL)::
+
+    BENCH FAIL 330153.1 ns fewer_lines: P0 STATUS 00000007: seq_error set by a symbol of 6 lines
+    BENCH FAIL 332203.1 ns fewer_lines: read 00004c00: 00000000, expected 5fb6e343
+
+Release 2.1 mends both at the top, by a functional ECO on release 2.0's
+routed top, and keeps release 2.0's partition (``eco/README.rst``). This
+record covers the ECO runs b1 to b5 and the sign-off runs on them.
+
+The RTL change
+--------------
+
+The first version sent a ring broadcast as four answered partition writes.
+The design review (rows B1 to B10) showed that a bank write then lands in
+the partitions in different gaps and can meet an update in between, so the
+broadcast goes down the chain once again and is followed by an answered read
+of each partition. A second reading (N1 to N6) showed that a ring reset cut
+the reads, after which a later broadcast could replace the first; a ring
+reset now lets a started sequence finish unanswered. The bench's new sweep
+of a ring reset over a broadcast in ``resets_min`` then found that the top
+answered the next request done when the cut sequence ended after the ring
+was back (N7)::
+
+    BENCH FAIL 1311853.1 ns resets_min: AMP broadcast, ring reset 1 edges after the request: P0 STEP 00000000, the second broadcast wrote 00000003
+
+A cut sequence is now marked in the held answer's error bit. On the final
+RTL all twelve bench runs pass (sign-off's design and bench groups), and
+``make bench-lines6`` passes.
+
+The ECO runs
+------------
+
+Each run is ``make broadcast`` on release 2.0's routed top with 8 threads.
+
+==== ================================== ======= ======= ====== =====================================
+run  RTL and patch method               added   removed nets   result
+==== ================================== ======= ======= ====== =====================================
+b1   four writes, gates on shared nets  105     18      196    routed; RTL dropped after review
+b2   broadcast and reads, 64 words      176     18      291    sign-off equivalence failed
+b3   the same, 1,024 words              249     39      393    own simulation at 2,048 words found
+                                                               10 endpoints that differ
+b4   cone copies (reuse of equal        312     166     827    router crash, then diodes unplaced
+     structure only)
+b5   the same on the final RTL          325     ..      843    ..
+==== ================================== ======= ======= ====== =====================================
+
+In b2 sign-off's equivalence check refused the ECO'd top::
+
+    fail registers: 171 of 1364 registers' next states differ from the synthesised netlist: u_reg_bridge.access_address[3], ...
+    note: 3 registers of the final netlist have no partner: u_reg_bridge.access_address[0], u_reg_bridge.access_address[7], u_reg_bridge.access_wdata[30]
+
+Release 1.1's patch method puts a new two-input gate on a shared release net
+wherever 64 words of random values show it right. A write of ``WINDOW`` at
+decode needs a 16-bit address, a write and one state together, which random
+values rarely give, so gates chosen on them were wrong there. With 1,024
+words (b3) the patch still differed from the new netlist in 10 endpoints at
+2,048 words. From b4 each changed register gets a copy of its new cone that
+reuses release nets of equal structure only, which is right by construction
+and adds more cells. The RTL also stopped clearing the high bits of the
+``WINDOW`` copy, since the partitions take bits 2:0.
+
+b4 crashed in ``global_route -end_incremental`` (signal 11) after 166 gates
+were removed: their emptied nets were destroyed while the incremental router
+still held them. They are now destroyed after global routing. The antenna
+repair then could not place three diodes (``DPL-0036``), because the fill
+was still in place away from the new cells, so the stage removes the fill
+before the diodes (``ECO_FILL_FOR_DIODES``) and fills again after.
+
+Not checked
+-----------
+
+- The bench's twelve runs take 66 to 89 s together on a loaded machine, over
+  sign-off's 40 s, as release 2.0's took 62 s.
+- Only the block bench is built at ``LINES`` = 6, and that run is outside
+  sign-off, coverage and mutants.
+- The reader's directed cases of the design review are not part of the
+  project.

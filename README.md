@@ -108,16 +108,22 @@ Closed:
 |---|---|---|
 | `spare-field-top-band` | release 1.2, top band: largest distance from a band cell to the nearest spare of each full-island type | 209.2 um (flip-flop) to 230.8 um (tie) against 200 um, after three attempts |
 | `tone_partition_metal:goals:nets_rerouted` | release 1.3, partition: nets rerouted | 43 against the goal of 40 set before the first run (24 of the fix and 19 rewritten by the router), after four runs |
+| `offset-closing` | release 2.0 partition, kept by release 2.1: scheduled flip-flop groups that close no check | 6 of 14 `delay_c0` leaves and 13 scheduled gated groups: one leaf 0.188 ns late, four gated groups 0.100 to 0.227 ns late and one 0.107 ns early; all within 1.2 ns |
 
 Open:
-- Release 2.0's offset check fails. Besides the SRAM pins it measures the
-  partition's `delay_c0` clock leaves and gated register groups, and six of
-  them lie 0.1 ns or more from the register mean while closing no check:
+- Release 2.1 (broadcast writes and `LINES`, `runs/release_2_1_broadcast.rst`)
+  is built and checked in development runs but has no clean `make signoff`
+  yet, so it is not signed off.
+- The offset check of release 2.0's partition, which release 2.1 keeps, now
+  also measures its `delay_c0` clock leaves and gated register groups. Six
+  of them lie 0.1 ns or more from the register mean while closing no check:
   the leaf `clkbuf_tone_capture_410205` (0.188 ns late) and the gated groups
   of `u_regs.u_pilot_tone_gate`, `u_regs.u_amplitude_gate`,
   `u_pilot.g_pilot[7]`, `u_pilot.g_pilot[3]` (0.100 to 0.227 ns late,
   where the flow aimed them 0.1 ns early) and `u_ref_words.u_next_gate`
-  (0.107 ns early). `doc/offset_table_power.rst` lists them.
+  (0.107 ns early). They are the step `offset-closing`, listed in
+  `signoff/pending`; reducing them needs a new clock tree in the partition.
+  `doc/offset_table_power.rst` lists them.
 - The clean run of `f76ec16` ended SIGNOFF OPEN, not PASS: release 1.3's
   goal on nets rerouted and the release 1.2 top band's spare distance,
   which the spare-field checks of releases 1.2, 1.3 and 2.0 all read,
@@ -193,10 +199,10 @@ NumPy and pytest. Only the IHP SG13G2 kit is used.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs pytest (and GNU time where it is missing), then `make -j ci` |
-| `make -j ci` | model checks of release 1.0 and of the patched model, sign-off lock, design, bench, coverage and mutants at both levels for release 1.0, for the ECO, for release 1.3 and for release 2.0 (each with its planted faults), the short-gap proof and its fault run, the four-state simulation, the lockstep run of release 2.0 against release 1.3 and its faults, the partition of release 1.0 and of release 2.0 through placement with their checks, `signoff --early` on both levels, on the ECO's partition netlist, with release 1.2's partition configuration, on release 1.3's reference netlist and on release 2.0's placed partition, the floorplan check and the planted faults that need only the placed partition. The eight bench runs go side by side with two lanes of the other steps, each step's log in `build/ci/`, and a table of verdicts and times ends the run. 995 s (16.6 minutes) at `53c39d3` from a clean clone with an empty HOME, on this otherwise idle 15-core machine (1,530 s at `3bb33f1`, before the bench runs' shares were raised) |
+| `make -j ci` | model checks of release 1.0 and of the patched model, sign-off lock, design, bench, coverage and mutants at both levels for release 1.0, for the ECO, for release 1.3 and for release 2.0 (each with its planted faults), the block bench of release 2.1 with its coverage and mutants and its `LINES` = 6 run, the short-gap proof and its fault run, the four-state simulation, the lockstep run of release 2.0 against release 1.3 and its faults, the partition of release 1.0 and of release 2.0 through placement with their checks, `signoff --early` on both levels, on the ECO's partition netlist, with release 1.2's partition configuration, on release 1.3's reference netlist and on release 2.0's placed partition, the floorplan check and the planted faults that need only the placed partition. The nine bench runs go side by side with two lanes of the other steps, each step's log in `build/ci/`, and a table of verdicts and times ends the run. 995 s (16.6 minutes) at `53c39d3` from a clean clone with an empty HOME, on this otherwise idle 15-core machine (1,530 s at `3bb33f1`, before the bench runs' shares were raised) |
 | `make final-part`, `make final-top` | each level to GDS with its ECO (the top builds the partition and its views first) |
 | `make signoff` | 7,496 s at `f76ec16`: every release from a clean checkout: both levels to GDS, then ECO 1, release 1.2's spare stage and release 1.3's metal fix one after another, release 2.0's partition beside them and its top once release 1.3 is built, and, as soon as each release is built, its two sign-off runs and its own checks in a lane of their own (`build/signoff-run/` holds each step's log and verdict). It ends with a table of the steps and a verdict line: PASS, OPEN when every failure is listed in `signoff/pending` or is a sign-off run that ended open (exit 0, the open items printed), or FAIL. Outside CI |
-| `make handoff`, `make handoff-check` | the hand-off views of release 1.0 in `build/handoff/`, of release 1.1 in `build/handoff/release_1_1/`, of release 1.2 in `build/handoff/release_1_2/` and of release 1.3 in `build/handoff/release_1_3/` and of release 2.0 in `build/handoff/release_2_0/` (with a spare list for each level, which marks the used spares from release 1.3 on), each with its manifest, and their read-back |
+| `make handoff`, `make handoff-check` | the hand-off views of release 1.0 in `build/handoff/`, of release 1.1 in `build/handoff/release_1_1/`, of release 1.2 in `build/handoff/release_1_2/` and of release 1.3 in `build/handoff/release_1_3/` and of releases 2.0 and 2.1 in `build/handoff/release_2_0/` and `build/handoff/release_2_1/` (with a spare list for each level, which marks the used spares from release 1.3 on), each with its manifest, and their read-back |
 | `make scan-shift`, `make timing-checks`, `make ir-checks`, `make floorplan-final`, `make faults-layout` | the own checks on the routed levels |
 | `make scan-timing-part STAGE=6_final`, `make scan-timing-top STAGE=6_final` | shift-mode timing of `scan_en`, the lockup latches and the hops between segments |
 | `make cases` | regenerates `tests/cases/` from the model |
@@ -214,6 +220,9 @@ NumPy and pytest. Only the IHP SG13G2 kit is used.
 | `make signoff-part-metal`, `make signoff-top-metal`, `make metal-checks`, `make metal-timing` | release 1.3's sign-off at each level, the own checks on the release 1.3 block, and the fix's paths, taps and clock leaf against release 1.2 at both corners and modes |
 | `make power` | release 2.0: the partition laid out again from the patched copy (`make power-src`), its views, and the top merged again |
 | `make signoff-part-power`, `make signoff-top-power`, `make power-checks`, `make power-offset-doc` | release 2.0's sign-off at each level, its own checks, and its offset table (`doc/offset_table_power.rst`) |
+| `make broadcast` | release 2.1: the patched top synthesized, and the functional ECO on release 2.0's routed top (`make broadcast-src` makes the patched copy) |
+| `make signoff-top-broadcast`, `make broadcast-checks`, `make bench-top-broadcast`, `make bench-lines6` | release 2.1's sign-off of the top, its own checks, its bench with coverage and mutants, and the block bench built and run at `LINES` = 6 |
+| `make handoff-broadcast`, `make handoff-broadcast-check` | release 2.1's hand-off views in `build/handoff/release_2_1/` and their read-back |
 | `make lockstep`, `make lockstep-faults`, `make lockstep-sweep` | release 2.0's partition RTL against release 1.3's, cycle by cycle, its planted faults, and a longer sweep of seeds |
 | `make power-estimate STAGE=4_cts`, `make power-latency STAGE=4_cts` | an early power estimate and the mean register clock arrival of a placed release 2.0 stage |
 | `make metal-chain-bench` | the partition chain bench's runs on release 1.3's patched copy, the test of the bit's planted faults |
