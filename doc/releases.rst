@@ -548,3 +548,29 @@ distance of the kept top's band stays open, as in release 1.2.
 .. image:: images/tone_partition_power.png
    :width: 480
    :alt: release 2.0 partition, routed
+
+Release 2.1: broadcast writes and LINES
+---------------------------------------
+
+Release 2.1 mends two faults of release 2.0 at the top, by a functional ECO
+on release 2.0's routed top. The partition is release 2.0's in every layer.
+
+* Broadcast writes. A partition holds one broadcast of each kind until it
+  can serve it, and release 2.0 answered a ring broadcast as soon as it left
+  the top, so a second broadcast replaced the first in every partition: all
+  but the last broadcast bank write of a symbol, and broadcast register
+  writes during init, were lost. Each broadcast that a ring access causes is
+  now followed by an answered read of each partition, which that partition
+  serves only after the broadcast, and the ring is answered after partition
+  3's read (interface specification, section Register space).
+* ``LINES``. The top now passes its ``LINES`` to the partitions, so a block
+  built with 6 lines takes six-line symbols and unmaps lines 6 and 7.
+* RTL. ``eco/broadcast.patch`` on top of release 2.0's three patches, in the
+  top's ring bridge and the partition instances. The bench's new tests
+  (``eco/broadcast_bench.patch``, runs ``chain``, ``resets_alone`` and
+  ``resets_min``) and the six-line run (``make bench-lines6``) fail on
+  release 2.0 and pass on release 2.1.
+* Layout. The ECO copies the new cones of the changed registers, removes
+  the old ones and upsizes its own cells on the routed parasitics. No port,
+  pin, clock buffer or release cell other than the removed gates and one
+  upsized buffer changes (sign-off's ``frozen`` check).

@@ -57,7 +57,10 @@ b3   the same, 1,024 words              249     39      393    own simulation at
                                                                10 endpoints that differ
 b4   cone copies (reuse of equal        312     166     827    router crash, then diodes unplaced
      structure only)
-b5   the same on the final RTL          325     ..      843    ..
+b5   the same on the final RTL          335     245     843    sign-off: setup -0.192 ns, one SRAM
+                                                               input 0.0001 ns over its slew limit
+b6   b5, its new cells upsized on the   335     245     843    SIGNOFF PASS, setup +0.070 ns
+     routed parasitics
 ==== ================================== ======= ======= ====== =====================================
 
 In b2 sign-off's equivalence check refused the ECO'd top::
@@ -81,6 +84,28 @@ still held them. They are now destroyed after global routing. The antenna
 repair then could not place three diodes (``DPL-0036``), because the fill
 was still in place away from the new cells, so the stage removes the fill
 before the diodes (``ECO_FILL_FOR_DIODES``) and fills again after.
+
+b5's sign-off failed on one path, from the held address through the copied
+decode into ``table_request``, with every copied gate at the smallest drive::
+
+    fail setup/func/slow_1p08V_125C: -0.19198 ns (at least 0), u_reg_bridge.access_address[5]$_DFFE_PP_/Q to u_reg_bridge.table_request$_DFFE_PN0P_/D; 2 of 3460 endpoints miss
+    fail slew/func/slow_1p08V_125C: 1 pins over; worst u_tone_table.u_table.u_macro/A_DIN[20] 0.5953 ns (at most 0.5952)
+
+A repair of the new cells on placement parasitics before routing saw 0.45 ns
+to spare and changed nothing, so ``eco_sizeup.tcl`` times the routed top
+with the flow's extraction scaled to sign-off's capacitance. It upsizes only
+cells of the ECO (one gate, which gave +0.14 ns in the session) and the
+release buffer ``place4227`` in front of the SRAM input, and routes their
+nets again (b6). The development sign-off of b6 passed every check::
+
+    SIGNOFF PASS symbol_aligner_broadcast: 31 passed; not applicable: rebuilt, faults, record
+
+with setup +0.070 ns and hold +0.101 ns at the top's level, 170.73 mW for
+the block (release 2.0: 170.71 mW), 335 cells added and the rerouted nets
+within the goal of 1,100. The goals on cells and nets were set again before
+b6's sign-off, from b5's stage count and b5's sign-off count (1,021 nets
+where the stage had routed 843). The release 2.0 partition's sign-off in
+the same build passed (``SIGNOFF PASS tone_partition_power``).
 
 Not checked
 -----------

@@ -88,3 +88,9 @@ r5,tone_partition,final (checks only),release 2.0 without the reset fix,,,,,,,,,
 r6,tone_partition,sign-off,release 2.0,-0.065,-0.10,0.055,0,0,516906,,33449,,release_2_0_power.rst
 c20,tone_partition,sign-off (clean run of f76ec16),release 2.0,0.040,0.00,0.058,0,0,517342,53.7,33477,,release_2_0_power.rst
 tc20,symbol_aligner,sign-off (clean run of f76ec16),release 2.0,0.426,0.00,0.103,0,0,188634,,,,release_2_0_power.rst
+b1,symbol_aligner,functional ECO (four partition writes),release 2.1 draft,,,,0,0,,,,,release_2_1_broadcast.rst
+b2,symbol_aligner,functional ECO and sign-off (gates on shared nets),release 2.1 draft,,,,0,0,,,,,release_2_1_broadcast.rst
+b3,symbol_aligner,functional ECO (gates on shared nets; 1024 words),release 2.1 draft,,,,0,0,,,,,release_2_1_broadcast.rst
+b4,symbol_aligner,functional ECO (cone copies; crashed),release 2.1,,,,,,,,,,release_2_1_broadcast.rst
+b5,symbol_aligner,functional ECO and sign-off (cone copies),release 2.1,-0.192,-0.32,0.107,0,0,,,,,release_2_1_broadcast.rst
+b6,symbol_aligner,functional ECO with sizing and sign-off,release 2.1,0.070,0.00,0.101,0,0,189365,,,,release_2_1_broadcast.rst

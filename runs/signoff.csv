@@ -15,6 +15,22 @@ symbol_aligner,setup_slack_ns,0.286104
 symbol_aligner,synth_cells,8296
 symbol_aligner,timed_endpoints,9729
 symbol_aligner,wire_length_um,807413
+symbol_aligner_broadcast,bench_latency_cycles,12
+symbol_aligner_broadcast,bench_latency_spread_cycles,0
+symbol_aligner_broadcast,bench_symbol_cycles,32768
+symbol_aligner_broadcast,cell_area_um2,189365
+symbol_aligner_broadcast,core_area_um2,6.47999e+06
+symbol_aligner_broadcast,die_area_um2,6.52836e+06
+symbol_aligner_broadcast,excepted_endpoints,1370
+symbol_aligner_broadcast,exceptions,35
+symbol_aligner_broadcast,hold_slack_ns,0.100761
+symbol_aligner_broadcast,max_delays_ns,57.0765
+symbol_aligner_broadcast,period_ns,7.0765
+symbol_aligner_broadcast,power_mw,170.733
+symbol_aligner_broadcast,setup_slack_ns,0.070006
+symbol_aligner_broadcast,synth_cells,8215
+symbol_aligner_broadcast,timed_endpoints,9729
+symbol_aligner_broadcast,wire_length_um,835509
 symbol_aligner_eco,bench_latency_cycles,12
 symbol_aligner_eco,bench_latency_spread_cycles,0
 symbol_aligner_eco,bench_symbol_cycles,32768
