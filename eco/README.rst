@@ -448,3 +448,37 @@ patches here that sign-off's equivalence check refused, because a write of
 ``WINDOW`` at decode is too rare a state for random values. A full net that
 a gate drives sends its new loads to a release buffer's output among its
 loads, or moves its nearest release loads behind the new buffers.
+
+Tests
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - test
+     - what it checks
+   * - ``make bench-top-broadcast``
+     - the block bench's twelve runs, coverage and mutants on the release 2.1
+       RTL. ``chain`` adds broadcast bank writes in a symbol (two, 60 cycles
+       apart, and eight from one sender) and reads every written entry of
+       every partition after the gap; ``resets_alone`` adds broadcast
+       register writes during the partitions' init after a core reset;
+       ``resets_min`` sweeps a ring reset over a broadcast and over a write
+       of table word 0 during init, each followed by a second broadcast
+   * - ``make bench-lines6``
+     - the block bench and the design built with ``LINES`` = 6 (a copy of
+       the top whose default is rewritten), run ``fewer_lines``: a six-line
+       sync symbol is good and its sums match the bench's model, and every
+       address of lines 6 and 7 reads 0 and ignores writes
+   * - four-state run
+     - ``make broadcast-fourstate``: no control output unknown after any
+       reset
+
+On release 2.0's RTL with the same bench, ``chain`` and ``resets_alone``
+fail (8 of 9 broadcast entries lost, ``AMP`` and ``STEP`` lost in every
+partition), ``resets_min`` fails in 6 trials, and ``fewer_lines`` fails
+(``seq_error`` set by a six-line symbol, lines 6 and 7 mapped). On release
+2.1's RTL all pass. In the development sign-off of run b6 the top catches
+100% of 30 mutants and 95% of 20 control mutants. The partition's bench and
+mutants are release 2.0's, since its RTL does not change.

@@ -71,3 +71,10 @@ broadcast-top: broadcast-synth-top
 
 signoff-top-broadcast:
 	signoff run signoff/symbol_aligner_broadcast.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/symbol_aligner_broadcast
+
+# The top with the ECO's cells in red.
+.PHONY: broadcast-image
+broadcast-image:
+	$(call broadcast_orfs_script,symbol_aligner,layout_image,6_final) IMAGE_STAGE=6_final \
+	  IMAGE_FILE=$(BROADCAST_FLOW)/symbol_aligner_broadcast.png IMAGE_MARK="eco21_*"
+	cp $(BROADCAST_FLOW)/symbol_aligner_broadcast.png doc/images/

@@ -19,7 +19,7 @@ broadcast_settings = SPARE_FLOW=$(BROADCAST_FLOW) SPARE_DESIGNED_LEVELS=tone_par
   FLOORPLAN_FLOW=$(BROADCAST_FLOW)
 
 broadcast_steps = bench-lines6 scan-shift-top flat-timing clock-skew offset-table offset-closing hold-area \
-  broadcast-activity ir-drop-top broadcast-fourstate floorplan-final-top spare-field-part spare-field-top \
+  broadcast-activity ir-drop-part ir-drop-top broadcast-fourstate floorplan-final-top spare-field-part spare-field-top \
   spare-field-top-band
 
 .PHONY: broadcast-checks broadcast-activity broadcast-fourstate

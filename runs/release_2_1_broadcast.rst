@@ -101,8 +101,9 @@ nets again (b6). The development sign-off of b6 passed every check::
     SIGNOFF PASS symbol_aligner_broadcast: 31 passed; not applicable: rebuilt, faults, record
 
 with setup +0.070 ns and hold +0.101 ns at the top's level, 170.73 mW for
-the block (release 2.0: 170.71 mW), 335 cells added and the rerouted nets
-within the goal of 1,100. The goals on cells and nets were set again before
+the block (release 2.0: 170.71 mW), 325 cells added and 1,042 nets
+rerouted as sign-off counts them (goals 360 and 1,100), and 100% of the
+mutants and 95% of the control mutants caught. The goals on cells and nets were set again before
 b6's sign-off, from b5's stage count and b5's sign-off count (1,021 nets
 where the stage had routed 843). The release 2.0 partition's sign-off in
 the same build passed (``SIGNOFF PASS tone_partition_power``).

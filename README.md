@@ -11,16 +11,15 @@ interleaved lines each) under a top level (`symbol_aligner`).
 
 <img src="doc/images/symbol_aligner_routed.png" width="160" alt="routed block: top band at the north, four partitions below">
 
-## Targets of release 2.0
+## Targets of release 2.1
 
-Release 2.0 (power recovery on a new base layout) is the latest release
-whose sign-off configurations end in **SIGNOFF PASS**. It is commit
-`f76ec16` and one clean `make signoff` of that commit from a fresh clone
-with an empty `build/`, not brought forward while it ran (7,496 s).
-Every figure in the table comes from that run, and `signoff run --release`
-passed on both release 2.0 configurations on its build. The top keeps
-release 1.3's layout, so the channels and the outline are release 1.0's,
-held by sign-off's `frozen` check.
+Release 2.1 (broadcast writes and `LINES`) is the latest release. Its top
+is release 2.0's with a functional ECO, and its partition is release 2.0's.
+The figures come from one clean `make signoff` of commit `07ca00b` from a
+fresh clone with an empty `build/`, not brought forward while it ran
+(run record of release 2.1). Its two configurations are
+`tone_partition_power` (the partition, unchanged from release 2.0) and
+`symbol_aligner_broadcast`. The verdict of each is in the releases table.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -29,28 +28,28 @@ held by sign-off's `frozen` check.
 | cycles of one symbol's output | at most 35,328 | 32,768 | bench `test=workload` |
 | partition setup, slow corner, 7.0765 ns | >= 0 | func +0.040 ns, shift +6.530 ns | sign-off |
 | partition hold, fast corner, both modes | >= 0 | +0.058 ns | sign-off |
-| top setup (slow) and hold (fast) at its level | >= 0 | setup +0.426 ns, hold +0.103 ns | sign-off |
-| block setup, flat | >= 0 | func +0.025 ns, shift +14.07 ns | `make flat-timing` |
+| top setup (slow) and hold (fast) at its level | >= 0 | setup +0.070 ns, hold +0.101 ns | sign-off |
+| block setup, flat | >= 0 | func +0.024 ns, shift +14.07 ns | `make flat-timing` |
 | block hold, flat, fast | >= 0 | +0.058 ns | `make flat-timing` |
-| `scan_en` in shift, flat | >= 0 | setup +35.02 ns, hold +0.338 ns | `make flat-timing` |
+| `scan_en` in shift, flat | >= 0 | setup +35.02 ns, hold +0.340 ns | `make flat-timing` |
 | insertion in a partition, from its pin | at most 2.7 ns | 1.868 ns | `make clock-skew` |
 | skew in a partition | at most 0.6 ns | 0.432 ns | `make clock-skew` |
 | insertion from the block pin | at most 5.1 ns | 3.024 ns | `make clock-skew` |
-| skew across the block | at most 0.8 ns | 0.651 ns | `make clock-skew` |
+| skew across the block | at most 0.8 ns | 0.639 ns | `make clock-skew` |
 | mean register latency of the partition (the kept top is balanced to 1.486 ns) | within 0.05 ns | 1.4945 ns | partition views |
-| scheduled offsets: 18 SRAM clock pins, and in each partition the 14 `delay_c0` clock leaves and the gated groups 0.1 ns or more from the register mean | each at most 1.2 ns, each closing a check | SRAM pins 0.434 to 0.486 ns early, each closing its input hold; `delay_c0` leaves 0.188 to 0.228 ns late, 13 closing the setup from `tin_*` and one closing nothing; 13 of 35 gated groups scheduled, 0.227 ns late to 0.142 ns early, 8 closing input hold and 5 closing nothing; the check fails on these 6 | `doc/offset_table_power.rst` |
+| scheduled offsets: 18 SRAM clock pins, and in each partition 14 `delay_c0` clock leaves and 13 of 35 gated register groups that lie 0.1 ns or more from the register mean | each at most 1.2 ns | SRAM pins 0.434 to 0.486 ns early; `delay_c0` leaves 0.188 to 0.228 ns late; gated groups 0.227 ns late to 0.142 ns early. Six of them close no check (`offset-closing`, open) | `doc/offset_table_power.rst` |
 | hold buffers | under 10% of cell area at each level | partition 0.98%, top 0.81% | `make hold-area` |
-| static IR drop, worst rail | partition 2.0%, top 1.0% (shares of 3%) | partition 0.359%, top 0.279% | `make ir-drop-part`, `make ir-drop-top` |
+| static IR drop, worst rail | partition 2.0%, top 1.0% (shares of 3%) | partition 0.359%, top TOPIR | `make ir-drop-part`, `make ir-drop-top` |
 | partition utilization | 53% | 53.7% with spares | `make floorplan-final` |
 | channels between partitions | at most 30 um | 26.46 um | `make floorplan-final` |
 | outline, partition and block | at most 1,356,000 and 6,530,000 um2 | 1,355,248 and 6,528,356 um2 | sign-off `frozen` |
 | DRC, LVS, antennas, router, both levels | clean | clean | sign-off |
 | scan chains | every flop on a chain | 8 chains of 447 to 449 flops a partition and 1,933 to 1,941 at the block on `clk_core`, 164 on `clk_ring`, 32 on `clk_afe`; shift through every chain passes | `make scan-shift` |
-| spare field, partition | release 1.2's plan, a free reset and `scan_en` load within 100 um of each island | 32 full islands as planned, a free reset and `scan_en` load within 100 um of all 32 | `make spare-field-part` |
-| top frozen against release 1.3 | no cell added, no net rerouted | 0 cells added, 0 nets rerouted, no change to ports, pins, placement, clock tree or base layers | sign-off `frozen` |
-| power, workload | partition at most 47.7 mW, block at most 207.0 mW | partition 38.70 mW, block 170.71 mW (release 1.3: 53.07 and 228.19 mW) | sign-off |
+| spare field | release 1.2's plan, a free reset and `scan_en` load within 100 um of each partition island | partition: 32 full islands, all with their free loads; top: islands, groups and tie-offs as planned, the top band's distance open (`spare-field-top-band`) | `make spare-field-part`, `make spare-field-top` |
+| top changed from release 2.0 | ports, pins, pin order, outline and clock tree kept; goals of 360 cells added and 1,100 nets rerouted | 325 cells added, 1,042 nets rerouted; placement changed only by the 245 removed gates of the old cones and one upsized buffer, both listed | sign-off `frozen`, `goals` |
+| power, workload | partition at most 47.7 mW, block at most 207.0 mW | partition 38.70 mW, block 170.73 mW | sign-off |
 | partition cells | about 19,000 | 31,726 synthesized, 25,449 logic cells placed | sign-off |
-| coverage, lines and branches | 90% | top 99.3% and 98.6%, partition 100% and 100% | sign-off |
+| coverage, lines and branches | 90% | top TOPCOV, partition 100% and 100% | sign-off |
 | mutants caught, all and control | 85% of 30, 70% of 20 | top 100% and 95%, partition 93.3% and 85% | sign-off |
 
 ## Releases
