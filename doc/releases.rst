@@ -574,3 +574,7 @@ on release 2.0's routed top. The partition is release 2.0's in every layer.
   the old ones and upsizes its own cells on the routed parasitics. No port,
   pin, clock buffer or release cell other than the removed gates and one
   upsized buffer changes (sign-off's ``frozen`` check).
+
+.. image:: images/symbol_aligner_broadcast.png
+   :width: 320
+   :alt: release 2.1 block, routed, with the ECO's cells in red in the top band

@@ -9,17 +9,19 @@ an NCO correction word every symbol. It is built in IHP SG13G2 at
 141.312 MHz as four identical hardened partitions (`tone_partition`, eight
 interleaved lines each) under a top level (`symbol_aligner`).
 
-<img src="doc/images/symbol_aligner_routed.png" width="160" alt="routed block: top band at the north, four partitions below">
+<img src="doc/images/symbol_aligner_broadcast.png" width="160" alt="routed block of release 2.1: top band at the north with the ECO cells in red, four partitions below">
 
 ## Targets of release 2.1
 
 Release 2.1 (broadcast writes and `LINES`) is the latest release. Its top
 is release 2.0's with a functional ECO, and its partition is release 2.0's.
-The figures come from one clean `make signoff` of commit `07ca00b` from a
-fresh clone with an empty `build/`, not brought forward while it ran
-(run record of release 2.1). Its two configurations are
-`tone_partition_power` (the partition, unchanged from release 2.0) and
-`symbol_aligner_broadcast`. The verdict of each is in the releases table.
+Its two configurations are `tone_partition_power` (the partition, unchanged
+from release 2.0) and `symbol_aligner_broadcast`. The figures come from the
+development build of run b6 at commit `07ca00b` (run record of release
+2.1), where both configurations ended in SIGNOFF PASS and every own check
+passed but the two listed in `signoff/pending` for this release. A clean
+`make signoff` of commit `02f4c70` is the release run; until it has ended,
+release 2.1 is not signed off.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -49,7 +51,7 @@ fresh clone with an empty `build/`, not brought forward while it ran
 | top changed from release 2.0 | ports, pins, pin order, outline and clock tree kept; goals of 360 cells added and 1,100 nets rerouted | 325 cells added, 1,042 nets rerouted; placement changed only by the 245 removed gates of the old cones and one upsized buffer, both listed | sign-off `frozen`, `goals` |
 | power, workload | partition at most 47.7 mW, block at most 207.0 mW | partition 38.70 mW, block 170.73 mW | sign-off |
 | partition cells | about 19,000 | 31,726 synthesized, 25,449 logic cells placed | sign-off |
-| coverage, lines and branches | 90% | top TOPCOV, partition 100% and 100% | sign-off |
+| coverage, lines and branches | 90% | top 99.3% and 98.6%, partition 100% and 100% | sign-off |
 | mutants caught, all and control | 85% of 30, 70% of 20 | top 100% and 95%, partition 93.3% and 85% | sign-off |
 
 ## Releases
@@ -64,6 +66,7 @@ notes (`doc/releases.rst`), and each clean run in its run record.
 | 1.2 | spare cells for metal-only fixes: 385 in the partition, 221 at the top; no RTL, constraint or release cell changed | `0add466` | `make signoff` from a fresh clone of `dc347e6`, brought forward to `7d4bbcd` and `0add466`, 11,835 s (`runs/release_1_2_spares.rst`) | SIGNOFF PASS for all six configurations; the spare-field check of the top band open and listed; `signoff run --release` passed |
 | 1.3 | the first metal-only fix: `STATUS.coef_updated` wired from ten spare cells on Metal1 to Metal5 | `e77ca89` | `make signoff` from a fresh clone, not brought forward, 7,693 s (`runs/release_1_3_metal.rst`) | SIGNOFF OPEN for both release 1.3 configurations on nets rerouted (43 against 40), listed; the clean run of `f76ec16` gave the same, with `make metal-timing` passing; `signoff run --release` not run |
 | 2.0 | power recovery on a new base layout: 35 clock gates, one correction read per line and group, a tree of `sg13g2_buf_4` leaves with each gate behind a buffer, the spare field placed before the logic; partition 38.70 mW against 53.07 mW, block 170.71 mW against 228.19 mW | `f76ec16` | `make signoff` from a fresh clone, not brought forward, 7,496 s (`runs/release_2_0_power.rst`) | SIGNOFF PASS for both release 2.0 configurations and `signoff run --release` passed on both; in the same run releases 1.0 to 1.2 SIGNOFF PASS and release 1.3 OPEN on its listed goal; verdict line SIGNOFF OPEN, every failure listed |
+| 2.1 | broadcast writes followed by an answered read of each partition, so that none is lost; `LINES` passed to the partitions; a functional ECO of the top (325 cells added, 245 removed), the partition kept | `02f4c70` | `make signoff` from a fresh clone, running | development run b6: SIGNOFF PASS for both configurations; the clean run's verdict is pending |
 
 ## Closed and open
 
@@ -85,6 +88,12 @@ Closed:
   `make handoff-check` (release 1.0).
 - ECO 1 for release 1.1, release 1.2's spare field and release 1.3's fix.
   The release notes list what each of them delivered.
+- Release 2.1: its RTL patch (`eco/broadcast.patch`) and the bench's tests
+  (`eco/broadcast_bench.patch`, `make bench-lines6`), each failing on
+  release 2.0, the functional ECO of the top (`make broadcast`), its
+  sign-off configuration, its own checks (`make broadcast-checks`) and its
+  hand-off (`make handoff-broadcast`); the design review of the change
+  (rows B1 to B10 and N1 to N7).
 - Release 2.0: its RTL patch (`eco/power.patch`), the lockstep run against
   release 1.3's RTL from a power-on reset with its three planted faults
   (`make lockstep`, `make lockstep-faults`), the partition's flow
@@ -111,8 +120,22 @@ Closed:
 
 Open:
 - Release 2.1 (broadcast writes and `LINES`, `runs/release_2_1_broadcast.rst`)
-  is built and checked in development runs but has no clean `make signoff`
-  yet, so it is not signed off.
+  passed sign-off and its own checks in development runs, and its clean
+  `make signoff` is running, so it is not yet signed off.
+- `ID` reads the same in releases 2.0 and 2.1, so software cannot tell from
+  the ring whether a broadcast's done answer means that every partition has
+  it (design review, B9). After a ring reset that meets a held bank access,
+  the first request waits up to a symbol for its answer (B10), as in every
+  release.
+- The block bench's twelve runs take 66 to 89 s together on a loaded
+  machine, over sign-off's 40 s (release 2.0's took 62 s). The `LINES` = 6
+  build runs only the block bench's `fewer_lines` test, outside sign-off,
+  coverage and mutants. In the ring-reset sweep of `resets_min`, only the
+  table word 0 half catches a broadcast left without its reads; the
+  broadcast half sees the same outcome either way.
+- The frozen table of release 2.1's top lists the 245 gates that run b5's
+  ECO removed and the buffer that the sizing stage upsized by name, so a
+  change of the ECO's inputs must write the list again.
 - The offset check of release 2.0's partition, which release 2.1 keeps, now
   also measures its `delay_c0` clock leaves and gated register groups. Six
   of them lie 0.1 ns or more from the register mean while closing no check:
@@ -125,8 +148,8 @@ Open:
   `doc/offset_table_power.rst` lists them.
 - The clean run of `f76ec16` ended SIGNOFF OPEN, not PASS: release 1.3's
   goal on nets rerouted and the release 1.2 top band's spare distance,
-  which the spare-field checks of releases 1.2, 1.3 and 2.0 all read,
-  since release 2.0 keeps release 1.3's top.
+  which the spare-field checks of releases 1.2 to 2.1 all read, since
+  releases 2.0 and 2.1 keep release 1.3's top band.
 - Release 2.0 was not downsized after routing (design review, P7): the
   power goals were met with 9.0 mW (partition) and 36.3 mW (block) to
   spare. Of the savings expected before the runs, gating gave 6.32 of
