@@ -41,7 +41,7 @@ release 2.1 is not signed off.
 | mean register latency of the partition (the kept top is balanced to 1.486 ns) | within 0.05 ns | 1.4945 ns | partition views |
 | scheduled offsets: 18 SRAM clock pins, and in each partition 14 `delay_c0` clock leaves and 13 of 35 gated register groups that lie 0.1 ns or more from the register mean | each at most 1.2 ns | SRAM pins 0.434 to 0.486 ns early; `delay_c0` leaves 0.188 to 0.228 ns late; gated groups 0.227 ns late to 0.142 ns early. Six of them close no check (`offset-closing`, open) | `doc/offset_table_power.rst` |
 | hold buffers | under 10% of cell area at each level | partition 0.98%, top 0.81% | `make hold-area` |
-| static IR drop, worst rail | partition 2.0%, top 1.0% (shares of 3%) | partition 0.359%, top TOPIR | `make ir-drop-part`, `make ir-drop-top` |
+| static IR drop, worst rail | partition 2.0%, top 1.0% (shares of 3%) | partition 0.359%, top 0.279% | `make ir-drop-part`, `make ir-drop-top` |
 | partition utilization | 53% | 53.7% with spares | `make floorplan-final` |
 | channels between partitions | at most 30 um | 26.46 um | `make floorplan-final` |
 | outline, partition and block | at most 1,356,000 and 6,530,000 um2 | 1,355,248 and 6,528,356 um2 | sign-off `frozen` |
