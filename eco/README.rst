@@ -416,8 +416,9 @@ Change
        partition in bits 13:12, a bank read for a bank address of a line
        below ``LINES``), answered after partition 3's; a ``WINDOW`` write
        becomes a broadcast to 0x008 at decode, whose bits 2:0 the
-       partitions take; a ring reset does not cut such a sequence;
-       ``chain_write``, so that the reads are reads
+       partitions take; a ring reset does not cut such a sequence, which
+       the held answer's error bit then marks so that it ends without an
+       answer; ``chain_write``, so that the reads are reads
    * - ``rtl/top/symbol_aligner.sv``
      - ``chain_write`` to the chain master; ``LINES`` to the four partitions
 
