@@ -914,6 +914,12 @@ and the changed plan was read again in the same way by a second reader
      - No change, as in every release. It is listed in the README.
      - none
 
+Status after the clean run of ``02f4c70`` (run record of release 2.1): B1
+to B8 and N1 to N7 are covered by the bench's ``chain``, ``resets_alone``
+and ``resets_min`` runs, the ``LINES`` = 6 run and the interface
+specification, and the release 2.1 top ends in SIGNOFF PASS. B9 and B10
+stay open and are listed in the README.
+
 The reading found no fault in back-to-back broadcasts in a symbol or during
 init, two writes of table word 0 during init, a table word 0 write followed
 by a partition write during init, a ``WINDOW`` write during init, a core

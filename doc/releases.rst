@@ -554,6 +554,12 @@ Release 2.1: broadcast writes and LINES
 
 Release 2.1 mends two faults of release 2.0 at the top, by a functional ECO
 on release 2.0's routed top. The partition is release 2.0's in every layer.
+Its figures come from the clean ``make signoff`` of commit ``02f4c70`` (run
+record of release 2.1), which gave SIGNOFF PASS for both release 2.1
+configurations: top setup +0.070 ns and hold +0.101 ns, flat func setup
++0.024 ns, block skew 0.639 ns and 170.73 mW for the block. Its own checks
+passed but ``offset-closing`` of the kept partition and the spare distance
+of the kept top band, both listed.
 
 * Broadcast writes. A partition holds one broadcast of each kind until it
   can serve it, and release 2.0 answered a ring broadcast as soon as it left

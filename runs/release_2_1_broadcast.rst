@@ -108,6 +108,43 @@ b6's sign-off, from b5's stage count and b5's sign-off count (1,021 nets
 where the stage had routed 843). The release 2.0 partition's sign-off in
 the same build passed (``SIGNOFF PASS tone_partition_power``).
 
+The clean run
+-------------
+
+One clean ``make signoff`` of commit ``02f4c70``, from a fresh clone with an
+empty ``build/``, not brought forward, took 9,990 s. Its release 2.1 top is
+the same database as b6's (``6_final.def`` byte for byte) and ended::
+
+    r20  signoff-part-power       PASS      2743 s
+    r21  signoff-top-broadcast    PASS      1215 s
+    r21  offset-closing           FAIL       270 s
+    r21  spare-field-top-band     FAIL         3 s
+    open: r21.offset-closing:  release 2.0 partition, kept by release 2.1: six scheduled flip-flop groups ...
+    SIGNOFF OPEN
+
+Every other step of the release 2.1 lane passed, ``bench-lines6`` among
+them, and releases 1.0 to 2.0 ended as in the clean run of ``f76ec16``, with
+the new ``offset-closing`` step of release 2.0 open as listed. The verdict
+line lists only items of ``signoff/pending`` and release 1.3's open sign-off
+runs.
+
+==================================  ==========  ==========  ==============
+figure                              release 2.0 b6          clean 02f4c70
+==================================  ==========  ==========  ==============
+top setup, slow (ns)                +0.426      +0.070      +0.070
+top hold, fast (ns)                 +0.103      +0.101      +0.101
+block setup, flat, func (ns)        +0.025      +0.024      +0.024
+block skew (ns)                     0.651       0.639       0.639
+top IR drop, worst rail             0.279%      0.279%      0.279%
+block power (mW)                    170.71      170.73      170.73
+cells added, nets rerouted          0, 0        325, 1,042  325, 1,042
+top mutants, all and control        100%, 95%   100%, 95%   100%, 95%
+==================================  ==========  ==========  ==============
+
+``signoff run --release`` was not run on release 2.1. ``make handoff`` was
+run after the clean run on its build; ``make handoff-broadcast`` and its
+read-back passed in the development build of b6.
+
 Not checked
 -----------
 

@@ -16,12 +16,14 @@ interleaved lines each) under a top level (`symbol_aligner`).
 Release 2.1 (broadcast writes and `LINES`) is the latest release. Its top
 is release 2.0's with a functional ECO, and its partition is release 2.0's.
 Its two configurations are `tone_partition_power` (the partition, unchanged
-from release 2.0) and `symbol_aligner_broadcast`. The figures come from the
-development build of run b6 at commit `07ca00b` (run record of release
-2.1), where both configurations ended in SIGNOFF PASS and every own check
-passed but the two listed in `signoff/pending` for this release. A clean
-`make signoff` of commit `02f4c70` is the release run; until it has ended,
-release 2.1 is not signed off.
+from release 2.0) and `symbol_aligner_broadcast`. Both end in **SIGNOFF
+PASS** in one clean `make signoff` of commit `02f4c70` from a fresh clone
+with an empty `build/`, not brought forward while it ran (9,990 s), and
+every figure in the table comes from that run. Its own checks passed but
+the two listed in `signoff/pending` for this release (`offset-closing` and
+the release 1.2 top band's `spare-field-top-band`), so its verdict line is
+SIGNOFF OPEN with every failure listed. `signoff run --release` was not run
+on release 2.1.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -66,7 +68,7 @@ notes (`doc/releases.rst`), and each clean run in its run record.
 | 1.2 | spare cells for metal-only fixes: 385 in the partition, 221 at the top; no RTL, constraint or release cell changed | `0add466` | `make signoff` from a fresh clone of `dc347e6`, brought forward to `7d4bbcd` and `0add466`, 11,835 s (`runs/release_1_2_spares.rst`) | SIGNOFF PASS for all six configurations; the spare-field check of the top band open and listed; `signoff run --release` passed |
 | 1.3 | the first metal-only fix: `STATUS.coef_updated` wired from ten spare cells on Metal1 to Metal5 | `e77ca89` | `make signoff` from a fresh clone, not brought forward, 7,693 s (`runs/release_1_3_metal.rst`) | SIGNOFF OPEN for both release 1.3 configurations on nets rerouted (43 against 40), listed; the clean run of `f76ec16` gave the same, with `make metal-timing` passing; `signoff run --release` not run |
 | 2.0 | power recovery on a new base layout: 35 clock gates, one correction read per line and group, a tree of `sg13g2_buf_4` leaves with each gate behind a buffer, the spare field placed before the logic; partition 38.70 mW against 53.07 mW, block 170.71 mW against 228.19 mW | `f76ec16` | `make signoff` from a fresh clone, not brought forward, 7,496 s (`runs/release_2_0_power.rst`) | SIGNOFF PASS for both release 2.0 configurations and `signoff run --release` passed on both; in the same run releases 1.0 to 1.2 SIGNOFF PASS and release 1.3 OPEN on its listed goal; verdict line SIGNOFF OPEN, every failure listed |
-| 2.1 | broadcast writes followed by an answered read of each partition, so that none is lost; `LINES` passed to the partitions; a functional ECO of the top (325 cells added, 245 removed), the partition kept | `02f4c70` | `make signoff` from a fresh clone, running | development run b6: SIGNOFF PASS for both configurations; the clean run's verdict is pending |
+| 2.1 | broadcast writes followed by an answered read of each partition, so that none is lost; `LINES` passed to the partitions; a functional ECO of the top (325 cells added, 245 removed), the partition kept | `02f4c70` | `make signoff` from a fresh clone, not brought forward, 9,990 s (`runs/release_2_1_broadcast.rst`) | SIGNOFF PASS for both release 2.1 configurations; in the same run releases 1.0 to 2.0 as in the clean run of `f76ec16`; verdict line SIGNOFF OPEN, every failure listed; `signoff run --release` not run |
 
 ## Closed and open
 
@@ -119,9 +121,6 @@ Closed:
 | `offset-closing` | release 2.0 partition, kept by release 2.1: scheduled flip-flop groups that close no check | 6 of 14 `delay_c0` leaves and 13 scheduled gated groups: one leaf 0.188 ns late, four gated groups 0.100 to 0.227 ns late and one 0.107 ns early; all within 1.2 ns |
 
 Open:
-- Release 2.1 (broadcast writes and `LINES`, `runs/release_2_1_broadcast.rst`)
-  passed sign-off and its own checks in development runs, and its clean
-  `make signoff` is running, so it is not yet signed off.
 - `ID` reads the same in releases 2.0 and 2.1, so software cannot tell from
   the ring whether a broadcast's done answer means that every partition has
   it (design review, B9). After a ring reset that meets a held bank access,
@@ -146,10 +145,11 @@ Open:
   (0.107 ns early). They are the step `offset-closing`, listed in
   `signoff/pending`; reducing them needs a new clock tree in the partition.
   `doc/offset_table_power.rst` lists them.
-- The clean run of `f76ec16` ended SIGNOFF OPEN, not PASS: release 1.3's
-  goal on nets rerouted and the release 1.2 top band's spare distance,
-  which the spare-field checks of releases 1.2 to 2.1 all read, since
-  releases 2.0 and 2.1 keep release 1.3's top band.
+- The clean run of `02f4c70` ended SIGNOFF OPEN, not PASS: release 1.3's
+  goal on nets rerouted, the release 1.2 top band's spare distance, which
+  the spare-field checks of releases 1.2 to 2.1 all read, since releases
+  2.0 and 2.1 keep release 1.3's top band, and `offset-closing` of
+  releases 2.0 and 2.1.
 - Release 2.0 was not downsized after routing (design review, P7): the
   power goals were met with 9.0 mW (partition) and 36.3 mW (block) to
   spare. Of the savings expected before the runs, gating gave 6.32 of
@@ -223,7 +223,7 @@ NumPy and pytest. Only the IHP SG13G2 kit is used.
 | `bash .ci/run` | the test command: installs pytest (and GNU time where it is missing), then `make -j ci` |
 | `make -j ci` | model checks of release 1.0 and of the patched model, sign-off lock, design, bench, coverage and mutants at both levels for release 1.0, for the ECO, for release 1.3 and for release 2.0 (each with its planted faults), the block bench of release 2.1 with its coverage and mutants and its `LINES` = 6 run, the short-gap proof and its fault run, the four-state simulation, the lockstep run of release 2.0 against release 1.3 and its faults, the partition of release 1.0 and of release 2.0 through placement with their checks, `signoff --early` on both levels, on the ECO's partition netlist, with release 1.2's partition configuration, on release 1.3's reference netlist and on release 2.0's placed partition, the floorplan check and the planted faults that need only the placed partition. The nine bench runs go side by side with two lanes of the other steps, each step's log in `build/ci/`, and a table of verdicts and times ends the run. 1,627 s at `dbb59d8` from a clean clone with an empty HOME, beside a clean `make signoff` on the same 15-core machine (995 s at `53c39d3`, before release 2.1's bench, on the otherwise idle machine) |
 | `make final-part`, `make final-top` | each level to GDS with its ECO (the top builds the partition and its views first) |
-| `make signoff` | 7,496 s at `f76ec16`: every release from a clean checkout: both levels to GDS, then ECO 1, release 1.2's spare stage and release 1.3's metal fix one after another, release 2.0's partition beside them and its top once release 1.3 is built, and, as soon as each release is built, its two sign-off runs and its own checks in a lane of their own (`build/signoff-run/` holds each step's log and verdict). It ends with a table of the steps and a verdict line: PASS, OPEN when every failure is listed in `signoff/pending` or is a sign-off run that ended open (exit 0, the open items printed), or FAIL. Outside CI |
+| `make signoff` | 9,990 s at `02f4c70`: every release from a clean checkout: both levels to GDS, then ECO 1, release 1.2's spare stage and release 1.3's metal fix one after another, release 2.0's partition beside them and its top once release 1.3 is built, then release 2.1's ECO of the top, and, as soon as each release is built, its sign-off runs and its own checks in a lane of their own (`build/signoff-run/` holds each step's log and verdict). It ends with a table of the steps and a verdict line: PASS, OPEN when every failure is listed in `signoff/pending` or is a sign-off run that ended open (exit 0, the open items printed), or FAIL. Outside CI |
 | `make handoff`, `make handoff-check` | the hand-off views of release 1.0 in `build/handoff/`, of release 1.1 in `build/handoff/release_1_1/`, of release 1.2 in `build/handoff/release_1_2/` and of release 1.3 in `build/handoff/release_1_3/` and of releases 2.0 and 2.1 in `build/handoff/release_2_0/` and `build/handoff/release_2_1/` (with a spare list for each level, which marks the used spares from release 1.3 on), each with its manifest, and their read-back |
 | `make scan-shift`, `make timing-checks`, `make ir-checks`, `make floorplan-final`, `make faults-layout` | the own checks on the routed levels |
 | `make scan-timing-part STAGE=6_final`, `make scan-timing-top STAGE=6_final` | shift-mode timing of `scan_en`, the lockup latches and the hops between segments |
