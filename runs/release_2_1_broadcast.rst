@@ -128,18 +128,18 @@ the new ``offset-closing`` step of release 2.0 open as listed. The verdict
 line lists only items of ``signoff/pending`` and release 1.3's open sign-off
 runs.
 
-==================================  ==========  ==========  ==============
-figure                              release 2.0 b6          clean 02f4c70
-==================================  ==========  ==========  ==============
-top setup, slow (ns)                +0.426      +0.070      +0.070
-top hold, fast (ns)                 +0.103      +0.101      +0.101
-block setup, flat, func (ns)        +0.025      +0.024      +0.024
-block skew (ns)                     0.651       0.639       0.639
-top IR drop, worst rail             0.279%      0.279%      0.279%
-block power (mW)                    170.71      170.73      170.73
-cells added, nets rerouted          0, 0        325, 1,042  325, 1,042
-top mutants, all and control        100%, 95%   100%, 95%   100%, 95%
-==================================  ==========  ==========  ==============
+==================================  ============  ============  ==============
+figure                              release 2.0   b6            clean 02f4c70
+==================================  ============  ============  ==============
+top setup, slow (ns)                +0.426        +0.070        +0.070
+top hold, fast (ns)                 +0.103        +0.101        +0.101
+block setup, flat, func (ns)        +0.025        +0.024        +0.024
+block skew (ns)                     0.651         0.639         0.639
+top IR drop, worst rail             0.279%        0.279%        0.279%
+block power (mW)                    170.71        170.73        170.73
+cells added, nets rerouted          0, 0          325, 1,042    325, 1,042
+top mutants, all and control        100%, 95%     100%, 95%     100%, 95%
+==================================  ============  ============  ==============
 
 ``signoff run --release`` was not run on release 2.1. ``make handoff`` was
 run after the clean run on its build; ``make handoff-broadcast`` and its
