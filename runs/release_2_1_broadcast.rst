@@ -141,9 +141,10 @@ cells added, nets rerouted          0, 0          325, 1,042    325, 1,042
 top mutants, all and control        100%, 95%     100%, 95%     100%, 95%
 ==================================  ============  ============  ==============
 
-``signoff run --release`` was not run on release 2.1. ``make handoff`` was
-run after the clean run on its build; ``make handoff-broadcast`` and its
-read-back passed in the development build of b6.
+``signoff run --release`` was not run on release 2.1. ``make handoff`` on
+the clean run's build then exited 0 after 255 s, with release 2.1's views in
+``build/handoff/release_2_1``; their read-back (``make
+handoff-broadcast-check``) passed in the development build of b6.
 
 Not checked
 -----------
