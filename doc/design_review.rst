@@ -276,7 +276,7 @@ input register at edge b = a + G + 1.
        symbol with G = 13 a chain read is served in the gap, because no
        write is pending, and ``seq_error`` is still set at b + 1.
      - serious
-     - The rule is a gap rule. A start fewer than 16 idle cycles after the
+     - The rule is a gap rule. A start fewer than 16 cycles after the
        last tone of a good symbol sets ``seq_error`` and drops that symbol's
        unregistered writes, whatever its class.
      - short_gap_cases (a read of P1 served in a gap of 13 after a data

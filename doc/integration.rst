@@ -29,15 +29,16 @@ commit ``234ab83`` (the ECO's run record) ended in SIGNOFF PASS for both ECO
 configurations, and every own check passed on the ECO'd block. For chip
 integration it changes this:
 
-* Behaviour. A start that the input register captures fewer than 16 idle
-  cycles after the last tone of a good symbol sets ``STATUS.seq_error`` and
-  drops every bank write of that symbol that is not yet registered; the
-  writes already registered land one edge later. Every output stays defined
-  for every gap from 0 to 15, ``tout_valid`` follows the accepted tones 12
-  edges later as before, and a gap of 16 or more, or a start after a broken
-  symbol, behaves as in release 1.0. The interface specification, section
-  Short gap, gives for each gap which sums, clears and corrections land.
-  Software that polls ``seq_error`` sees it set on such a gap.
+* Behaviour. A start that the input register captures fewer than 16 cycles
+  (idle, or carrying tones outside a symbol) after the last tone of a good
+  symbol sets ``STATUS.seq_error`` and drops every bank write of that symbol
+  that is not yet registered; the writes already registered land one edge
+  later. Every output stays defined for every gap from 0 to 15, ``tout_valid``
+  follows the accepted tones 12 edges later as before, and a gap of 16 or
+  more, or a start after a broken symbol, behaves as in release 1.0. The
+  interface specification, section Short gap, gives for each gap which sums,
+  clears and corrections land. Software that polls ``seq_error`` sees it set
+  on such a gap.
 * Layout. The top's layout, pins, outline, supplies and clock tree are as
   released, and so are the partition's pins, outline, placement of every
   release cell and clock tree. The partition gained two cells (a NAND3 and

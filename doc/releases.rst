@@ -157,15 +157,15 @@ What release 1.0 delivered:
 Release 1.1: ECO 1, short gap between symbols
 ----------------------------------------------
 
-Release 1.1 adds to release 1.0 a functional ECO, made on the routed
-release layout. A start fewer than 16 idle cycles after a good symbol sets
-``STATUS.seq_error`` and drops that symbol's late bank writes, so every
-output stays defined (interface specification, section Short gap). The ECO
-finds the one release net that every changed register reads (the inverted
-``in_symbol`` of the kill and break terms) and puts a new AND gate with the
-short-gap term in front of its loads. That takes two cells and 23 rerouted
-nets. The first patch copied the changed cones and needed 83 cells and 306
-rerouted nets against the goal of 250.
+Release 1.1 adds to release 1.0 a functional ECO, made on the routed release
+layout. A start fewer than 16 cycles (idle, or carrying tones outside a
+symbol) after a good symbol sets ``STATUS.seq_error`` and drops that symbol's
+late bank writes, so every output stays defined (interface specification,
+section Short gap). The ECO finds the one release net that every changed
+register reads (the inverted ``in_symbol`` of the kill and break terms) and
+puts a new AND gate with the short-gap term in front of its loads. That takes
+two cells and 23 rerouted nets. The first patch copied the changed cones and
+needed 83 cells and 306 rerouted nets against the goal of 250.
 
 The clean run at commit ``234ab83`` (run record of ECO 1) rebuilt and
 signed off release 1.0, applied the ECO and ended in SIGNOFF PASS for

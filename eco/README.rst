@@ -9,19 +9,20 @@ canceller combines tone k of every line in one cycle, one undefined output
 spoils that tone on all 32 lines of the group.
 
 Release 1.1 defines the case at the ports. A start that the input register
-captures fewer than 16 idle cycles after the last tone of a good symbol sets
-``STATUS.seq_error`` and drops every bank write of that symbol that would land
-after the edge following the start. The new symbol is processed as after a
-long gap, so every accepted tone is output. The interface specification,
-section Short gap, gives for each gap which sums, clears and corrections land.
-Longer gaps, and a start after a broken symbol, behave as in release 1.0.
+captures fewer than 16 cycles (idle, or carrying tones outside a symbol) after
+the last tone of a good symbol sets ``STATUS.seq_error`` and drops every bank
+write of that symbol that would land after the edge following the start. The
+new symbol is processed as after a long gap, so every accepted tone is output.
+The interface specification, section Short gap, gives for each gap which sums,
+clears and corrections land. Longer gaps, and a start after a broken symbol,
+behave as in release 1.0.
 
 Change
 ------
 
 The partition already carries a tag and a write permission down every stage.
 A good symbol is contiguous, so stage c16 holds one of its writing tones
-exactly while fewer than 16 idle cycles have followed its last tone. The ECO
+exactly while fewer than 16 cycles have followed its last tone. The ECO
 adds that term, together with the registered start, to the break and to the
 kill of the pipeline's write permissions. It is a few gates from register to
 register, with no new flop and no port path.

@@ -2,12 +2,12 @@ ECO 1: short gap between symbols
 ================================
 
 Release 1.1 is release 1.0 (commit ``ff48a6e``) with the functional ECO of
-``eco/``: a start less than 16 idle cycles after a good symbol sets
-``STATUS.seq_error`` and drops that symbol's late bank writes (interface
-specification, section Short gap). This record gives the ECO's runs: the
-patch at one shared net that release 1.1 now uses, the earlier attempts that
-copied the changed cones and missed the goal on rerouted nets, and the clean
-runs that the release notes' figures come from.
+``eco/``: a start fewer than 16 cycles (idle, or carrying tones outside a
+symbol) after a good symbol sets ``STATUS.seq_error`` and drops that symbol's
+late bank writes (interface specification, section Short gap). This record
+gives the ECO's runs: the patch at one shared net that release 1.1 now uses,
+the earlier attempts that copied the changed cones and missed the goal on
+rerouted nets, and the clean runs that the release notes' figures come from.
 
 The patch at one shared net
 ---------------------------

@@ -64,7 +64,7 @@ notes (`doc/releases.rst`), and each clean run in its run record.
 | release | what changed | commit | clean run | verdict |
 |---|---|---|---|---|
 | 1.0 | the block from RTL to GDS at both levels, RTL frozen at `88ac742` | `ff48a6e` | `make signoff` from a fresh clone, 3,699 s (`runs/release_1_0.rst`) | SIGNOFF PASS at both levels, every own check passing, `signoff/pending` empty; `signoff run --release` passed |
-| 1.1 | ECO 1: a start fewer than 16 idle cycles after a good symbol sets `STATUS.seq_error`; 2 cells added and 23 nets rerouted in the partition | `234ab83` | `make signoff` from a fresh clone, 7,772 s, runs e7 and te3 (`runs/eco_1_short_gap.rst`) | SIGNOFF PASS for both release 1.0 and both ECO configurations, `signoff/pending` empty; `signoff run --release` passed in runs e6 and te2 |
+| 1.1 | ECO 1: a short gap (interface specification, section Short gap) sets `STATUS.seq_error`; 2 cells added and 23 nets rerouted in the partition | `234ab83` | `make signoff` from a fresh clone, 7,772 s, runs e7 and te3 (`runs/eco_1_short_gap.rst`) | SIGNOFF PASS for both release 1.0 and both ECO configurations, `signoff/pending` empty; `signoff run --release` passed in runs e6 and te2 |
 | 1.2 | spare cells for metal-only fixes: 385 in the partition, 221 at the top; no RTL, constraint or release cell changed | `0add466` | `make signoff` from a fresh clone of `dc347e6`, brought forward to `7d4bbcd` and `0add466`, 11,835 s (`runs/release_1_2_spares.rst`) | SIGNOFF PASS for all six configurations; the spare-field check of the top band open and listed; `signoff run --release` passed |
 | 1.3 | the first metal-only fix: `STATUS.coef_updated` wired from ten spare cells on Metal1 to Metal5 | `e77ca89` | `make signoff` from a fresh clone, not brought forward, 7,693 s (`runs/release_1_3_metal.rst`) | SIGNOFF OPEN for both release 1.3 configurations on nets rerouted (43 against 40), listed; the clean run of `f76ec16` gave the same, with `make metal-timing` passing; `signoff run --release` not run |
 | 2.0 | power recovery on a new base layout: 35 clock gates, one correction read per line and group, a tree of `sg13g2_buf_4` leaves with each gate behind a buffer, the spare field placed before the logic; partition 38.70 mW against 53.07 mW, block 170.71 mW against 228.19 mW | `f76ec16` | `make signoff` from a fresh clone, not brought forward, 7,496 s (`runs/release_2_0_power.rst`) | SIGNOFF PASS for both release 2.0 configurations and `signoff run --release` passed on both; in the same run releases 1.0 to 1.2 SIGNOFF PASS and release 1.3 OPEN on its listed goal; verdict line SIGNOFF OPEN, every failure listed |
