@@ -559,7 +559,8 @@ record of release 2.1), which gave SIGNOFF PASS for both release 2.1
 configurations: top setup +0.070 ns and hold +0.101 ns, flat func setup
 +0.024 ns, block skew 0.639 ns and 170.73 mW for the block. Its own checks
 passed but ``offset-closing`` of the kept partition and the spare distance
-of the kept top band, both listed.
+of the kept top band, both listed. ``signoff run --release`` then passed on
+both configurations on that run's build.
 
 * Broadcast writes. A partition holds one broadcast of each kind until it
   can serve it, and release 2.0 answered a ring broadcast as soon as it left

@@ -141,10 +141,19 @@ cells added, nets rerouted          0, 0          325, 1,042    325, 1,042
 top mutants, all and control        100%, 95%     100%, 95%     100%, 95%
 ==================================  ============  ============  ==============
 
-``signoff run --release`` was not run on release 2.1. ``make handoff`` on
-the clean run's build then exited 0 after 255 s, with release 2.1's views in
-``build/handoff/release_2_1``; their read-back (``make
-handoff-broadcast-check``) passed in the development build of b6.
+``signoff run --release`` then passed on both release 2.1 configurations
+on the clean run's build, each with its own ``--out``, in 1,191 s (the
+partition) and 797 s (the top)::
+
+    SIGNOFF PASS tone_partition_power: 32 passed; not applicable: rebuilt, levels
+    SIGNOFF PASS symbol_aligner_broadcast: 32 passed; not applicable: rebuilt, faults
+
+The top's configuration lists no planted fault, so ``faults`` had nothing
+to judge there, as in b6's run.
+
+``make handoff`` on the clean run's build had exited 0 after 255 s, with
+release 2.1's views in ``build/handoff/release_2_1``; their read-back
+(``make handoff-broadcast-check``) passed in the development build of b6.
 
 Not checked
 -----------

@@ -22,8 +22,8 @@ with an empty `build/`, not brought forward while it ran (9,990 s), and
 every figure in the table comes from that run. Its own checks passed but
 the two listed in `signoff/pending` for this release (`offset-closing` and
 the release 1.2 top band's `spare-field-top-band`), so its verdict line is
-SIGNOFF OPEN with every failure listed. `signoff run --release` was not run
-on release 2.1.
+SIGNOFF OPEN with every failure listed. `signoff run --release` then
+passed on both configurations on that run's build (1,191 s and 797 s).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -68,7 +68,7 @@ notes (`doc/releases.rst`), and each clean run in its run record.
 | 1.2 | spare cells for metal-only fixes: 385 in the partition, 221 at the top; no RTL, constraint or release cell changed | `0add466` | `make signoff` from a fresh clone of `dc347e6`, brought forward to `7d4bbcd` and `0add466`, 11,835 s (`runs/release_1_2_spares.rst`) | SIGNOFF PASS for all six configurations; the spare-field check of the top band open and listed; `signoff run --release` passed |
 | 1.3 | the first metal-only fix: `STATUS.coef_updated` wired from ten spare cells on Metal1 to Metal5 | `e77ca89` | `make signoff` from a fresh clone, not brought forward, 7,693 s (`runs/release_1_3_metal.rst`) | SIGNOFF OPEN for both release 1.3 configurations on nets rerouted (43 against 40), listed; the clean run of `f76ec16` gave the same, with `make metal-timing` passing; `signoff run --release` not run |
 | 2.0 | power recovery on a new base layout: 35 clock gates, one correction read per line and group, a tree of `sg13g2_buf_4` leaves with each gate behind a buffer, the spare field placed before the logic; partition 38.70 mW against 53.07 mW, block 170.71 mW against 228.19 mW | `f76ec16` | `make signoff` from a fresh clone, not brought forward, 7,496 s (`runs/release_2_0_power.rst`) | SIGNOFF PASS for both release 2.0 configurations and `signoff run --release` passed on both; in the same run releases 1.0 to 1.2 SIGNOFF PASS and release 1.3 OPEN on its listed goal; verdict line SIGNOFF OPEN, every failure listed |
-| 2.1 | broadcast writes followed by an answered read of each partition, so that none is lost; `LINES` passed to the partitions; a functional ECO of the top (325 cells added, 245 removed), the partition kept | `02f4c70` | `make signoff` from a fresh clone, not brought forward, 9,990 s (`runs/release_2_1_broadcast.rst`) | SIGNOFF PASS for both release 2.1 configurations; in the same run releases 1.0 to 2.0 as in the clean run of `f76ec16`; verdict line SIGNOFF OPEN, every failure listed; `signoff run --release` not run |
+| 2.1 | broadcast writes followed by an answered read of each partition, so that none is lost; `LINES` passed to the partitions; a functional ECO of the top (325 cells added, 245 removed), the partition kept | `02f4c70` | `make signoff` from a fresh clone, not brought forward, 9,990 s (`runs/release_2_1_broadcast.rst`) | SIGNOFF PASS for both release 2.1 configurations; in the same run releases 1.0 to 2.0 as in the clean run of `f76ec16`; verdict line SIGNOFF OPEN, every failure listed; `signoff run --release` passed on both on that run's build |
 
 ## Closed and open
 
@@ -163,6 +163,11 @@ Open:
   release 2.0 give differently (interface specification, section Release
   2.0). The lockstep run leaves that case out unless asked
   (`+outside_tail`).
+- The locked patches of releases 1.1 and 1.3 (`eco/short_gap.patch`,
+  `eco/coef_updated.patch`) still count the short gap in idle cycles in
+  their comments on `write_tail` and `SHORT_GAP` and in one sentence of the
+  bench notes. Their code counts every cycle after the last tone, as the
+  interface specification (section Short gap) does.
 - Release 1.3 is not signed off. Its partition misses the goal on nets
   rerouted, 43 against 40 set before the first run (`signoff/pending`).
   Besides the fix's own 24 nets, the detailed router rewrites about 19 nets
