@@ -225,3 +225,4 @@ include mk/broadcast_src.mk
 include mk/broadcast_bench.mk
 include mk/broadcast.mk
 include mk/broadcast_checks.mk
+include mk/antenna.mk

@@ -24,6 +24,8 @@ the two listed in `signoff/pending` for this release (`offset-closing` and
 the release 1.2 top band's `spare-field-top-band`), so its verdict line is
 SIGNOFF OPEN with every failure listed. `signoff run --release` then
 passed on both configurations on that run's build (1,191 s and 797 s).
+The stricter antenna deck, which that run did not have, was run on its
+GDS afterwards and found two nets (`antenna-strict`, listed).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -48,6 +50,7 @@ passed on both configurations on that run's build (1,191 s and 797 s).
 | channels between partitions | at most 30 um | 26.46 um | `make floorplan-final` |
 | outline, partition and block | at most 1,356,000 and 6,530,000 um2 | 1,355,248 and 6,528,356 um2 | sign-off `frozen` |
 | DRC, LVS, antennas, router, both levels | clean | clean | sign-off |
+| antennas into gates inside the partitions and SRAMs, top GDS, the kit's deck judged layer by layer | no net over 200 | 2 nets: 246.3 (top, tone table `A_ADDR[5]`) and 201.1 (partition, coefficient bank 0 `A_DIN[0]`), open (`antenna-strict`) | `make antenna-strict`, on the clean run's GDS after it |
 | scan chains | every flop on a chain | 8 chains of 447 to 449 flops a partition and 1,933 to 1,941 at the block on `clk_core`, 164 on `clk_ring`, 32 on `clk_afe`; shift through every chain passes | `make scan-shift` |
 | spare field | release 1.2's plan, a free reset and `scan_en` load within 100 um of each partition island | partition: 32 full islands, all with their free loads; top: islands, groups and tie-offs as planned, the top band's distance open (`spare-field-top-band`) | `make spare-field-part`, `make spare-field-top` |
 | top changed from release 2.0 | ports, pins, pin order, outline and clock tree kept; goals of 360 cells added and 1,100 nets rerouted | 325 cells added, 1,042 nets rerouted; placement changed only by the 245 removed gates of the old cones and one upsized buffer, both listed | sign-off `frozen`, `goals` |
@@ -109,8 +112,8 @@ Closed:
   across the hierarchy (with `scan_en` in shift), skew and insertion, the
   offset table (its SRAM pins, and release 2.0's `delay_c0` leaves by
   `make power-offset-fault`), hold-buffer area, IR drop per level, the
-  floorplan and scan check, the spare field at each level and the
-  four-state simulation.
+  floorplan and scan check, the spare field at each level, the
+  four-state simulation and the stricter antenna deck on the top's GDS.
 
 `signoff/pending` lists these misses:
 
@@ -118,6 +121,7 @@ Closed:
 |---|---|---|
 | `spare-field-top-band` | release 1.2, top band: largest distance from a band cell to the nearest spare of each full-island type | 209.2 um (flip-flop) to 230.8 um (tie) against 200 um, after three attempts |
 | `tone_partition_metal:goals:nets_rerouted` | release 1.3, partition: nets rerouted | 43 against the goal of 40 set before the first run (24 of the fix and 19 rewritten by the router), after four runs |
+| `antenna-strict` | release 2.1 top GDS with the partitions and SRAMs in it: nets into a gate inside an SRAM over the kit's cumulative ratio of 200, with a diode counted only from the layer that joins it | 246.3 (net4243, tone table `A_ADDR[5]`) and 201.1 (net8729, coefficient bank 0 `A_DIN[0]`, in every partition); no fix tried |
 | `offset-closing` | release 2.0 partition, kept by release 2.1: scheduled flip-flop groups that close no check | 6 of 14 `delay_c0` leaves and 13 scheduled gated groups: one leaf 0.188 ns late, four gated groups 0.100 to 0.227 ns late and one 0.107 ns early; all within 1.2 ns |
 
 Open:
@@ -145,6 +149,17 @@ Open:
   (0.107 ns early). They are the step `offset-closing`, listed in
   `signoff/pending`; reducing them needs a new clock tree in the partition.
   `doc/offset_table_power.rst` lists them.
+- Antennas into SRAM gates (`runs/antenna_strict.rst`). The kit's antenna
+  deck, with a diode counted only on the layers from the one that joins it
+  upwards, finds two nets over the cumulative ratio of 200 on release 2.1's
+  top GDS: net4243 into the tone table's `A_ADDR[5]` (246.3) and the
+  partition's net8729 into `A_DIN[0]` of coefficient bank 0 (201.1). The
+  router counted 173.7 and 190.2, because it leaves out the SRAM's own
+  Metal2 behind the pin, the deck as shipped lets the driver, joined at
+  Metal5, protect every layer, and sign-off's DRC reads SRAMs and
+  partitions as black boxes. Releases 1.0 and 2.0 have such nets too (up
+  to 248.8). A diode beside each pin would mend them, which changes the
+  layouts of release 2.1's top and partition, and was not tried.
 - The clean run of `02f4c70` ended SIGNOFF OPEN, not PASS: release 1.3's
   goal on nets rerouted, the release 1.2 top band's spare distance, which
   the spare-field checks of releases 1.2 to 2.1 all read, since releases
@@ -249,6 +264,7 @@ NumPy and pytest. Only the IHP SG13G2 kit is used.
 | `make signoff-part-power`, `make signoff-top-power`, `make power-checks`, `make power-offset-doc` | release 2.0's sign-off at each level, its own checks, and its offset table (`doc/offset_table_power.rst`) |
 | `make broadcast` | release 2.1: the patched top synthesized, and the functional ECO on release 2.0's routed top (`make broadcast-src` makes the patched copy) |
 | `make signoff-top-broadcast`, `make broadcast-checks`, `make bench-top-broadcast`, `make bench-lines6` | release 2.1's sign-off of the top, its own checks, its bench with coverage and mutants, and the block bench built and run at `LINES` = 6 |
+| `make antenna-strict`, `make antenna-strict-new`, `make antenna-strict-fault` | the kit's antenna deck, judged layer by layer, on release 2.1's top GDS with the partitions and SRAMs in it (`ANTENNA_GDS` for another), the same with the listed nets allowed, and its planted fault |
 | `make handoff-broadcast`, `make handoff-broadcast-check` | release 2.1's hand-off views in `build/handoff/release_2_1/` and their read-back |
 | `make lockstep`, `make lockstep-faults`, `make lockstep-sweep` | release 2.0's partition RTL against release 1.3's, cycle by cycle, its planted faults, and a longer sweep of seeds |
 | `make power-estimate STAGE=4_cts`, `make power-latency STAGE=4_cts` | an early power estimate and the mean register clock arrival of a placed release 2.0 stage |
