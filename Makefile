@@ -226,3 +226,4 @@ include mk/broadcast_bench.mk
 include mk/broadcast.mk
 include mk/broadcast_checks.mk
 include mk/antenna.mk
+include mk/antenna_eco.mk

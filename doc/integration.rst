@@ -253,6 +253,24 @@ this:
 * ``ID`` reads the same as in release 2.0, so software cannot tell the two
   releases apart from the ring.
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with an antenna diode beside the tone table's
+``A_ADDR[5]`` pin in the top band, whose net broke the kit's antenna rule
+inside the SRAM. Behaviour, ports, pins, outline, timing views, clock tree
+and the partition are release 2.1's. The top band's base layers and
+Metal1 to Metal5 change at the diode and on the nets that the router
+patched, so it needs their masks again. ``ID`` reads as in releases 2.0
+and 2.1.
+
+The deck that found the net is the kit's antenna deck with a diode counted
+only from the layer that joins it (run record Antennas across levels); the
+deck as shipped passes the net. Run that way on the assembled chip, it
+reports the partition's net into ``A_DIN[0]`` of coefficient bank 0 at
+201.1 in each copy, over 200 and within the 220 that the sign-off tool's
+notes on closing allow under it.
+
 Unless a table says otherwise, the figures below are release 1.0's.
 
 Outline

@@ -4,8 +4,9 @@ Releases
 The symbol aligner is released as one layout that later releases change in
 place. Release 1.0 is built from RTL to GDS at both levels. Releases 1.1 to
 1.3 are scripted stages on the routed database of the release before them,
-and release 2.0 lays the partition out again on a new base,
-and any change of RTL, model or bench is a patch in ``eco/`` that make
+release 2.0 lays the partition out again on a new base, and releases 2.1
+and 2.2 are scripted stages on its routed top. Any change of RTL, model or
+bench is a patch in ``eco/`` that make
 applies to a copy, so that make still rebuilds each earlier release from its
 own sources. A release is a commit and one clean ``make signoff`` from a
 fresh clone of it with an empty ``build/``, and every figure below is given
@@ -585,3 +586,37 @@ both configurations on that run's build.
 .. image:: images/symbol_aligner_broadcast.png
    :width: 320
    :alt: release 2.1 block, routed, with the ECO's cells in red in the top band
+
+Release 2.2: antenna repair of the top
+--------------------------------------
+
+Release 2.2 is release 2.1 with one antenna diode added to its routed top.
+The kit's antenna deck, run on the top's GDS with the partitions and SRAMs
+in it and with a diode counted only from the layer that joins it, found
+net4243 into the tone table's ``A_ADDR[5]`` at a cumulative ratio of 246.3
+against the kit's 200 (run record Antennas across levels). The router had
+counted 173.7, since it leaves out the SRAM's own metal behind the pin, and
+sign-off's DRC reads the SRAMs as black boxes.
+
+* Layout. A scripted stage places an ``sg13g2_antennanp`` beside the pin,
+  17 um north of it, and routes the net again (``make antenna-eco``). No
+  port, pin, clock buffer or release cell moves, and the netlist's logic is
+  release 2.1's (sign-off's ``frozen`` check). The router patched short
+  stretches of six other nets on its way.
+* Antennas. The deck finds no net of the top over the limit. The
+  partition's net into ``A_DIN[0]`` of coefficient bank 0 stays at 201.1,
+  which may stand under this deck (at most 220, the sign-off tool's notes
+  on closing for IHP).
+* RTL, bench, partition and constraints are release 2.1's. Timing, power
+  and the clock tree are unchanged to the figures given (top setup
+  +0.070 ns, hold +0.101 ns, block 170.73 mW).
+* The base layers of the top band change at the diode, so release 2.2
+  needs new masks of the top band's base layers and of Metal1 to Metal5;
+  it is not a metal-only change of release 2.1.
+
+Its figures come from RUN_PLACEHOLDER.
+
+.. image:: images/symbol_aligner_antenna.png
+   :width: 320
+   :alt: release 2.2 block, routed, with the repaired net in yellow over the tone table in the top band
+

@@ -11,9 +11,9 @@ handoff = python3 flow/scripts/handoff/handoff.py --flow $(HANDOFF_FLOW) --out $
 
 .PHONY: handoff handoff-check handoff-eco handoff-eco-check handoff-spare handoff-spare-check
 .PHONY: handoff-metal handoff-metal-check handoff-power handoff-power-check
-.PHONY: handoff-broadcast handoff-broadcast-check
+.PHONY: handoff-broadcast handoff-broadcast-check handoff-antenna handoff-antenna-check
 
-# make handoff writes release 1.0 and then releases 1.1 to 2.1 beside it.
+# make handoff writes release 1.0 and then releases 1.1 to 2.2 beside it.
 handoff:
 	$(handoff) build
 	$(handoff_eco) build
@@ -21,6 +21,7 @@ handoff:
 	$(handoff_metal) build
 	$(MAKE) --no-print-directory handoff-power
 	$(MAKE) --no-print-directory handoff-broadcast
+	$(MAKE) --no-print-directory handoff-antenna
 
 handoff-check:
 	$(handoff) check
@@ -29,6 +30,7 @@ handoff-check:
 	$(handoff_metal) check
 	$(handoff_power) check
 	$(handoff_broadcast) check
+	$(handoff_antenna) check
 
 # Release 1.1 is the ECO'd block. Its views go to a folder of their own inside
 # release 1.0's, which the release's own build leaves as it is.
@@ -119,3 +121,25 @@ handoff-broadcast: $(handoff_broadcast_offsets)
 
 handoff-broadcast-check:
 	$(handoff_broadcast) check
+
+# Release 2.2 repairs release 2.1's top with antenna diodes and keeps its
+# logic. Its flow folder links release 2.0's partition.
+ANTENNA_ECO_FLOW ?= $(CURDIR)/build/antenna/flow
+ANTENNA_CHECKS ?= build/antenna/checks
+HANDOFF_ANTENNA_FLOW ?= $(ANTENNA_ECO_FLOW)
+HANDOFF_ANTENNA_OUT ?= $(HANDOFF_OUT)/release_2_2
+HANDOFF_ANTENNA_TIMING ?= $(ANTENNA_CHECKS)/timing
+handoff_antenna_offsets = $(HANDOFF_ANTENNA_TIMING)/offset_table.rst
+handoff_antenna = python3 flow/scripts/handoff/handoff.py --flow $(HANDOFF_ANTENNA_FLOW) \
+  --out $(HANDOFF_ANTENNA_OUT) --jobs $(HANDOFF_JOBS) --release 2.2 $(addprefix --patch ,$(BROADCAST_PATCHES)) \
+  --spares --designed tone_partition --top-repair --offsets $(handoff_antenna_offsets)
+
+$(handoff_antenna_offsets): $(HANDOFF_ANTENNA_FLOW)/tone_partition/results/6_final.odb \
+  $(HANDOFF_ANTENNA_FLOW)/symbol_aligner/results/6_final.odb
+	$(MAKE) --no-print-directory offset-table $(antenna_settings) TIMING_OUT=$(HANDOFF_ANTENNA_TIMING)
+
+handoff-antenna: $(handoff_antenna_offsets)
+	$(handoff_antenna) build
+
+handoff-antenna-check:
+	$(handoff_antenna) check

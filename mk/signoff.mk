@@ -2,8 +2,8 @@
 # Both levels from a clean checkout to GDS, then the sign-off command on each
 # level and the project's own checks, for release 1.0 and for the releases
 # built on it: the ECO of release 1.1, release 1.2's spare field, release
-# 1.3's metal fix, release 2.0's new partition layout and release 2.1's ECO
-# of the top.
+# 1.3's metal fix, release 2.0's new partition layout, release 2.1's ECO
+# of the top and release 2.2's antenna repair of that top.
 
 SIGNOFF_OUT = build/signoff
 
@@ -41,9 +41,10 @@ offset-doc: offset-table
 # 1.0, then the ECO, the spare field and the metal fix, one after another.
 # Release 2.0's partition needs only its patched source, so its flow runs
 # beside them, and its top, which keeps release 1.3's, waits for the metal
-# fix. Release 2.1's ECO of the top follows release 2.0's top. Each release's sign-off runs and own checks follow in a lane of their own
-# as soon as its layout is built, beside the flow lane and the other
-# releases' lanes. Every step of a lane runs even when an earlier one failed;
+# fix. Release 2.1's ECO of the top follows release 2.0's top, and release
+# 2.2's repair follows it. Each release's sign-off runs and own checks follow
+# in a lane of their own as soon as its layout is built, beside the flow lane
+# and the other releases' lanes. Every step of a lane runs even when an earlier one failed;
 # a lane whose layout failed is not run. The patched sources are made once at
 # the start, because their targets empty the folders that other lanes read.
 # The last line is the verdict: PASS, OPEN when every failed step is listed
@@ -51,29 +52,33 @@ offset-doc: offset-table
 SO_OUT = build/signoff-run
 SO_JOBS ?= 6
 so_shared = -o eco-src -o metal-src -o power-src -o broadcast-src
-so_flow = final-top eco1 spare metal power-views-part power-top broadcast
+so_flow = final-top eco1 spare metal power-views-part power-top broadcast antenna-eco
 so_lane_r10 = signoff-part signoff-top scan-shift timing-checks ir-checks fourstate floorplan-final faults-layout
 so_lane_r11 = signoff-part-eco signoff-top-eco $(eco_steps)
 so_lane_r12 = signoff-part-spare signoff-top-spare $(spare_steps)
 so_lane_r13 = signoff-part-metal signoff-top-metal $(metal_steps) metal-timing
 so_lane_r20 = signoff-part-power signoff-top-power $(power_steps)
-so_lane_r21 = signoff-top-broadcast $(broadcast_steps) antenna-strict antenna-strict-new antenna-strict-fault
+so_lane_r21 = signoff-top-broadcast $(broadcast_steps) antenna-strict-r21
+so_lane_r22 = signoff-top-antenna $(antenna_steps)
 so_settings_r10 =
 so_settings_r11 = $(eco_settings)
 so_settings_r12 = $(spare_settings)
 so_settings_r13 = $(metal_settings)
 so_settings_r20 = $(power_settings)
 so_settings_r21 = $(broadcast_settings)
+so_settings_r22 = $(antenna_settings)
 so_needs_r10 = final-top
 so_needs_r11 = eco1
 so_needs_r12 = spare
 so_needs_r13 = metal metal-synth-part
 so_needs_r20 = power-views-part power-top
 so_needs_r21 = broadcast
-so_lanes = r10 r11 r12 r13 r20 r21
-# Release 2.1's top is timed with release 2.0's partition sign-off report, so
-# its lane waits for that step's result.
+so_needs_r22 = antenna-eco
+so_lanes = r10 r11 r12 r13 r20 r21 r22
+# The tops of releases 2.1 and 2.2 are timed with release 2.0's partition
+# sign-off report, so their lanes wait for that step's result.
 so_waits_r21 = r20.signoff-part-power
+so_waits_r22 = r20.signoff-part-power
 
 # One step: its verdict and time go to SO_OUT/LANE.STEP.result, its output to
 # the .log beside it.
@@ -132,6 +137,14 @@ so/broadcast: so/power-top
 	else \
 	  echo "NOT-RUN 0 needs power-top" > $(SO_OUT)/flow.broadcast.result; \
 	  echo "$$(date +%H:%M) flow broadcast NOT-RUN"; \
+	fi
+
+so/antenna-eco: so/broadcast
+	@if grep -q '^PASS' $(SO_OUT)/flow.broadcast.result; then \
+	  $(call so_step,flow,antenna-eco); \
+	else \
+	  echo "NOT-RUN 0 needs broadcast" > $(SO_OUT)/flow.antenna-eco.result; \
+	  echo "$$(date +%H:%M) flow antenna-eco NOT-RUN"; \
 	fi
 
 $(foreach lane,$(so_lanes),$(eval so-lane/$(lane): $(addprefix so/,$(so_needs_$(lane)))))

@@ -56,12 +56,64 @@ diode, and the deck as shipped counts the driver for every layer. The partition'
 the router and 201.1 in the GDS. Release 2.1's ECO rerouted the tone table's
 address nets, and the top's worst net went from 211.9 to 246.3.
 
-Fix and what is open
---------------------
+Repair in release 2.2
+---------------------
 
-A diode beside each such SRAM pin, or routing that joins the driver below
-Metal3, mends it. Both change the layout of release 2.1's top and of the
-release 2.0 partition, and no fix has been tried. The step stands in
-``signoff/pending`` as ``antenna-strict``. ``antenna-strict-new`` fails on
-any net that is not listed, and the fault ``antenna-strict-fault`` (every
-top diode taken out of a copy of the GDS) gives 27 nets that are not listed.
+The sign-off tool's notes on closing for IHP let a ratio of up to 220 stand
+under this deck, so the partition's net (201.1) stands and the top's net
+(246.3) does not. Release 2.2 repairs the top alone, by a scripted stage on
+release 2.1's routed database (``make antenna-eco``,
+``flow/scripts/eco/antenna_eco.tcl``). For each pin in
+``ANTENNA_ECO_PINS`` it places an ``sg13g2_antennanp`` at the pin, clears
+the fill within 20 um, legalizes the diode with every release cell locked,
+connects it to the pin's net and routes that net again. The diode of
+``A_ADDR[5]`` landed at (1547.04, 3462.48), north of the tone table's halo
+and 17 um from the pin. The router joins it through a Metal3 jog, below the
+net's long Metal3 run, so every layer from Metal3 up is protected::
+
+    - net4243 ( eco22_diode_0 A ) ( u_tone_table.u_table.u_macro A_ADDR[5] ) ( place4244 X ) + USE SIGNAL
+      NEW Metal3 ( 1480800 3448200 ) ( 1547040 * )
+      NEW Metal2 ( 1547040 3448200 ) ( * 3463740 )
+      NEW Metal3 ( 1547040 3463740 ) ( 1548000 * )
+      NEW Metal1 ( 1548000 3463740 ) Via1_YY
+
+The stage, with its report and GDS, took 155 s on 8 threads. The router's
+first passes left 15 violations (13 Metal1 spacing, 2 Metal4 shorts), and
+its third pass none. The final DEF differs from release 2.1's in seven
+nets: net4243, its neighbour net4246 and five clock nets, each of the
+others by a short pin-access patch. Sign-off's ``frozen`` check counts six
+nets rerouted and no cell added, since its count leaves out the diode. The
+strict deck on release 2.2's GDS (15 minutes at 6 threads on a loaded
+machine) then reported::
+
+    antenna net in tone_partition, gates tone_partition@18.295,680.31 tone_partition@18.295,681.91: cumulative metal ratio 201.1, Ant.b_Metal3 (200), Ant.b_Metal4 (200), Ant.b_Metal5 (200), Ant.b_TopMetal1 (200), Ant.b_TopMetal2 (200), stands (at most 220)
+    antenna 1 nets break a rule, 1 stand, 0 fail: PASS
+
+==========================================  ================  ================
+                                            release 2.1       release 2.2
+==========================================  ================  ================
+top net4243 (tone table ``A_ADDR[5]``)      246.3, fails      not reported
+partition net8729 (bank 0 ``A_DIN[0]``)     201.1, stands     201.1, stands
+nets rerouted from the start (``frozen``)   (start)           6
+top setup, slow corner                      +0.070 ns         +0.070 ns
+top hold, fast corner                       +0.101 ns         +0.101 ns
+top wire length                             835,509 um        835,527 um
+==========================================  ================  ================
+
+The release 2.2 figures are from sign-off run ``ant1`` of the configuration
+``symbol_aligner_antenna`` on the build of the clean run of ``02f4c70``,
+whose release 2.1 stages are that run's own. Release 2.1's layout is not
+changed, so its check (``antenna-strict-r21``) still fails on 246.3 and
+stays listed in ``signoff/pending``.
+
+The fault ``antenna-strict-fault`` takes every diode out of a copy of the
+top's GDS, release 2.2's by default, and must fail:
+FAULT_RESULT
+
+What is open
+------------
+
+* The partition's net8729 (201.1) is over the kit's 200 and stands only by
+  the allowance. A diode there changes the partition, which release 2.2
+  keeps from release 2.0.
+* Releases 1.0 and 2.0 keep their nets over the limit (table of results).

@@ -95,3 +95,4 @@ b4,symbol_aligner,functional ECO (cone copies; crashed),release 2.1,,,,,,,,,,rel
 b5,symbol_aligner,functional ECO and sign-off (cone copies),release 2.1,-0.192,-0.32,0.107,0,0,,,,,release_2_1_broadcast.rst
 b6,symbol_aligner,functional ECO with sizing and sign-off,release 2.1,0.070,0.00,0.101,0,0,189365,,,,release_2_1_broadcast.rst
 tc21,symbol_aligner,sign-off (clean run of 02f4c70),release 2.1,0.070,0.00,0.101,0,0,189365,,,,release_2_1_broadcast.rst
+ant1,symbol_aligner,antenna repair and sign-off (on the clean build of 02f4c70),release 2.1,0.070,0.00,0.101,0,0,189371,,,,antenna_strict.rst

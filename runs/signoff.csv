@@ -15,6 +15,22 @@ symbol_aligner,setup_slack_ns,0.286104
 symbol_aligner,synth_cells,8296
 symbol_aligner,timed_endpoints,9729
 symbol_aligner,wire_length_um,807413
+symbol_aligner_antenna,bench_latency_cycles,12
+symbol_aligner_antenna,bench_latency_spread_cycles,0
+symbol_aligner_antenna,bench_symbol_cycles,32768
+symbol_aligner_antenna,cell_area_um2,189371
+symbol_aligner_antenna,core_area_um2,6.47999e+06
+symbol_aligner_antenna,die_area_um2,6.52836e+06
+symbol_aligner_antenna,excepted_endpoints,1370
+symbol_aligner_antenna,exceptions,35
+symbol_aligner_antenna,hold_slack_ns,0.101347
+symbol_aligner_antenna,max_delays_ns,57.0765
+symbol_aligner_antenna,period_ns,7.0765
+symbol_aligner_antenna,power_mw,170.733
+symbol_aligner_antenna,setup_slack_ns,0.070006
+symbol_aligner_antenna,synth_cells,8215
+symbol_aligner_antenna,timed_endpoints,9729
+symbol_aligner_antenna,wire_length_um,835527
 symbol_aligner_broadcast,bench_latency_cycles,12
 symbol_aligner_broadcast,bench_latency_spread_cycles,0
 symbol_aligner_broadcast,bench_symbol_cycles,32768

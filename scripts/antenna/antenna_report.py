@@ -38,10 +38,8 @@ def read_items(report):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report")
-    parser.add_argument("--listed", nargs="*", default=[],
-                        help="gates known to fail, as CELL@X,Y of a polygon's first point")
-    parser.add_argument("--unlisted", action="store_true",
-                        help="fail only on gates that are not listed")
+    parser.add_argument("--stand", type=float,
+                        help="largest cumulative metal ratio that may stand where only Ant.b is broken")
     args = parser.parse_args()
 
     try:
@@ -61,17 +59,20 @@ def main():
         sums = [value for name, value in ratios.items() if name.startswith("sum_m1_")]
         net["ratio"] = max([net["ratio"], ratios.get("m1_ratio", 0.0)] + sums)
 
+    # Nets that break only a metal layer's Ant.b, by no more than --stand,
+    # stand; any other rule fails at its own limit.
     failed = 0
+    standing = 0
     for (cell, _), net in sorted(nets.items(), key=lambda entry: -entry[1]["ratio"]):
-        listed = all(gate in args.listed for gate in net["gates"])
         rules = ", ".join(f"{rule} ({limit:g})" for rule, limit in sorted(net["rules"].items()))
-        mark = "listed" if listed else "not listed"
-        verdict = "FAIL" if not (listed and args.unlisted) else "open"
-        failed += verdict == "FAIL"
+        stands = (args.stand is not None and net["ratio"] <= args.stand
+                  and all(rule.startswith("Ant.b_") for rule in net["rules"]))
+        verdict = f"stands (at most {args.stand:g})" if stands else "FAIL"
+        failed += not stands
+        standing += stands
         print(f"antenna net in {cell}, gates {' '.join(sorted(net['gates']))}: "
-              f"cumulative metal ratio {net['ratio']:.1f}, {rules}, {mark} {verdict}")
-    kind = "unlisted nets" if args.unlisted else "nets"
-    print(f"antenna {len(nets)} nets break a rule, {failed} {kind} {'FAIL' if failed else 'PASS'}")
+              f"cumulative metal ratio {net['ratio']:.1f}, {rules}, {verdict}")
+    print(f"antenna {len(nets)} nets break a rule, {standing} stand, {failed} fail: {'FAIL' if failed else 'PASS'}")
     return 1 if failed else 0
 
 

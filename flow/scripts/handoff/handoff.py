@@ -683,6 +683,20 @@ The top's layout is release 2.0's with a functional ECO of {names[-1]}, the
 last of the patches, whose SHA-256 are {digests}. manifest.tsv lists every
 file with its size and SHA-256, and `make handoff-broadcast-check` reads each
 of them back, the spare lists and the offset table included."""
+    # Release 2.2 repairs release 2.1's routed top with antenna diodes and
+    # changes no logic.
+    if args.top_repair:
+        names = [str(patch.relative_to(ROOT)) for patch in args.patch]
+        listed = ", ".join(names[:-1]) + " and " + names[-1] if len(names) > 1 else "".join(names)
+        origin = f"""These views
+were built by `make handoff-antenna` from the routed databases in
+{args.flow}, at commit {args.commit} ({tree} tree). The partition is
+release 2.0's and the RTL release 2.1's, the RTL of release 1.0 with {listed}
+applied, whose SHA-256 are {digests}. The top's layout is release 2.1's with
+an antenna diode beside each SRAM pin that the stricter antenna deck found
+over the limit, and those nets routed again. manifest.tsv lists every file
+with its size and SHA-256, and `make handoff-antenna-check` reads each of
+them back, the spare lists and the offset table included."""
     if args.offsets:
         spare_view += ("\n| scheduled clock offsets | offset_table.rst, both levels | the offset check on the routed "
                        "databases, its SRAM pins held to the netlists |")
@@ -983,6 +997,8 @@ def main():
                              "are functional; every spare list then marks the used spares")
     parser.add_argument("--top-eco", action="store_true",
                         help="a release whose top is a functional ECO on the previous release's top")
+    parser.add_argument("--top-repair", action="store_true",
+                        help="a release whose top is the previous release's with a layout repair and the same logic")
     parser.add_argument("--offsets", type=pathlib.Path,
                         help="the SRAM clock offset table of both levels, handed off beside the views")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds a session")
