@@ -614,7 +614,13 @@ sign-off's DRC reads the SRAMs as black boxes.
   needs new masks of the top band's base layers and of Metal1 to Metal5;
   it is not a metal-only change of release 2.1.
 
-Its figures come from RUN_PLACEHOLDER.
+Its figures come from the clean ``make signoff`` of commit ``ee4803c``
+(13,412 s, run record Antennas across levels), which gave SIGNOFF PASS for
+both release 2.2 configurations. Its own checks passed but ``offset-closing``
+and the spare distance of the kept partition and top band, both listed. In
+the same run the deck failed on release 2.1's top (``antenna-strict-r21``),
+as listed. ``signoff run --release`` then passed on both configurations on
+that run's build.
 
 .. image:: images/symbol_aligner_antenna.png
    :width: 320

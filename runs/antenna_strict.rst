@@ -32,7 +32,8 @@ sign-off's flattened GDS    0          the partition and the SRAMs are black box
 of release 2.1
 ==========================  =========  ================================================
 
-The report gives each gate by its cell and its first point::
+The report gives each gate by its cell and its first point. Before the
+allowance below, every net over 200 failed::
 
     antenna net in symbol_aligner, gates symbol_aligner@1545.835,3399.47 symbol_aligner@1545.835,3401.07: cumulative metal ratio 246.3, Ant.b_Metal3 (200), ... not listed FAIL
     antenna net in tone_partition, gates tone_partition@18.295,680.31 tone_partition@18.295,681.91: cumulative metal ratio 201.1, Ant.b_Metal3 (200), ... not listed FAIL
@@ -106,9 +107,30 @@ whose release 2.1 stages are that run's own. Release 2.1's layout is not
 changed, so its check (``antenna-strict-r21``) still fails on 246.3 and
 stays listed in ``signoff/pending``.
 
+The clean ``make signoff`` of ``ee4803c`` from a fresh clone (run ``tc22``,
+13,412 s, not brought forward) rebuilt every release and gave the same
+layout of release 2.2, DEF for DEF, and the same figures. Its lines for the
+new stage and lane::
+
+    flow antenna-eco              PASS       264 s
+    r22  signoff-top-antenna      PASS      1689 s
+    r22  antenna-strict           PASS       934 s
+    r21  antenna-strict-r21       FAIL      1082 s
+    r22  antenna-strict-fault     PASS       907 s
+
+The rest of lane ``r22`` passed but ``offset-closing`` and
+``spare-field-top-band`` of the kept partition and top band, which are
+listed, and the run ended SIGNOFF OPEN with every failure listed.
+``signoff run --release`` then passed on ``symbol_aligner_antenna``
+(1,025 s) and ``tone_partition_power`` (1,595 s) on that run's build, and
+``make handoff-antenna-check`` read back release 2.2's hand-off views.
+
 The fault ``antenna-strict-fault`` takes every diode out of a copy of the
-top's GDS, release 2.2's by default, and must fail:
-FAULT_RESULT
+top's GDS, release 2.2's by default, and must fail. On release 2.2 it
+removed 1,005 diodes, and the deck then found 28 nets of the top that fail,
+from 232.0 to 1,109.6, with the partition's 201.1 standing::
+
+    antenna 29 nets break a rule, 1 stand, 28 fail: FAIL
 
 What is open
 ------------

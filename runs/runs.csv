@@ -96,3 +96,4 @@ b5,symbol_aligner,functional ECO and sign-off (cone copies),release 2.1,-0.192,-
 b6,symbol_aligner,functional ECO with sizing and sign-off,release 2.1,0.070,0.00,0.101,0,0,189365,,,,release_2_1_broadcast.rst
 tc21,symbol_aligner,sign-off (clean run of 02f4c70),release 2.1,0.070,0.00,0.101,0,0,189365,,,,release_2_1_broadcast.rst
 ant1,symbol_aligner,antenna repair and sign-off (on the clean build of 02f4c70),release 2.1,0.070,0.00,0.101,0,0,189371,,,,antenna_strict.rst
+tc22,symbol_aligner,sign-off (clean run of ee4803c),release 2.1,0.070,0.00,0.101,0,0,189371,,,,antenna_strict.rst
