@@ -19,7 +19,7 @@ orfs = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 
 # One of the project's scripts on a level's database, in the flow's settings.
 orfs_script = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(2).tcl \
-  RUN_LOG_NAME_STEM=$(2)_$(3)
+  RUN_LOG_NAME_STEM=$(subst /,_,$(2))_$(3)
 
 # A hook script that changed restarts its level at the stage that runs it.
 restart = flow/scripts/restart.sh $(BUILD)/$(1)/results
@@ -42,6 +42,8 @@ restart-part:
 	  flow/scripts/lockup_clocks.tcl flow/scripts/path_buffers.tcl
 	@$(call restart,tone_partition) 5_1_grt flow/scripts/global_route.tcl
 	@$(call restart,tone_partition) 6_1_eco flow/scripts/eco_repair.tcl
+	@$(call restart,tone_partition) 6_1_eco_antenna flow/scripts/eco/antenna_eco.tcl \
+	  flow/scripts/eco/antenna_splice.py flow/scripts/eco/check_splice.tcl flow/tone_partition/antenna_pins.txt
 
 synth-part: restart-part
 	$(call orfs,tone_partition) synth
@@ -63,14 +65,37 @@ final-part: restart-part
 
 # ECO
 # The last slew and capacitance misses of the routed partition are repaired
-# on its database, on the routed parasitics, and the report and GDS are
-# written again. It runs once for each routed database.
-ECO_PART = $(BUILD)/tone_partition/results/6_1_eco.odb
+# on its database, on the routed parasitics. Then each SRAM pin in
+# flow/tone_partition/antenna_pins.txt gets an antenna diode beside it and
+# its net is routed again (flow/scripts/eco/antenna_eco.tcl). The router
+# also rewrites stretches of other nets, clock trunks among them, which
+# would move the timing views by some femtoseconds and with them the top's
+# layout, so only the diodes, the fill around them and the wires of the
+# rerouted nets are spliced into the repaired database
+# (flow/scripts/eco/antenna_splice.py), whose placement, antennas and design
+# rules are checked (flow/scripts/eco/check_splice.tcl). The report and GDS
+# are then written again. It runs once for each routed database.
+PART_RESULTS = $(BUILD)/tone_partition/results
+ECO_PART = $(PART_RESULTS)/6_1_eco_splice.odb
+PART_ANTENNA_PINS = $(shell grep -v '^\#' flow/tone_partition/antenna_pins.txt)
 eco-part: final-part
-	@if [ ! -f $(ECO_PART) ] || [ $(BUILD)/tone_partition/results/5_3_fillcell.odb -nt $(ECO_PART) ]; then \
+	@if [ ! -f $(ECO_PART) ] || [ $(PART_RESULTS)/5_3_fillcell.odb -nt $(ECO_PART) ]; then \
 	  $(call orfs_script,tone_partition,eco_repair,6_1_fill) && \
+	  test -f $(PART_RESULTS)/6_1_eco.odb && \
+	  $(call orfs_script,tone_partition,eco/antenna_eco,6_1_eco) ECO_START=6_1_eco ECO_START_SDC=6_1_fill \
+	    ECO_RESULT=6_1_eco_antenna ECO_LISTS=6_1_eco_antenna ECO_PREFIX=antenna_ \
+	    ECO_ANTENNA_PINS="$(PART_ANTENNA_PINS)" && \
+	  SPLICE_START=$(PART_RESULTS)/6_1_eco.odb SPLICE_ECO=$(PART_RESULTS)/6_1_eco_antenna.odb \
+	    SPLICE_NETS=$(PART_RESULTS)/6_1_eco_antenna_nets.txt SPLICE_OUT=$(ECO_PART) \
+	    openroad -python -exit -no_splash flow/scripts/eco/antenna_splice.py \
+	    > $(BUILD)/tone_partition/logs/6_1_eco_splice.log 2>&1 && \
+	  grep '^SPLICE' $(BUILD)/tone_partition/logs/6_1_eco_splice.log && \
+	  SPLICE_DB=$(ECO_PART) SPLICE_DRC=$(BUILD)/tone_partition/reports/6_1_eco_splice_drc.rpt \
+	    openroad -exit -no_splash -threads $(NUM_CORES) flow/scripts/eco/check_splice.tcl \
+	    > $(BUILD)/tone_partition/logs/6_1_eco_splice_check.log 2>&1 && \
+	  grep '^SPLICE CHECK' $(BUILD)/tone_partition/logs/6_1_eco_splice_check.log && \
 	  test -f $(ECO_PART) && \
-	  cp $(ECO_PART) $(BUILD)/tone_partition/results/6_1_fill.odb && \
+	  cp $(ECO_PART) $(PART_RESULTS)/6_1_fill.odb && \
 	  $(call orfs,tone_partition) do-6_report do-gds; \
 	fi
 

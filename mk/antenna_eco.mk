@@ -1,7 +1,10 @@
 # RELEASE 2.2: ANTENNA REPAIR OF THE TOP
-# Release 2.1's routed top gains a diode beside each SRAM pin whose net the
-# stricter antenna deck finds over the limit, by a scripted stage on its
-# database. The RTL, the netlist's logic and the partition are release 2.1's.
+# Release 2.1's routed top gains a diode beside each SRAM pin in
+# ANTENNA_ECO_PINS, by a scripted stage on its database. The RTL, the
+# netlist's logic and the partition are release 2.1's. Release 2.1's flow now
+# ends with the same stage for the one pin that its top had over the limit
+# (BROADCAST_ANTENNA_PINS), so the list here is empty and the stage hands on
+# release 2.1's top as it is.
 
 ANTENNA_ECO_FLOW ?= $(CURDIR)/build/antenna/flow
 ANTENNA_ECO_TOP = $(ANTENNA_ECO_FLOW)/symbol_aligner/results
@@ -16,9 +19,9 @@ antenna_eco_orfs = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 antenna_eco_orfs_script = $(call antenna_eco_orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(2).tcl \
   RUN_LOG_NAME_STEM=$(subst /,_,$(2))_$(3)
 
-# The pins of the nets over the limit in release 2.1's top GDS
-# (runs/antenna_strict.rst).
-ANTENNA_ECO_PINS = u_tone_table.u_table.u_macro/A_ADDR[5]
+# The pins of nets over the limit in release 2.1's top GDS, judged by the
+# stricter antenna deck (make antenna-strict-r21): none.
+ANTENNA_ECO_PINS =
 ANTENNA_ECO_FILES = 1_2_yosys.v 1_2_yosys.sdc 6_final.sdc 6_1_fill.sdc scan_chains.txt spare_islands.csv \
   spare_cells.csv spare_loads.csv
 
@@ -31,8 +34,14 @@ antenna-eco:
 	for file in $(ANTENNA_ECO_FILES); do cp $(BROADCAST_TOP)/$$file $(ANTENNA_ECO_TOP)/ || exit 1; done
 	cp $(BROADCAST_TOP)/6_final.odb $(ANTENNA_ECO_TOP)/6_0_release.odb
 	cp $(BROADCAST_TOP)/6_final.sdc $(ANTENNA_ECO_TOP)/6_0_release.sdc
-	$(call antenna_eco_orfs_script,symbol_aligner,eco/antenna_eco,6_1_fill) ECO_PREFIX=eco22_ \
-	  ECO_ANTENNA_PINS="$(ANTENNA_ECO_PINS)"
+	if [ -n "$(strip $(ANTENNA_ECO_PINS))" ]; then \
+	  $(call antenna_eco_orfs_script,symbol_aligner,eco/antenna_eco,6_1_fill) ECO_PREFIX=eco22_ \
+	    ECO_ANTENNA_PINS="$(ANTENNA_ECO_PINS)"; \
+	else \
+	  cp $(ANTENNA_ECO_TOP)/6_0_release.odb $(ANTENNA_ECO_TOP)/6_1_fill.odb && \
+	  : > $(ANTENNA_ECO_TOP)/6_0_nets.txt && : > $(ANTENNA_ECO_TOP)/6_0_cells.txt; \
+	fi
+	test -f $(ANTENNA_ECO_TOP)/6_1_fill.odb
 	$(call antenna_eco_orfs,symbol_aligner) do-6_report do-gds
 
 # SIGN-OFF OF RELEASE 2.2

@@ -35,6 +35,12 @@ BROADCAST_WORDS = 1024
 # by up to 0.19 ns at sign-off (run b5), so once they are routed they are
 # upsized on the routed parasitics, to this setup margin.
 BROADCAST_SIZEUP_MARGIN = 0.1
+# The ECO reroutes the tone table's address nets, and the router's
+# cumulative ratio at an SRAM pin leaves out the SRAM's own metal behind the
+# pin. The pins whose nets then break the kit's limit of 200 in the GDS,
+# judged by the stricter antenna deck (make antenna-strict-r21), get an
+# antenna diode beside them and are routed again, as the ECO's last stage.
+BROADCAST_ANTENNA_PINS = u_tone_table.u_table.u_macro/A_ADDR[5]
 BROADCAST_TOP_FILES = 6_final.sdc 6_1_fill.sdc scan_chains.txt spare_islands.csv spare_cells.csv spare_loads.csv
 
 .PHONY: broadcast broadcast-synth-top broadcast-top
@@ -63,7 +69,10 @@ broadcast-top: broadcast-synth-top
 	$(call broadcast_orfs_script,symbol_aligner,eco/eco_sizeup,6_1_fill) ECO_PREFIX=eco21_ \
 	  ECO_SIZEUP_MARGIN=$(BROADCAST_SIZEUP_MARGIN)
 	test -f $(BROADCAST_TOP)/6_1_eco.odb
-	cp $(BROADCAST_TOP)/6_1_eco.odb $(BROADCAST_TOP)/6_1_fill.odb
+	$(call broadcast_orfs_script,symbol_aligner,eco/antenna_eco,6_1_eco) ECO_START=6_1_eco \
+	  ECO_START_SDC=6_1_fill ECO_RESULT=6_1_eco_antenna ECO_LISTS=6_1_eco_antenna \
+	  ECO_PREFIX=eco21_antenna_ ECO_ANTENNA_PINS="$(BROADCAST_ANTENNA_PINS)"
+	cp $(BROADCAST_TOP)/6_1_eco_antenna.odb $(BROADCAST_TOP)/6_1_fill.odb
 	$(call broadcast_orfs,symbol_aligner) do-6_report do-gds
 
 # SIGN-OFF OF RELEASE 2.1

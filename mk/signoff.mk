@@ -53,10 +53,11 @@ SO_OUT = build/signoff-run
 SO_JOBS ?= 6
 so_shared = -o eco-src -o metal-src -o power-src -o broadcast-src
 so_flow = final-top eco1 spare metal power-views-part power-top broadcast antenna-eco
-so_lane_r10 = signoff-part signoff-top scan-shift timing-checks ir-checks fourstate floorplan-final faults-layout
-so_lane_r11 = signoff-part-eco signoff-top-eco $(eco_steps)
-so_lane_r12 = signoff-part-spare signoff-top-spare $(spare_steps)
-so_lane_r13 = signoff-part-metal signoff-top-metal $(metal_steps) metal-timing
+so_lane_r10 = signoff-part signoff-top scan-shift timing-checks ir-checks fourstate floorplan-final faults-layout \
+  antenna-strict-part
+so_lane_r11 = signoff-part-eco signoff-top-eco $(eco_steps) antenna-strict-part-eco
+so_lane_r12 = signoff-part-spare signoff-top-spare $(spare_steps) antenna-strict-part-spare
+so_lane_r13 = signoff-part-metal signoff-top-metal $(metal_steps) metal-timing antenna-strict-part-metal
 so_lane_r20 = signoff-part-power signoff-top-power $(power_steps)
 so_lane_r21 = signoff-top-broadcast $(broadcast_steps) antenna-strict-r21
 so_lane_r22 = signoff-top-antenna $(antenna_steps)

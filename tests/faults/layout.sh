@@ -31,6 +31,20 @@ for fault in late_sram_clock:offsets:'offset u_coef_bank.*FAIL' \
   fi
 done
 
+# ANTENNA SPLICE
+# A release cell that moved in the antenna stage's result stops the splice.
+results=$flow/tone_partition/results
+if FAULT_IN=$results/6_1_eco_antenna.odb FAULT_OUT=$work/splice_moved_cell.odb \
+  openroad -python -exit -no_splash tests/faults/splice_moved_cell.py > $work/splice_moved_cell.build.log 2>&1; then
+  SPLICE_START=$results/6_1_eco.odb SPLICE_ECO=$work/splice_moved_cell.odb \
+    SPLICE_NETS=$results/6_1_eco_antenna_nets.txt SPLICE_OUT=$work/splice_moved_cell_out.odb \
+    expect_failure splice_moved_cell 'SPLICE: release cell .* changed' \
+    openroad -python -exit -no_splash flow/scripts/eco/antenna_splice.py
+else
+  echo "splice_moved_cell: could not be planted in $results/6_1_eco_antenna.odb"
+  missed=$((missed + 1))
+fi
+
 mkdir -p $work/short_core_period
 cp -r constraints $work/short_core_period/constraints
 if patch -s -p1 -d $work/short_core_period < tests/faults/short_core_period.patch; then

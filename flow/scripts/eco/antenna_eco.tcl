@@ -1,5 +1,12 @@
+# The stage reads ECO_START (a routed database in RESULTS_DIR, with its SDC)
+# and writes ECO_RESULT.odb there, with the lists of its nets and cells
+# (ECO_LISTS_nets.txt and ECO_LISTS_cells.txt).
+set start [expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "6_0_release"}]
+set start_sdc [expr {[info exists ::env(ECO_START_SDC)] ? $::env(ECO_START_SDC) : $start}]
+set result [expr {[info exists ::env(ECO_RESULT)] ? $::env(ECO_RESULT) : "6_1_fill"}]
+set lists [expr {[info exists ::env(ECO_LISTS)] ? $::env(ECO_LISTS) : "6_0"}]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_release.odb 6_0_release.sdc
+load_design $start.odb $start_sdc.sdc
 
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
@@ -25,8 +32,21 @@ global_route -start_incremental
 set diodes {}
 set rerouted [dict create]
 set index 0
+# An instance name may hold brackets, which the database keeps escaped.
+proc find_pin {block pin_name} {
+  set cut [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr {$cut - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  return [$inst findITerm [string range $pin_name [expr {$cut + 1}] end]]
+}
 foreach pin_name $::env(ECO_ANTENNA_PINS) {
-  set iterm [$block findITerm $pin_name]
+  set iterm [find_pin $block $pin_name]
   if {$iterm eq "NULL"} {
     error "ECO: no pin $pin_name"
   }
@@ -96,7 +116,7 @@ dict for {name net} $rerouted {
   }
 }
 puts "ECO: [dict size $rerouted] nets routed again"
-set listing [open $results/6_0_nets.txt w]
+set listing [open $results/${lists}_nets.txt w]
 puts $listing [join [dict keys $rerouted] "\n"]
 close $listing
 global_route -end_incremental
@@ -111,7 +131,7 @@ global_connect
 check_placement
 
 # CELL LIST
-set listing [open $results/6_0_cells.txt w]
+set listing [open $results/${lists}_cells.txt w]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match sg13g2_fill* [[$inst getMaster] getName]]} {
@@ -124,4 +144,4 @@ foreach inst [$block getInsts] {
   }
 }
 close $listing
-write_db $results/6_1_fill.odb
+write_db $results/$result.odb
