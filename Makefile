@@ -75,13 +75,29 @@ final-part: restart-part
 # (flow/scripts/eco/antenna_splice.py), whose placement, antennas and design
 # rules are checked (flow/scripts/eco/check_splice.tcl). The report and GDS
 # are then written again. It runs once for each routed database.
+# The new wires still move some of the timing views' arcs by up to half a
+# picosecond, through their coupling to neighbours, and the top's global
+# placement follows such changes. The top is therefore laid out against the
+# views of the partition as it was before its diodes (views_layout), written
+# here, and sign-off and the project's checks time it with the final views
+# (views), as release 1.1's top is timed with its partition's new views.
 PART_RESULTS = $(BUILD)/tone_partition/results
+PART_VIEWS_LAYOUT = $(BUILD)/tone_partition/views_layout
 ECO_PART = $(PART_RESULTS)/6_1_eco_splice.odb
 PART_ANTENNA_PINS = $(shell grep -v '^\#' flow/tone_partition/antenna_pins.txt)
 eco-part: final-part
 	@if [ ! -f $(ECO_PART) ] || [ $(PART_RESULTS)/5_3_fillcell.odb -nt $(ECO_PART) ]; then \
 	  $(call orfs_script,tone_partition,eco_repair,6_1_fill) && \
 	  test -f $(PART_RESULTS)/6_1_eco.odb && \
+	  cp $(PART_RESULTS)/6_1_eco.odb $(PART_RESULTS)/6_1_fill.odb && \
+	  $(call orfs,tone_partition) do-6_report && \
+	  for corner in slow fast typ; do \
+	    $(call orfs_script,tone_partition,write_views,layout_$$corner) CORNERS=$$corner || exit 1; \
+	  done && \
+	  mkdir -p $(PART_VIEWS_LAYOUT) && \
+	  for view in $(PART_RESULTS)/views/*; do \
+	    cmp -s $$view $(PART_VIEWS_LAYOUT)/$$(basename $$view) || cp $$view $(PART_VIEWS_LAYOUT)/; \
+	  done && \
 	  $(call orfs_script,tone_partition,eco/antenna_eco,6_1_eco) ECO_START=6_1_eco ECO_START_SDC=6_1_fill \
 	    ECO_RESULT=6_1_eco_antenna ECO_LISTS=6_1_eco_antenna ECO_PREFIX=antenna_ \
 	    ECO_ANTENNA_PINS="$(PART_ANTENNA_PINS)" && \
@@ -113,16 +129,18 @@ abstract-part: eco-part
 
 # The top's synthesis and CI's early check need only the partition's pins and
 # timing views. Without the routed views they are written from the
-# partition's clock tree, as in CI, where the partition is not routed.
+# partition's clock tree, as in CI, where the partition is not routed, to
+# both folders.
 views-part:
 	if [ ! -f $(BUILD)/tone_partition/views/tone_partition_latency.txt ]; then \
 	  $(MAKE) --no-print-directory cts-part && \
-	  mkdir -p $(BUILD)/tone_partition/views && \
+	  mkdir -p $(BUILD)/tone_partition/views $(PART_VIEWS_LAYOUT) && \
 	  for corner in slow fast typ; do \
 	    $(call orfs,tone_partition) ABSTRACT_SOURCE=4_cts CORNERS=$$corner do-generate_abstract && \
 	    cp $(BUILD)/tone_partition/results/tone_partition_$$corner.lib $(BUILD)/tone_partition/views/ || exit 1; \
 	  done && \
-	  cp $(BUILD)/tone_partition/results/tone_partition.lef $(BUILD)/tone_partition/views/; \
+	  cp $(BUILD)/tone_partition/results/tone_partition.lef $(BUILD)/tone_partition/views/ && \
+	  cp $(BUILD)/tone_partition/views/* $(PART_VIEWS_LAYOUT)/; \
 	fi
 
 # Any saved stage can be reported, for example make report-part STAGE=6_final.

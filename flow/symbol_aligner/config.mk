@@ -9,9 +9,11 @@ SRAM_MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist \
 
 # PARTITION VIEWS
 # The partitions are hardened macros, read as the abstract and timing views
-# that make abstract-part writes from the routed partition, and merged into
-# the GDS from the partition's own.
-PARTITION_VIEWS = $(PROJECT_ROOT)/build/flow/tone_partition/views
+# of the routed partition before its antenna diodes, which make eco-part
+# writes (sign-off times the top with the final views), and merged into the
+# GDS from the partition's own. The later releases' stages give their own
+# partition's views.
+PARTITION_VIEWS = $(PROJECT_ROOT)/build/flow/tone_partition/views_layout
 BLOCK_LEFS = $(PARTITION_VIEWS)/tone_partition.lef
 BLOCK_SLOW_LIBS = $(PARTITION_VIEWS)/tone_partition_slow.lib
 BLOCK_FAST_LIBS = $(PARTITION_VIEWS)/tone_partition_fast.lib
