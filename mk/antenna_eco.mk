@@ -70,7 +70,7 @@ antenna_steps = scan-shift-top flat-timing clock-skew offset-table offset-closin
   ir-drop-part ir-drop-top floorplan-final-top spare-field-part spare-field-top spare-field-top-band \
   antenna-strict antenna-strict-fault
 
-.PHONY: antenna-checks antenna-image
+.PHONY: antenna-checks antenna-image antenna-image-part
 
 antenna-checks:
 	@status=0; \
@@ -79,9 +79,18 @@ antenna-checks:
 	done; \
 	exit $$status
 
-# The top with the diodes in red and their nets in yellow.
+# The top with the diodes in red and their nets in yellow. Release 2.2's top
+# is release 2.1's, whose last stage places the diode.
 antenna-image:
-	$(call antenna_eco_orfs_script,symbol_aligner,layout_image,6_final) IMAGE_STAGE=6_final \
-	  IMAGE_FILE=$(ANTENNA_ECO_FLOW)/symbol_aligner_antenna.png IMAGE_MARK="eco22_*" \
-	  IMAGE_NETS=$(ANTENNA_ECO_TOP)/6_0_nets.txt
-	cp $(ANTENNA_ECO_FLOW)/symbol_aligner_antenna.png doc/images/
+	$(call broadcast_orfs_script,symbol_aligner,layout_image,6_final) IMAGE_STAGE=6_final \
+	  IMAGE_FILE=$(BROADCAST_FLOW)/symbol_aligner_antenna.png IMAGE_MARK="eco21_antenna_*" \
+	  IMAGE_NETS=$(BROADCAST_TOP)/6_1_eco_antenna_nets.txt
+	cp $(BROADCAST_FLOW)/symbol_aligner_antenna.png doc/images/
+
+# Release 1.0's partition with its antenna diodes in red and their nets in
+# yellow.
+antenna-image-part:
+	$(call orfs_script,tone_partition,layout_image,6_final) IMAGE_STAGE=6_final \
+	  IMAGE_FILE=$(BUILD)/tone_partition_antenna.png IMAGE_MARK="antenna_*" \
+	  IMAGE_NETS=$(BUILD)/tone_partition/results/6_1_eco_antenna_nets.txt
+	cp $(BUILD)/tone_partition_antenna.png doc/images/

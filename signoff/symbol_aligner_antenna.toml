@@ -1,20 +1,16 @@
 include = "signoff/symbol_aligner.limits.toml"
 design = "designs/symbol_aligner_broadcast.json"
 
-# The top is release 2.1's layout with an antenna diode added. The RTL and
-# the partition are release 2.1's.
+# The top is release 2.1's. Release 2.2 added an antenna diode beside the
+# tone table's A_ADDR[5]; release 2.1's flow now ends with that diode, so
+# this release's stage has no pin left and hands release 2.1's top on as it
+# is. The RTL and the partition are release 2.1's.
 [files]
 synth = "build/broadcast/flow/symbol_aligner/results/1_2_yosys.v"
 odb = "build/antenna/flow/symbol_aligner/results/6_final.odb"
 gds = "build/antenna/flow/symbol_aligner/results/6_final.gds"
 
-# The start is release 2.0's top, whose database is release 1.3's. The ECO
-# adds cells and reroutes their nets, and it removes the release gates of the
-# changed registers' old cones, which the placement item counts. The list is
-# the ECO stage's own (6_0_cells.txt of run b5), and the one release buffer
-# that the sizing stage upsizes.
-# The start is release 2.1's top. The stage adds a diode and routes its net
-# again, and the router patches a few neighbouring wires.
+# The start is release 2.1's top.
 [frozen]
 start = "build/broadcast/flow/symbol_aligner/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
@@ -51,9 +47,9 @@ figure = "leakage_power_mw"
 figure = "workload_energy_nj"
 
 # Targets of the repair, set before its first sign-off run from the stage's
-# own count: the one diode, and its net with the six that the router patched
-# (runs/antenna_strict.rst), with a margin of three. Sign-off's count of
-# cells added leaves out the diode.
+# own count: the one diode, and its net with the six that the router patched,
+# with a margin of three. Sign-off's count of cells added leaves out the
+# diode. The stage now adds no cell and reroutes no net.
 [[goal]]
 figure = "cells_added"
 max = 1

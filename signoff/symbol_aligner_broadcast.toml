@@ -2,7 +2,9 @@ include = "signoff/symbol_aligner.limits.toml"
 design = "designs/symbol_aligner_broadcast.json"
 
 # The top is release 2.0's layout with the functional ECO of the ring's
-# broadcast writes. The partition is release 2.0's.
+# broadcast writes, whose last stage puts an antenna diode beside the tone
+# table's A_ADDR[5] and routes its net again. The partition is release
+# 2.0's.
 [files]
 synth = "build/broadcast/flow/symbol_aligner/results/1_2_yosys.v"
 odb = "build/broadcast/flow/symbol_aligner/results/6_final.odb"
@@ -96,7 +98,9 @@ figure = "workload_energy_nj"
 # its new cells upsized on the routed parasitics): the 335 cells of b5's
 # stage (the copied cones, 30 fanout buffers and 10 antenna diodes) and the
 # 1,021 nets that b5's sign-off counted as rerouted, where the stage had
-# routed 843, each with a margin of about 8%.
+# routed 843, each with a margin of about 8%. The antenna stage adds one
+# diode, which sign-off's count leaves out, and reroutes its net and a few
+# that the router patches.
 [[goal]]
 figure = "cells_added"
 max = 360
