@@ -259,10 +259,11 @@ Release 2.2
 Release 2.2 is release 2.1 with an antenna diode beside the tone table's
 ``A_ADDR[5]`` pin in the top band, whose net broke the kit's antenna rule
 inside the SRAM. Behaviour, ports, pins, outline, timing views, clock tree
-and the partition are release 2.1's. The top band's base layers and
-Metal1 to Metal5 change at the diode and on the nets that the router
-patched, so it needs their masks again. ``ID`` reads as in releases 2.0
-and 2.1.
+and the partition are release 2.1's. Release 2.1's own flow now places the
+same diode, so releases 2.1 and 2.2 hand off one top. Against release 2.1
+as first built, the top band's base layers and Metal1 to Metal5 change at
+the diode and on the nets that the router patched, so it needs their masks
+again. ``ID`` reads as in releases 2.0 and 2.1.
 
 The deck that found the net is the kit's antenna deck with a diode counted
 only from the layer that joins it (run record Antennas across levels); the
@@ -270,6 +271,16 @@ deck as shipped passes the net. Run that way on the assembled chip, it
 reports the partition's net into ``A_DIN[0]`` of coefficient bank 0 at
 201.1 in each copy, over 200 and within the 220 that the sign-off tool's
 notes on closing allow under it.
+
+Release 1.0's partition, and so each partition of releases 1.0 to 1.3,
+has two antenna diodes below error bank 0, beside its ``A_ADDR[5]`` and
+``A_ADDR[4]`` pins, whose nets broke the same rule inside the SRAM. The
+partition's pins, abstract and outline are unchanged; against the partition
+as first built, its base layers change at the diodes and its metal along
+the two nets. Its timing views
+differ from the views without the diodes by up to 0.5 ps on some arcs, and
+the views handed off are the final ones; the top was laid out against the
+views without the diodes and is signed off with the final ones.
 
 Unless a table says otherwise, the figures below are release 1.0's.
 
@@ -1128,7 +1139,9 @@ What was not checked
 * Metal density. Neither GDS of the clean build contains metal fill (no
   shapes on the kit's fill datatype), and sign-off ran DRC without density.
 * Antennas at the partitions' inputs, seen from the top, because the
-  partition's abstract has no gate areas.
+  partition's abstract has no gate areas, except by the project's stricter
+  antenna deck on the tops of releases 2.1 and 2.2, whose GDS holds the
+  partitions (run record Antennas across levels).
 * Extraction corners. The kit's extraction rules are nominal, and sign-off
   takes max and min RC as their capacitance times 1.12 and 0.88.
 * Corners beyond slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast

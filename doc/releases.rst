@@ -10,7 +10,9 @@ bench is a patch in ``eco/`` that make
 applies to a copy, so that make still rebuilds each earlier release from its
 own sources. A release is a commit and one clean ``make signoff`` from a
 fresh clone of it with an empty ``build/``, and every figure below is given
-with that run.
+with that run. Releases 1.0 and 2.1 were later given antenna diodes inside
+their own flows, which the releases built on them carry (section Antenna
+diodes in releases 1.0 and 2.1).
 
 Release 1.0
 -----------
@@ -150,6 +152,8 @@ What release 1.0 delivered:
   built trees for ``scan_en`` and ``test_mode``, clock trees with scheduled
   SRAM clock offsets, routing, antenna repair, an ECO at sign-off's
   capacitance on each level, filler cells and GDS (``make final-top``).
+  The partition's ECO now ends with two antenna diodes beside SRAM address
+  pins (section Antenna diodes in releases 1.0 and 2.1).
 * The hand-off views of both levels (``make handoff``): GDS, LEF, Liberty
   at three corners, netlist, SPEF at three corners and stand-alone SDC for
   both modes and three corners, with a manifest, read back by
@@ -599,30 +603,84 @@ counted 173.7, since it leaves out the SRAM's own metal behind the pin, and
 sign-off's DRC reads the SRAMs as black boxes.
 
 * Layout. A scripted stage places an ``sg13g2_antennanp`` beside the pin,
-  17 um north of it, and routes the net again (``make antenna-eco``). No
-  port, pin, clock buffer or release cell moves, and the netlist's logic is
-  release 2.1's (sign-off's ``frozen`` check). The router patched short
-  stretches of six other nets on its way.
+  17 um north of it, and routes the net again. No port, pin, clock buffer
+  or release cell moves, and the netlist's logic is release 2.1's
+  (sign-off's ``frozen`` check). Release 2.1's flow now ends with the same
+  stage (section Antenna diodes in releases 1.0 and 2.1), so release 2.2's
+  own stage (``make antenna-eco``) has no pin left and hands on release
+  2.1's top: the two releases ship one layout.
 * Antennas. The deck finds no net of the top over the limit. The
   partition's net into ``A_DIN[0]`` of coefficient bank 0 stays at 201.1,
   which may stand under this deck (at most 220, the sign-off tool's notes
   on closing for IHP).
-* RTL, bench, partition and constraints are release 2.1's. Timing, power
-  and the clock tree are unchanged to the figures given (top setup
-  +0.070 ns, hold +0.101 ns, block 170.73 mW).
-* The base layers of the top band change at the diode, so release 2.2
-  needs new masks of the top band's base layers and of Metal1 to Metal5;
-  it is not a metal-only change of release 2.1.
+* RTL, bench, partition and constraints are release 2.1's.
+* The base layers of the top band change at the diode, so the top needs new
+  masks of the top band's base layers and of Metal1 to Metal5 against
+  release 2.1 as first built; it is not a metal-only change.
 
 Its figures come from the clean ``make signoff`` of commit ``ee4803c``
 (13,412 s, run record Antennas across levels), which gave SIGNOFF PASS for
-both release 2.2 configurations. Its own checks passed but ``offset-closing``
-and the spare distance of the kept partition and top band, both listed. In
-the same run the deck failed on release 2.1's top (``antenna-strict-r21``),
-as listed. ``signoff run --release`` then passed on both configurations on
-that run's build.
+both release 2.2 configurations, with the deck failing on release 2.1's top
+as it then was; ``signoff run --release`` then passed on both
+configurations on that run's build. With the diode in release 2.1's flow,
+``symbol_aligner_antenna`` is compared with release 2.1's ECO database
+before its antenna stage; run alone on run ``ant2``'s build it ended in
+SIGNOFF PASS with 0 cells counted, 6 nets rerouted and the same setup
+(+0.070 ns), hold (+0.101 ns) and power (170.73 mW).
 
 .. image:: images/symbol_aligner_antenna.png
    :width: 320
-   :alt: release 2.2 block, routed, with the repaired net in yellow over the tone table in the top band
+   :alt: release 2.1 and 2.2 block, routed, with the antenna diode's net in yellow over the tone table in the top band
 
+Antenna diodes in releases 1.0 and 2.1
+--------------------------------------
+
+The stricter antenna deck, run on each level's own GDS, found two nets of
+release 1.0's partition over the limit, which releases 1.1 to 1.3 carry:
+net8466 into error bank 0's ``A_ADDR[5]`` at 248.8 and net8465 into its
+``A_ADDR[4]`` at 223.2. Both end at gates inside the SRAM, where the router
+does not see the SRAM's own metal behind the pin. Release 2.1's top had
+net4243 at 246.3, as above. Each release's own flow now repairs them (run
+record Antennas across levels):
+
+* Release 1.0's partition. Its ECO (``make eco-part``) puts an
+  ``sg13g2_antennanp`` beside each of the two pins
+  (``flow/tone_partition/antenna_pins.txt``) and routes their nets again.
+  Only the two diodes, one fill cell beside them and the two nets' wires
+  are spliced into the routed database, so no other wire moves. The
+  partition's pins, abstract and outline are unchanged. Its timing views
+  move by up to 0.5 ps on some arcs, through the new wires' coupling; the
+  top is laid out against the views from before the diodes and timed by
+  sign-off with the final ones.
+* Releases 1.1 to 1.3 are stages on release 1.0's routed partition, so
+  they carry the diodes and nets as they are.
+* Release 2.1's top. Its ECO (``make broadcast``) ends with release 2.2's
+  stage for the tone table's ``A_ADDR[5]``, before its report and GDS.
+
+Run ``ant2`` (run record Antennas across levels) is ``make signoff`` of
+``12b244b`` in the development tree, on a build that began empty in the
+same session; it is not a clean clone. In it the deck on the partition GDS
+of each of releases 1.0 to 1.3 reported one net over 200, 200.3 at a
+standard-cell gate, which stands, and on release 2.1's top no top net, with
+the partition's 201.1 standing. Without the antenna stage, the same flow's
+partition failed the deck on the two nets (248.8 and 223.2). Sign-off of
+the rebuilt releases:
+
+* ``tone_partition`` and ``symbol_aligner`` (release 1.0), ``tone_partition_eco``
+  and ``symbol_aligner_eco`` (1.1), ``tone_partition_spare`` and
+  ``symbol_aligner_spare`` (1.2), ``symbol_aligner_power`` (2.0, top) and
+  ``symbol_aligner_broadcast`` (2.1) ended in SIGNOFF PASS. Release 1.0's
+  partition times at setup +0.051 ns and hold +0.057 ns and draws
+  53.04 mW; its top is the same layout, DEF for DEF, as the top laid out
+  against the partition without the stage. Release 2.1's top counts 325
+  cells added and 1,044 nets rerouted against its goals of 360 and 1,100.
+* Release 1.3's partition now counts 40 nets rerouted against its goal of
+  40 (43 before), so sign-off failed the pending row that listed the miss
+  (``nothing fails under the pending row``); the row is removed. Its top
+  failed ``levels`` with it. Run alone again on run ``ant2``'s build,
+  ``tone_partition_metal`` ended in SIGNOFF PASS (32 passed); the top's
+  run had not ended when this was written.
+
+.. image:: images/tone_partition_antenna.png
+   :width: 480
+   :alt: release 1.0 partition, routed, with the two antenna diodes in red below error bank 0 and their nets in yellow

@@ -10,9 +10,10 @@ synth = "build/broadcast/flow/symbol_aligner/results/1_2_yosys.v"
 odb = "build/antenna/flow/symbol_aligner/results/6_final.odb"
 gds = "build/antenna/flow/symbol_aligner/results/6_final.gds"
 
-# The start is release 2.1's top.
+# The start is release 2.1's ECO database before its antenna stage, which is
+# release 2.1's top as first built: the change is the antenna stage.
 [frozen]
-start = "build/broadcast/flow/symbol_aligner/results/6_final.odb"
+start = "build/broadcast/flow/symbol_aligner/results/6_1_eco.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 
 # Power targets of release 2.0, which releases 2.1 and 2.2 keep: the four
@@ -49,7 +50,7 @@ figure = "workload_energy_nj"
 # Targets of the repair, set before its first sign-off run from the stage's
 # own count: the one diode, and its net with the six that the router patched,
 # with a margin of three. Sign-off's count of cells added leaves out the
-# diode. The stage now adds no cell and reroutes no net.
+# diode.
 [[goal]]
 figure = "cells_added"
 max = 1

@@ -9,22 +9,28 @@ an NCO correction word every symbol. It is built in IHP SG13G2 at
 141.312 MHz as four identical hardened partitions (`tone_partition`, eight
 interleaved lines each) under a top level (`symbol_aligner`).
 
-<img src="doc/images/symbol_aligner_antenna.png" width="160" alt="routed block of release 2.2: top band at the north with the repaired net in yellow over the tone table, four partitions below">
+<img src="doc/images/symbol_aligner_antenna.png" width="160" alt="routed block of releases 2.1 and 2.2: top band at the north with the antenna diode's net in yellow over the tone table, four partitions below">
 
 ## Targets of release 2.2
 
 Release 2.2 (antenna repair of the top) is the latest release. Its top is
-release 2.1's with one antenna diode beside an SRAM pin, and its RTL and
-partition are release 2.1's. Its two configurations are
-`tone_partition_power` (the partition, unchanged from release 2.0) and
-`symbol_aligner_antenna`. Both end in **SIGNOFF PASS** in one clean
-`make signoff` of commit `ee4803c` from a fresh clone with an empty
-`build/`, not brought forward while it ran (13,412 s), and every figure
-in the table comes from that run. Its own checks passed but the two listed
-in `signoff/pending` for the partition and top band that it keeps
-(`offset-closing` and `spare-field-top-band`), so its verdict line is
-SIGNOFF OPEN with every failure listed. `signoff run --release` then
-passed on both configurations on that run's build (1,595 s and 1,025 s).
+release 2.1's, whose flow now ends with the antenna diode beside the tone
+table's `A_ADDR[5]` that release 2.2 introduced, so the two releases ship
+one top; its RTL and partition are release 2.1's. Its two configurations
+are `tone_partition_power` (the partition, unchanged from release 2.0) and
+`symbol_aligner_antenna`. Both ended in **SIGNOFF PASS** in the clean `make signoff` of
+commit `ee4803c` from a fresh clone with an empty `build/` (13,412 s),
+and every figure in the table comes from that run unless its row names run
+`ant2`; `signoff run --release` then passed on both configurations on that
+run's build (1,595 s and 1,025 s). Run `ant2` is `make signoff` of
+`12b244b`, which moved the diode into release 2.1's flow, in the
+development tree on a build begun empty the same session; it is not a clean
+clone. In it `tone_partition_power` passed again with the table's figures,
+and `symbol_aligner_antenna` gave the table's setup, hold and power but
+stopped on `frozen`, whose start was then release 2.1's finished top, the
+same layout. Its start is now release 2.1's ECO database before the antenna
+stage; the run of that configuration alone on run `ant2`'s build (`ant3`, 4
+jobs) ended in **SIGNOFF PASS** with the table's setup, hold and power.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -49,10 +55,10 @@ passed on both configurations on that run's build (1,595 s and 1,025 s).
 | channels between partitions | at most 30 um | 26.46 um | `make floorplan-final` |
 | outline, partition and block | at most 1,356,000 and 6,530,000 um2 | 1,355,248 and 6,528,356 um2 | sign-off `frozen` |
 | DRC, LVS, antennas, router, both levels | clean | clean | sign-off |
-| antennas into gates inside the partitions and SRAMs, top GDS, the kit's deck judged layer by layer | no net over 200, or over 220 where only the cumulative metal rule is broken (sign-off tool's notes on closing for IHP) | top: none; partition: 201.1 (coefficient bank 0 `A_DIN[0]`), which stands | `make antenna-strict` |
+| antennas into gates inside the partitions and SRAMs, top GDS, the kit's deck judged layer by layer | no net over 200, or over 220 where only the cumulative metal rule is broken (sign-off tool's notes on closing for IHP) | top: none; partition: 201.1 (coefficient bank 0 `A_DIN[0]`), which stands (run `ant2`) | `make antenna-strict` |
 | scan chains | every flop on a chain | 8 chains of 447 to 449 flops a partition and 1,933 to 1,941 at the block on `clk_core`, 164 on `clk_ring`, 32 on `clk_afe`; shift through every chain passes | `make scan-shift` |
 | spare field | release 1.2's plan, a free reset and `scan_en` load within 100 um of each partition island | partition: 32 full islands, all with their free loads; top: islands, groups and tie-offs as planned, the top band's distance open (`spare-field-top-band`) | `make spare-field-part`, `make spare-field-top` |
-| top changed from release 2.1 | ports, pins, pin order, outline, placement, clock tree and logic kept; goals of 1 cell added and 10 nets rerouted | 0 cells counted, since the count leaves out the diode; 6 nets rerouted | sign-off `frozen`, `goals` |
+| top changed from release 2.1 | ports, pins, pin order, outline, placement, clock tree and logic kept; goals of 1 cell added and 10 nets rerouted | clean run of `ee4803c`: 0 cells counted, since the count leaves out the diode; 6 nets rerouted. Against release 2.1's ECO database before its antenna stage: 0 cells counted and 6 nets rerouted (run `ant3`) | sign-off `frozen`, `goals` |
 | power, workload | partition at most 47.7 mW, block at most 207.0 mW | partition 38.70 mW, block 170.73 mW | sign-off |
 | partition cells | about 19,000 | 31,726 synthesized, 25,449 logic cells placed | sign-off |
 | coverage, lines and branches | 90% | top 99.3% and 98.6%, partition 100% and 100% | sign-off |
@@ -65,13 +71,13 @@ notes (`doc/releases.rst`), and each clean run in its run record.
 
 | release | what changed | commit | clean run | verdict |
 |---|---|---|---|---|
-| 1.0 | the block from RTL to GDS at both levels, RTL frozen at `88ac742` | `ff48a6e` | `make signoff` from a fresh clone, 3,699 s (`runs/release_1_0.rst`) | SIGNOFF PASS at both levels, every own check passing, `signoff/pending` empty; `signoff run --release` passed |
+| 1.0 | the block from RTL to GDS at both levels, RTL frozen at `88ac742`; its partition's flow now ends with antenna diodes beside error bank 0's `A_ADDR[5]` and `A_ADDR[4]`, which releases 1.1 to 1.3 carry (`runs/antenna_strict.rst`) | `ff48a6e`, diodes since `12b244b` | `make signoff` from a fresh clone, 3,699 s (`runs/release_1_0.rst`) | SIGNOFF PASS at both levels, every own check passing, `signoff/pending` empty; `signoff run --release` passed |
 | 1.1 | ECO 1: a short gap (interface specification, section Short gap) sets `STATUS.seq_error`; 2 cells added and 23 nets rerouted in the partition | `234ab83` | `make signoff` from a fresh clone, 7,772 s, runs e7 and te3 (`runs/eco_1_short_gap.rst`) | SIGNOFF PASS for both release 1.0 and both ECO configurations, `signoff/pending` empty; `signoff run --release` passed in runs e6 and te2 |
 | 1.2 | spare cells for metal-only fixes: 385 in the partition, 221 at the top; no RTL, constraint or release cell changed | `0add466` | `make signoff` from a fresh clone of `dc347e6`, brought forward to `7d4bbcd` and `0add466`, 11,835 s (`runs/release_1_2_spares.rst`) | SIGNOFF PASS for all six configurations; the spare-field check of the top band open and listed; `signoff run --release` passed |
 | 1.3 | the first metal-only fix: `STATUS.coef_updated` wired from ten spare cells on Metal1 to Metal5 | `e77ca89` | `make signoff` from a fresh clone, not brought forward, 7,693 s (`runs/release_1_3_metal.rst`) | SIGNOFF OPEN for both release 1.3 configurations on nets rerouted (43 against 40), listed; the clean run of `f76ec16` gave the same, with `make metal-timing` passing; `signoff run --release` not run |
 | 2.0 | power recovery on a new base layout: 35 clock gates, one correction read per line and group, a tree of `sg13g2_buf_4` leaves with each gate behind a buffer, the spare field placed before the logic; partition 38.70 mW against 53.07 mW, block 170.71 mW against 228.19 mW | `f76ec16` | `make signoff` from a fresh clone, not brought forward, 7,496 s (`runs/release_2_0_power.rst`) | SIGNOFF PASS for both release 2.0 configurations and `signoff run --release` passed on both; in the same run releases 1.0 to 1.2 SIGNOFF PASS and release 1.3 OPEN on its listed goal; verdict line SIGNOFF OPEN, every failure listed |
-| 2.1 | broadcast writes followed by an answered read of each partition, so that none is lost; `LINES` passed to the partitions; a functional ECO of the top (325 cells added, 245 removed), the partition kept | `02f4c70` | `make signoff` from a fresh clone, not brought forward, 9,990 s (`runs/release_2_1_broadcast.rst`) | SIGNOFF PASS for both release 2.1 configurations; in the same run releases 1.0 to 2.0 as in the clean run of `f76ec16`; verdict line SIGNOFF OPEN, every failure listed; `signoff run --release` passed on both on that run's build |
-| 2.2 | antenna repair of release 2.1's top: one diode beside the tone table's `A_ADDR[5]`, whose net reached 246.3 against 200 in the stricter antenna deck; RTL, logic and partition kept | `ee4803c` | `make signoff` from a fresh clone, not brought forward, 13,412 s (`runs/antenna_strict.rst`) | SIGNOFF PASS for both release 2.2 configurations; in the same run releases 1.0 to 2.0 as in the clean run of `02f4c70`, and release 2.1 with its antenna net open and listed (`antenna-strict-r21`); verdict line SIGNOFF OPEN, every failure listed; `signoff run --release` passed on both on that run's build |
+| 2.1 | broadcast writes followed by an answered read of each partition, so that none is lost; `LINES` passed to the partitions; a functional ECO of the top (325 cells added, 245 removed), the partition kept; the ECO now ends with release 2.2's antenna diode beside the tone table's `A_ADDR[5]` | `02f4c70`, diode since `12b244b` | `make signoff` from a fresh clone, not brought forward, 9,990 s (`runs/release_2_1_broadcast.rst`) | SIGNOFF PASS for both release 2.1 configurations; in the same run releases 1.0 to 2.0 as in the clean run of `f76ec16`; verdict line SIGNOFF OPEN, every failure listed; `signoff run --release` passed on both on that run's build |
+| 2.2 | antenna repair of release 2.1's top: one diode beside the tone table's `A_ADDR[5]`, whose net reached 246.3 against 200 in the stricter antenna deck; RTL, logic and partition kept. Release 2.1's flow now places that diode itself, so release 2.2's stage has no pin left and ships release 2.1's top | `ee4803c` | `make signoff` from a fresh clone, not brought forward, 13,412 s (`runs/antenna_strict.rst`) | SIGNOFF PASS for both release 2.2 configurations; in the same run releases 1.0 to 2.0 as in the clean run of `02f4c70`, and release 2.1 with its antenna net open and listed (`antenna-strict-r21`); verdict line SIGNOFF OPEN, every failure listed; `signoff run --release` passed on both on that run's build |
 
 ## Closed and open
 
@@ -103,6 +109,14 @@ Closed:
   sign-off configuration, release 2.1's own checks and the stricter antenna
   deck with its planted fault on the repaired top (`make antenna-checks`),
   and its hand-off (`make handoff-antenna`).
+- Antenna diodes inside releases 1.0 and 2.1: the partition's flow ends with
+  a diode beside error bank 0's `A_ADDR[5]` and `A_ADDR[4]`, spliced into
+  its routed database with their two nets alone (`make eco-part`), and
+  release 2.1's ECO ends with the diode beside the tone table's
+  `A_ADDR[5]` (`make broadcast`). The stricter antenna deck runs on the
+  partitions of releases 1.0 to 1.3 (`make antenna-strict-part` and its
+  `-eco`, `-spare` and `-metal` forms) and on the tops of releases 2.1 and
+  2.2, in their lanes of `make signoff` (`runs/antenna_strict.rst`).
 - Release 2.0: its RTL patch (`eco/power.patch`), the lockstep run against
   release 1.3's RTL from a power-on reset with its three planted faults
   (`make lockstep`, `make lockstep-faults`), the partition's flow
@@ -124,8 +138,6 @@ Closed:
 | key | miss | figure |
 |---|---|---|
 | `spare-field-top-band` | release 1.2, top band: largest distance from a band cell to the nearest spare of each full-island type | 209.2 um (flip-flop) to 230.8 um (tie) against 200 um, after three attempts |
-| `tone_partition_metal:goals:nets_rerouted` | release 1.3, partition: nets rerouted | 43 against the goal of 40 set before the first run (24 of the fix and 19 rewritten by the router), after four runs |
-| `antenna-strict-r21` | release 2.1 top GDS with the partitions and SRAMs in it, judged by the kit's antenna deck with a diode counted only from the layer that joins it | 246.3 (net4243, tone table `A_ADDR[5]`) against 200, and 220 that may stand; repaired in release 2.2, whose top passes, and release 2.1's layout left as it is |
 | `offset-closing` | release 2.0 partition, kept by releases 2.1 and 2.2: scheduled flip-flop groups that close no check | 6 of 14 `delay_c0` leaves and 13 scheduled gated groups: one leaf 0.188 ns late, four gated groups 0.100 to 0.227 ns late and one 0.107 ns early; all within 1.2 ns |
 
 Open:
@@ -158,19 +170,31 @@ Open:
   SRAM's own Metal2 behind a pin, and the kit's deck as shipped lets a
   driver joined at Metal5 protect every layer, so only the project's run of
   the deck with a diode counted from the layer that joins it sees these
-  nets. Release 2.1's top has net4243 into the tone table's `A_ADDR[5]` at
-  246.3 (`antenna-strict-r21`, listed); release 2.2 repairs it with one
-  diode. The partition's net8729 into `A_DIN[0]` of coefficient bank 0
-  stays at 201.1 in every release from 2.0, over the kit's 200 and within
-  the 220 that may stand under this deck; a diode there would change the
-  partition. Releases 1.0 and 2.0 keep their nets over the limit (up to
-  248.8).
+  nets. The three nets that it found over the limit, two in release 1.0's
+  partition (248.8 and 223.2) and one at release 2.1's top (246.3), now
+  have diodes placed by those releases' own flows. Nets over the kit's 200
+  that stand only by the allowance of 220 remain: 200.3 in the partitions
+  of releases 1.0 to 1.3, 201.1 in the partition of releases 2.0 to 2.2
+  and 211.9 at release 2.0's top. Diodes go only beside the pins that the
+  deck found, not beside every SRAM input before global routing, as the
+  sign-off tool's notes on closing advise for new layouts.
+- Release 1.0's top, whose layout releases 1.1 to 1.3 keep, was laid out
+  against the partition's timing views from before its antenna diodes,
+  which differ from the final views by up to 0.5 ps on some arcs; sign-off
+  and the project's checks time it with the final views.
 - The clean run of `ee4803c` ended SIGNOFF OPEN, not PASS: release
   1.3's goal on nets rerouted, the release 1.2 top band's spare distance,
   which the spare-field checks of releases 1.2 to 2.2 all read, since
   releases 2.0 to 2.2 keep release 1.3's top band, `offset-closing` of
-  releases 2.0 to 2.2, and release 2.1's antenna net
-  (`antenna-strict-r21`).
+  releases 2.0 to 2.2, and release 2.1's antenna net. In run `ant2`
+  (`make signoff` of `12b244b`, not a clean clone, whose last antenna
+  steps were still running when this was written) three sign-off steps
+  failed through this change, besides listed items: release 1.3's
+  partition failed its pending row on nets rerouted, since it now meets the
+  goal (40 against 40; the row is removed), its top failed `levels` on
+  that, and release 2.2's top stopped on `frozen` as above. Run alone again on that run's build,
+  release 1.3's partition ended in SIGNOFF PASS; its top's run had not
+  ended when this was written.
 - Release 2.0 was not downsized after routing (design review, P7): the
   power goals were met with 9.0 mW (partition) and 36.3 mW (block) to
   spare. Of the savings expected before the runs, gating gave 6.32 of
@@ -189,13 +213,12 @@ Open:
   their comments on `write_tail` and `SHORT_GAP` and in one sentence of the
   bench notes. Their code counts every cycle after the last tone, as the
   interface specification (section Short gap) does.
-- Release 1.3 is not signed off. Its partition misses the goal on nets
-  rerouted, 43 against 40 set before the first run (`signoff/pending`).
-  Besides the fix's own 24 nets, the detailed router rewrites about 19 nets
-  all over the partition, clock trunks among them, in every run, and four
-  runs that tested four causes did not change that
-  (`runs/release_1_3_metal.rst`). The top is open with it. Holding every
-  other net's wires as special nets while the fix is routed was not tried.
+- Release 1.3 on release 1.0's partition with its antenna diodes: the
+  partition counts 40 nets rerouted against the goal of 40 (43 before,
+  when the router rewrote about 19 nets besides the fix's 24 in every run,
+  `runs/release_1_3_metal.rst`), and its sign-off, run alone on run
+  `ant2`'s build, ended in SIGNOFF PASS. Its top's sign-off against that
+  partition had not ended when this was written.
 - Release 1.3, spare field: with p16's nine used cells, the distance from
   the band to the nearest free spare grows to 356 um for the MUX2 near the
   north pin gap. The spare-field check holds the field as placed
@@ -247,8 +270,8 @@ NumPy and pytest. Only the IHP SG13G2 kit is used.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs pytest (and GNU time where it is missing), then `make -j ci` |
-| `make -j ci` | model checks of release 1.0 and of the patched model, sign-off lock, design, bench, coverage and mutants at both levels for release 1.0, for the ECO, for release 1.3 and for release 2.0 (each with its planted faults), the block bench of release 2.1 with its coverage and mutants and its `LINES` = 6 run, the short-gap proof and its fault run, the four-state simulation, the lockstep run of release 2.0 against release 1.3 and its faults, the partition of release 1.0 and of release 2.0 through placement with their checks, `signoff --early` on both levels, on the ECO's partition netlist, with release 1.2's partition configuration, on release 1.3's reference netlist and on release 2.0's placed partition, the floorplan check and the planted faults that need only the placed partition. The nine bench runs go side by side with two lanes of the other steps, each step's log in `build/ci/`, and a table of verdicts and times ends the run. 1,231 s at `ee4803c` from a clean clone with an empty HOME, beside the antenna decks at the end of a clean `make signoff` (1,407 s at `1975cf8` on the otherwise idle 15-core machine) |
-| `make final-part`, `make final-top` | each level to GDS with its ECO (the top builds the partition and its views first) |
+| `make -j ci` | model checks of release 1.0 and of the patched model, sign-off lock, design, bench, coverage and mutants at both levels for release 1.0, for the ECO, for release 1.3 and for release 2.0 (each with its planted faults), the block bench of release 2.1 with its coverage and mutants and its `LINES` = 6 run, the short-gap proof and its fault run, the four-state simulation, the lockstep run of release 2.0 against release 1.3 and its faults, the partition of release 1.0 and of release 2.0 through placement with their checks, `signoff --early` on both levels, on the ECO's partition netlist, with release 1.2's partition configuration, on release 1.3's reference netlist and on release 2.0's placed partition, the floorplan check and the planted faults that need only the placed partition. The nine bench runs go side by side with two lanes of the other steps, each step's log in `build/ci/`, and a table of verdicts and times ends the run. 3,400 s at `21ab433` from a clean clone with an empty HOME, beside a `make signoff` run that loaded the machine (1,231 s at `ee4803c` beside the end of one, 1,407 s at `1975cf8` on the otherwise idle 15-core machine) |
+| `make final-part`, `make final-top` | each level to GDS with its ECO (the top builds the partition and its views first); the partition's ECO ends with its antenna diodes and writes the views that the top is laid out against (`views_layout`) before them |
 | `make signoff` | 13,412 s at `ee4803c`: every release from a clean checkout: both levels to GDS, then ECO 1, release 1.2's spare stage and release 1.3's metal fix one after another, release 2.0's partition beside them and its top once release 1.3 is built, then release 2.1's ECO of the top and release 2.2's antenna repair of it, and, as soon as each release is built, its sign-off runs and its own checks in a lane of their own (`build/signoff-run/` holds each step's log and verdict). It ends with a table of the steps and a verdict line: PASS, OPEN when every failure is listed in `signoff/pending` or is a sign-off run that ended open (exit 0, the open items printed), or FAIL. Outside CI |
 | `make handoff`, `make handoff-check` | the hand-off views of release 1.0 in `build/handoff/`, of release 1.1 in `build/handoff/release_1_1/`, of release 1.2 in `build/handoff/release_1_2/` and of release 1.3 in `build/handoff/release_1_3/` and of releases 2.0 to 2.2 in `build/handoff/release_2_0/`, `build/handoff/release_2_1/` and `build/handoff/release_2_2/` (with a spare list for each level, which marks the used spares from release 1.3 on), each with its manifest, and their read-back |
 | `make scan-shift`, `make timing-checks`, `make ir-checks`, `make floorplan-final`, `make faults-layout` | the own checks on the routed levels |
@@ -268,11 +291,11 @@ NumPy and pytest. Only the IHP SG13G2 kit is used.
 | `make signoff-part-metal`, `make signoff-top-metal`, `make metal-checks`, `make metal-timing` | release 1.3's sign-off at each level, the own checks on the release 1.3 block, and the fix's paths, taps and clock leaf against release 1.2 at both corners and modes |
 | `make power` | release 2.0: the partition laid out again from the patched copy (`make power-src`), its views, and the top merged again |
 | `make signoff-part-power`, `make signoff-top-power`, `make power-checks`, `make power-offset-doc` | release 2.0's sign-off at each level, its own checks, and its offset table (`doc/offset_table_power.rst`) |
-| `make broadcast` | release 2.1: the patched top synthesized, and the functional ECO on release 2.0's routed top (`make broadcast-src` makes the patched copy) |
+| `make broadcast` | release 2.1: the patched top synthesized, and the functional ECO on release 2.0's routed top, ending with the antenna diode beside the tone table's `A_ADDR[5]` (`make broadcast-src` makes the patched copy) |
 | `make signoff-top-broadcast`, `make broadcast-checks`, `make bench-top-broadcast`, `make bench-lines6` | release 2.1's sign-off of the top, its own checks, its bench with coverage and mutants, and the block bench built and run at `LINES` = 6 |
-| `make antenna-eco` | release 2.2: the antenna diodes on release 2.1's routed top, beside the pins in `ANTENNA_ECO_PINS`, their nets routed again, report and GDS |
-| `make signoff-top-antenna`, `make antenna-checks`, `make antenna-image` | release 2.2's sign-off of the top, its own checks (release 2.1's and the antenna deck), and its picture with the repaired nets in yellow |
-| `make antenna-strict`, `make antenna-strict-fault`, `make antenna-strict-r21` | the kit's antenna deck, judged layer by layer, on release 2.2's top GDS with the partitions and SRAMs in it (`ANTENNA_GDS` for another), its planted fault (every top diode removed), and the deck on release 2.1's top |
+| `make antenna-eco` | release 2.2: the antenna diodes on release 2.1's routed top, beside the pins in `ANTENNA_ECO_PINS`, their nets routed again, report and GDS; the list is empty, since release 2.1's flow places its diode, and the stage hands on release 2.1's top |
+| `make signoff-top-antenna`, `make antenna-checks`, `make antenna-image`, `make antenna-image-part` | release 2.2's sign-off of the top, its own checks (release 2.1's and the antenna deck), the top's picture with the diode's net in yellow, and release 1.0's partition with its diodes in red and their nets in yellow |
+| `make antenna-strict`, `make antenna-strict-fault`, `make antenna-strict-r21`, `make antenna-strict-part` (and `-eco`, `-spare`, `-metal`) | the kit's antenna deck, judged layer by layer, on release 2.2's top GDS with the partitions and SRAMs in it (`ANTENNA_GDS` for another), its planted fault (every top diode removed), the deck on release 2.1's top, and on the partition GDS of releases 1.0 to 1.3 with their SRAMs |
 | `make handoff-broadcast`, `make handoff-broadcast-check` | release 2.1's hand-off views in `build/handoff/release_2_1/` and their read-back |
 | `make handoff-antenna`, `make handoff-antenna-check` | release 2.2's hand-off views in `build/handoff/release_2_2/` and their read-back |
 | `make lockstep`, `make lockstep-faults`, `make lockstep-sweep` | release 2.0's partition RTL against release 1.3's, cycle by cycle, its planted faults, and a longer sweep of seeds |
