@@ -678,8 +678,8 @@ the rebuilt releases:
   40 (43 before), so sign-off failed the pending row that listed the miss
   (``nothing fails under the pending row``); the row is removed. Its top
   failed ``levels`` with it. Run alone again on run ``ant2``'s build,
-  ``tone_partition_metal`` ended in SIGNOFF PASS (32 passed); the top's
-  run had not ended when this was written.
+  ``tone_partition_metal`` ended in SIGNOFF PASS (32 passed), and then
+  ``symbol_aligner_metal`` against its report (33 passed).
 
 .. image:: images/tone_partition_antenna.png
    :width: 480

@@ -101,8 +101,8 @@ beside the run's own lane steps, which run the same deck.
 GDS                                 nets   cumulative metal ratio, where
 ==================================  =====  ==========================================
 release 1.0 partition, flow         3      248.8, error bank 0 ``A_ADDR[5]``
-without the antenna stage                  (net8466), fails; 223.2, its
-(same session)                             ``A_ADDR[4]`` (net8465), fails; 200.3,
+of ``7d2e8b6`` without the                 (net8466), fails; 223.2, its
+antenna stage (same session)               ``A_ADDR[4]`` (net8465), fails; 200.3,
                                            inverter ``_47363_``, stands
 release 1.0 partition               1      200.3, inverter ``_47363_``, stands
 release 1.1 partition               1      200.3, as above, stands
@@ -114,8 +114,9 @@ the same DEF)                              ``A_DIN[0]`` (net8729), stands
 
 The net at 200.3 ends at a standard-cell gate, the inverter ``_47363_`` at
 (876.65, 405.05) in the logic band, not in an SRAM, and breaks only Ant.b
-from Metal4 up. The partition deck took about 6 minutes at 4 threads on an
-idle machine and 15 to 20 at 2 threads beside the run.
+from Metal4 up. The partition deck took about 6 minutes at 4 threads beside
+a flow run, 15 to 20 at 2 threads beside the sign-off runs, and 517 to 944 s
+as a lane step.
 
 Release 2.0's partition and top, which this work does not change, were last
 judged inside the tops of the clean run of ``02f4c70``: 211.9 at the top of
@@ -126,7 +127,10 @@ release 2.0 (tone table) and 201.1 in the partition (coefficient bank 0
 Sign-off
 --------
 
-In run ``ant2`` sign-off ended in SIGNOFF PASS for ``tone_partition``,
+Run ``ant2`` took 15,037 s and ended SIGNOFF FAIL on the three sign-off
+steps below, besides listed items. Every antenna step of its lanes passed,
+and ``antenna-strict-fault`` caught its fault (28 top nets of up to
+1,109.6 with the diodes taken out). In it sign-off ended in SIGNOFF PASS for ``tone_partition``,
 ``symbol_aligner``, ``tone_partition_eco``, ``symbol_aligner_eco``,
 ``tone_partition_spare``, ``symbol_aligner_spare``, ``tone_partition_power``,
 ``symbol_aligner_power`` and ``symbol_aligner_broadcast`` (325 cells added
@@ -143,8 +147,9 @@ Two configurations failed on what this change caused:
   tone_partition_metal:goals:nets_rerouted: remove the row``. The row is
   removed, and the configuration, run alone on the same build with 4 jobs,
   ended in ``SIGNOFF PASS tone_partition_metal: 32 passed``. The top of
-  release 1.3 failed ``levels`` with its partition's report; its run
-  against the new report had not ended when this was written.
+  release 1.3 failed ``levels`` with its partition's report; run alone
+  against the new report it ended in ``SIGNOFF PASS symbol_aligner_metal:
+  33 passed``.
 * ``symbol_aligner_antenna`` stopped with ``frozen.start is the final layout
   itself``, since its start was release 2.1's finished top, now the same
   layout. Its start is now release 2.1's ECO database before its antenna

@@ -186,15 +186,15 @@ Open:
   1.3's goal on nets rerouted, the release 1.2 top band's spare distance,
   which the spare-field checks of releases 1.2 to 2.2 all read, since
   releases 2.0 to 2.2 keep release 1.3's top band, `offset-closing` of
-  releases 2.0 to 2.2, and release 2.1's antenna net. In run `ant2`
-  (`make signoff` of `12b244b`, not a clean clone, whose last antenna
-  steps were still running when this was written) three sign-off steps
-  failed through this change, besides listed items: release 1.3's
-  partition failed its pending row on nets rerouted, since it now meets the
-  goal (40 against 40; the row is removed), its top failed `levels` on
-  that, and release 2.2's top stopped on `frozen` as above. Run alone again on that run's build,
-  release 1.3's partition ended in SIGNOFF PASS; its top's run had not
-  ended when this was written.
+  releases 2.0 to 2.2, and release 2.1's antenna net. Run `ant2`
+  (`make signoff` of `12b244b`, not a clean clone, 15,037 s) ended SIGNOFF
+  FAIL on three sign-off steps that this change caused, besides listed
+  items; every antenna step passed and the deck's fault was caught.
+  Release 1.3's partition failed its pending row on nets rerouted, since it
+  now meets the goal (40 against 40; the row is removed), its top failed
+  `levels` on that, and release 2.2's top stopped on `frozen` as above.
+  Run alone again on that run's build, with the row removed and the new
+  start, all three ended in SIGNOFF PASS.
 - Release 2.0 was not downsized after routing (design review, P7): the
   power goals were met with 9.0 mW (partition) and 36.3 mW (block) to
   spare. Of the savings expected before the runs, gating gave 6.32 of
@@ -217,8 +217,9 @@ Open:
   partition counts 40 nets rerouted against the goal of 40 (43 before,
   when the router rewrote about 19 nets besides the fix's 24 in every run,
   `runs/release_1_3_metal.rst`), and its sign-off, run alone on run
-  `ant2`'s build, ended in SIGNOFF PASS. Its top's sign-off against that
-  partition had not ended when this was written.
+  `ant2`'s build, ended in SIGNOFF PASS, as did its top's against that
+  partition's report (33 passed). Release 1.3 is signed off at both levels
+  by these two runs, not yet by one whole `make signoff`.
 - Release 1.3, spare field: with p16's nine used cells, the distance from
   the band to the nearest free spare grows to 356 um for the MUX2 near the
   north pin gap. The spare-field check holds the field as placed
