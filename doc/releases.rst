@@ -668,8 +668,9 @@ the rebuilt releases:
 
 * ``tone_partition`` and ``symbol_aligner`` (release 1.0), ``tone_partition_eco``
   and ``symbol_aligner_eco`` (1.1), ``tone_partition_spare`` and
-  ``symbol_aligner_spare`` (1.2), ``symbol_aligner_power`` (2.0, top) and
-  ``symbol_aligner_broadcast`` (2.1) ended in SIGNOFF PASS. Release 1.0's
+  ``symbol_aligner_spare`` (1.2), ``tone_partition_power`` and
+  ``symbol_aligner_power`` (2.0) and ``symbol_aligner_broadcast`` (2.1)
+  ended in SIGNOFF PASS. Release 1.0's
   partition times at setup +0.051 ns and hold +0.057 ns and draws
   53.04 mW; its top is the same layout, DEF for DEF, as the top laid out
   against the partition without the stage. Release 2.1's top counts 325
