@@ -270,3 +270,4 @@ include mk/broadcast.mk
 include mk/broadcast_checks.mk
 include mk/antenna.mk
 include mk/antenna_eco.mk
+include mk/topmetal2.mk

@@ -54,13 +54,13 @@ SO_JOBS ?= 6
 so_shared = -o eco-src -o metal-src -o power-src -o broadcast-src
 so_flow = final-top eco1 spare metal power-views-part power-top broadcast antenna-eco
 so_lane_r10 = signoff-part signoff-top scan-shift timing-checks ir-checks fourstate floorplan-final faults-layout \
-  antenna-strict-part
+  antenna-strict-part topmetal2-fault
 so_lane_r11 = signoff-part-eco signoff-top-eco $(eco_steps) antenna-strict-part-eco
 so_lane_r12 = signoff-part-spare signoff-top-spare $(spare_steps) antenna-strict-part-spare
 so_lane_r13 = signoff-part-metal signoff-top-metal $(metal_steps) metal-timing antenna-strict-part-metal
 so_lane_r20 = signoff-part-power signoff-top-power $(power_steps)
 so_lane_r21 = signoff-top-broadcast $(broadcast_steps) antenna-strict-r21
-so_lane_r22 = signoff-top-antenna $(antenna_steps)
+so_lane_r22 = signoff-top-antenna $(antenna_steps) topmetal2-tops
 so_settings_r10 =
 so_settings_r11 = $(eco_settings)
 so_settings_r12 = $(spare_settings)
