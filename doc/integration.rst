@@ -411,6 +411,12 @@ straps below are those of the top's ``6_final.def``.
      - 48
      - y = 15.78 + 48 k
 
+One VSS strap is off the pattern. The grid generator adds it in the
+channel between ``u_part2`` and ``u_part1`` (y 1667.0 to 1673.0 um, x 22.8
+to 1766.8 um), and it stands 4.22 um above the VDD strap below it, short of
+the 5.0 um that the kit's recommended rule TM2.bR asks beside a line wider
+than 5 um. A grid that moves it is not yet built.
+
 TopMetal2 is the kit's top metal, so nothing can reach the straps from
 above. We expect the chip's grid to meet every strap at both of its ends, on
 the west and east edges, which is how the project's IR script feeds the top.

@@ -685,3 +685,16 @@ the rebuilt releases:
 .. image:: images/tone_partition_antenna.png
    :width: 480
    :alt: release 1.0 partition, routed, with the two antenna diodes in red below error bank 0 and their nets in yellow
+
+TopMetal2 spacing in every release's top
+----------------------------------------
+
+Every top from release 1.0 on breaks the kit's recommended rule TM2.bR
+once: the VSS strap that the grid generator adds on TopMetal2 in the channel
+between ``u_part2`` and ``u_part1`` (6 um wide, y 1667.0 to 1673.0 um) runs
+4.22 um beside the VDD strap below it over 1,744 um, where the rule asks
+for 5.0 um beside a line wider than 5 um (run record TopMetal2 spacing at
+the top). Sign-off's DRC passed on these tops. The project's check
+(``make topmetal2-tops``) finds it on each of them, and the miss stands in
+``signoff/pending``. The later releases keep release 1.0's top grid, so a
+fix lays every top out again; it is not made in any release.

@@ -31,6 +31,10 @@ stopped on `frozen`, whose start was then release 2.1's finished top, the
 same layout. Its start is now release 2.1's ECO database before the antenna
 stage; the run of that configuration alone on run `ant2`'s build (`ant3`, 4
 jobs) ended in **SIGNOFF PASS** with the table's setup, hold and power.
+Run `tm1` is `make topmetal2-tops` and `make topmetal2-fault` of
+`041c891` on the tops that the flow of `df44cc1` built in the
+development tree, on a build begun empty the same session (the flow has not
+changed since).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -56,6 +60,7 @@ jobs) ended in **SIGNOFF PASS** with the table's setup, hold and power.
 | outline, partition and block | at most 1,356,000 and 6,530,000 um2 | 1,355,248 and 6,528,356 um2 | sign-off `frozen` |
 | DRC, LVS, antennas, router, both levels | clean | clean | sign-off |
 | antennas into gates inside the partitions and SRAMs, top GDS, the kit's deck judged layer by layer | no net over 200, or over 220 where only the cumulative metal rule is broken (sign-off tool's notes on closing for IHP) | top: none; partition: 201.1 (coefficient bank 0 `A_DIN[0]`), which stands (run `ant2`) | `make antenna-strict` |
+| TopMetal2 space beside a line wider than 5 um over a run of more than 50 um (TM2.bR, the kit's recommended rule), top GDS | at least 5.0 um | 4.22 um over 1,744 um between the grid generator's channel strap and a VDD strap, in every top from release 1.0 (run `tm1`, open, `topmetal2-tops`) | `make topmetal2-tops` |
 | scan chains | every flop on a chain | 8 chains of 447 to 449 flops a partition and 1,933 to 1,941 at the block on `clk_core`, 164 on `clk_ring`, 32 on `clk_afe`; shift through every chain passes | `make scan-shift` |
 | spare field | release 1.2's plan, a free reset and `scan_en` load within 100 um of each partition island | partition: 32 full islands, all with their free loads; top: islands, groups and tie-offs as planned, the top band's distance open (`spare-field-top-band`) | `make spare-field-part`, `make spare-field-top` |
 | top changed from release 2.1 | ports, pins, pin order, outline, placement, clock tree and logic kept; goals of 1 cell added and 10 nets rerouted | clean run of `ee4803c`: 0 cells counted, since the count leaves out the diode; 6 nets rerouted. Against release 2.1's ECO database before its antenna stage: 0 cells counted and 6 nets rerouted (run `ant3`) | sign-off `frozen`, `goals` |
@@ -131,16 +136,35 @@ Closed:
   offset table (its SRAM pins, and release 2.0's `delay_c0` leaves by
   `make power-offset-fault`), hold-buffer area, IR drop per level, the
   floorplan and scan check, the spare field at each level, the
-  four-state simulation and the stricter antenna deck on the top's GDS.
+  four-state simulation, the stricter antenna deck on the top's GDS and
+  the TopMetal2 check (`make topmetal2-fault`).
 
 `signoff/pending` lists these misses:
 
 | key | miss | figure |
 |---|---|---|
 | `spare-field-top-band` | release 1.2, top band: largest distance from a band cell to the nearest spare of each full-island type | 209.2 um (flip-flop) to 230.8 um (tie) against 200 um, after three attempts |
+| `topmetal2-tops` | every top from release 1.0: TopMetal2 space beside a wide line (TM2.bR) | 4.22 um against 5.0 um over 1,744 um, one place (run `tm1`) |
 | `offset-closing` | release 2.0 partition, kept by releases 2.1 and 2.2: scheduled flip-flop groups that close no check | 6 of 14 `delay_c0` leaves and 13 scheduled gated groups: one leaf 0.188 ns late, four gated groups 0.100 to 0.227 ns late and one 0.107 ns early; all within 1.2 ns |
 
 Open:
+- TopMetal2 spacing at the top, known as
+  `symbol_aligner_antenna:drc:rule/TM2.bR` and
+  `symbol_aligner_broadcast:drc:rule/TM2.bR`: 1 of 'Min. space beside a
+  line wider than 5.0 um, over a run of more than 50.0 um, is 5.0 um' at
+  (894.80, 1664.89). The grid generator adds a VSS strap on TopMetal2 in the
+  channel between `u_part2` and `u_part1` (6 um wide, y 1667.0 to
+  1673.0 um), since no VSS strap of the 48 um pattern falls in that channel.
+  It stands 4.22 um above the VDD strap at y 1656.78 to 1662.78 um over
+  1,744 um. The same strap is in the top of every release from 1.0 on,
+  since each keeps release 1.0's grid, and `make topmetal2-tops` fails on
+  each (run `tm1`, `runs/topmetal2_spacing.rst`). Sign-off's DRC passed
+  on these tops, and the kit's TopMetal2 table, with its recommended rule,
+  reports nothing when run on the layer alone; the project's check measures
+  the rule on the one layer. The fix is a top grid whose channel straps keep
+  5 um from the pattern's straps. It changes release 1.0's top from its
+  floorplan on, and so every later top, which then all need `make signoff`
+  again; it is not done.
 - `ID` reads the same in releases 2.0 to 2.2, so software cannot tell from
   the ring whether a broadcast's done answer means that every partition has
   it (design review, B9). After a ring reset that meets a held bank access,
@@ -296,6 +320,7 @@ NumPy and pytest. Only the IHP SG13G2 kit is used.
 | `make signoff-top-broadcast`, `make broadcast-checks`, `make bench-top-broadcast`, `make bench-lines6` | release 2.1's sign-off of the top, its own checks, its bench with coverage and mutants, and the block bench built and run at `LINES` = 6 |
 | `make antenna-eco` | release 2.2: the antenna diodes on release 2.1's routed top, beside the pins in `ANTENNA_ECO_PINS`, their nets routed again, report and GDS; the list is empty, since release 2.1's flow places its diode, and the stage hands on release 2.1's top |
 | `make signoff-top-antenna`, `make antenna-checks`, `make antenna-image`, `make antenna-image-part` | release 2.2's sign-off of the top, its own checks (release 2.1's and the antenna deck), the top's picture with the diode's net in yellow, and release 1.0's partition with its diodes in red and their nets in yellow |
+| `make topmetal2-tops`, `make topmetal2-fault` | the kit's TopMetal2 table with its recommended rule, and TM2.bR measured on the one layer, on the GDS of every release's top (`make topmetal2-top` and its `-eco`, `-spare`, `-metal`, `-power`, `-broadcast` and `-antenna` forms for one), and its planted fault (a 2 um line 3 um beside a strap of release 1.0's top) |
 | `make antenna-strict`, `make antenna-strict-fault`, `make antenna-strict-r21`, `make antenna-strict-part` (and `-eco`, `-spare`, `-metal`) | the kit's antenna deck, judged layer by layer, on release 2.2's top GDS with the partitions and SRAMs in it (`ANTENNA_GDS` for another), its planted fault (every top diode removed), the deck on release 2.1's top, and on the partition GDS of releases 1.0 to 1.3 with their SRAMs |
 | `make handoff-broadcast`, `make handoff-broadcast-check` | release 2.1's hand-off views in `build/handoff/release_2_1/` and their read-back |
 | `make handoff-antenna`, `make handoff-antenna-check` | release 2.2's hand-off views in `build/handoff/release_2_2/` and their read-back |
