@@ -401,21 +401,23 @@ straps below are those of the top's ``6_final.def``.
      - pitch (um)
      - centres (um)
    * - ``VDD``
-     - 75
-     - 6
-     - 48
-     - y = 27.78 + 48 k
-   * - ``VSS``
      - 76
      - 6
      - 48
-     - y = 15.78 + 48 k
+     - y = 27.78 + 48 k, and 2497.78
+   * - ``VSS``
+     - 78
+     - 6
+     - 48
+     - y = 15.78 + 48 k, and 1670.78 and 2486.78
 
-One VSS strap is off the pattern. The grid generator adds it in the
-channel between ``u_part2`` and ``u_part1`` (y 1667.0 to 1673.0 um, x 22.8
-to 1766.8 um), and it stands 4.22 um above the VDD strap below it, short of
-the 5.0 um that the kit's recommended rule TM2.bR asks beside a line wider
-than 5 um. A grid that moves it is not yet built.
+Three straps are off the pattern. Where a channel between partitions holds
+no strap of a net of the pattern, the top's grid puts a strap of that net
+there, 5.0 um or more from every other strap, since the kit's recommended
+rule TM2.bR asks for 5.0 um beside a line wider than 5 um: VSS centred at
+y 1670.78 um between ``u_part2`` and ``u_part1``, and VSS at 2486.78 um and
+VDD at 2497.78 um between ``u_part1`` and ``u_part0``. Every strap runs
+the full width of the die, x 0 to 1799.04 um.
 
 TopMetal2 is the kit's top metal, so nothing can reach the straps from
 above. We expect the chip's grid to meet every strap at both of its ends, on

@@ -689,12 +689,18 @@ the rebuilt releases:
 TopMetal2 spacing in every release's top
 ----------------------------------------
 
-Every top from release 1.0 on breaks the kit's recommended rule TM2.bR
-once: the VSS strap that the grid generator adds on TopMetal2 in the channel
-between ``u_part2`` and ``u_part1`` (6 um wide, y 1667.0 to 1673.0 um) runs
-4.22 um beside the VDD strap below it over 1,744 um, where the rule asks
-for 5.0 um beside a line wider than 5 um (run record TopMetal2 spacing at
-the top). Sign-off's DRC passed on these tops. The project's check
-(``make topmetal2-tops``) finds it on each of them, and the miss stands in
-``signoff/pending``. The later releases keep release 1.0's top grid, so a
-fix lays every top out again; it is not made in any release.
+Every top from release 1.0 on carries the top grid's own TopMetal2 channel
+straps: where a 26.46 um channel between partitions holds no strap of a net
+of the 48 um pattern, the grid script puts a 6 um strap of that net there,
+5.0 um or more from every other strap, as the kit's recommended rule TM2.bR
+asks beside a line wider than 5 um (run record TopMetal2 spacing at the
+top). These are VSS at y 1667.78 to 1673.78 um between ``u_part2`` and
+``u_part1``, and VSS at 2483.78 to 2489.78 um and VDD at 2494.78 to
+2500.78 um between ``u_part1`` and ``u_part0``, each across the whole die.
+The grid generator then adds no strap of its own. The change is in release
+1.0's floorplan, which every later top keeps, so each release's top was laid
+out again in run ``tm2`` (``make signoff`` of ``0b670a5`` from a fresh
+clone). Its placement and signal wires are those of the tops that the flow
+of ``df44cc1`` built, sign-off's setup and hold slack of each top those of
+the earlier clean runs, and ``make topmetal2-tops`` finds no space under
+5.0 um on any of them.

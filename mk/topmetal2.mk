@@ -1,8 +1,7 @@
 # TOPMETAL2 RULES
 # The kit's TopMetal2 table, with its recommended rule TM2.bR (5 um beside a
 # line wider than 5 um over a run of more than 50 um), on each release's top.
-# Sign-off's drc run did not report that rule on the tops of releases 2.1 and
-# 2.2, where this table finds it. Every marker fails.
+# Sign-off's drc run does not report that rule. Every marker fails.
 
 TOPMETAL2_OUT ?= build/checks/topmetal2
 

@@ -100,3 +100,4 @@ tc22,symbol_aligner,sign-off (clean run of ee4803c),release 2.1,0.070,0.00,0.101
 ant2,tone_partition,antenna stage with splice and sign-off (make signoff of 12b244b),release 1.0,0.051,0.00,0.057,0,0,509270,,,,antenna_strict.rst
 ant3,symbol_aligner,sign-off of release 2.2 against release 2.1's ECO database (on the build of ant2),release 2.1,0.070,0.00,0.101,0,0,189370,,,,antenna_strict.rst
 tm1,symbol_aligner,TopMetal2 check of every top (make topmetal2-tops of 041c891 on df44cc1's tops),releases 1.0 to 2.2,,,,,1,,,,,topmetal2_spacing.rst
+tm2,symbol_aligner,sign-off and TopMetal2 check of every top (clean run of 0b670a5),release 2.1,0.070,0.00,0.101,0,0,189371,,,,topmetal2_spacing.rst

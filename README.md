@@ -18,23 +18,15 @@ release 2.1's, whose flow now ends with the antenna diode beside the tone
 table's `A_ADDR[5]` that release 2.2 introduced, so the two releases ship
 one top; its RTL and partition are release 2.1's. Its two configurations
 are `tone_partition_power` (the partition, unchanged from release 2.0) and
-`symbol_aligner_antenna`. Both ended in **SIGNOFF PASS** in the clean `make signoff` of
-commit `ee4803c` from a fresh clone with an empty `build/` (13,412 s),
-and every figure in the table comes from that run unless its row names run
-`ant2`; `signoff run --release` then passed on both configurations on that
-run's build (1,595 s and 1,025 s). Run `ant2` is `make signoff` of
-`12b244b`, which moved the diode into release 2.1's flow, in the
-development tree on a build begun empty the same session; it is not a clean
-clone. In it `tone_partition_power` passed again with the table's figures,
-and `symbol_aligner_antenna` gave the table's setup, hold and power but
-stopped on `frozen`, whose start was then release 2.1's finished top, the
-same layout. Its start is now release 2.1's ECO database before the antenna
-stage; the run of that configuration alone on run `ant2`'s build (`ant3`, 4
-jobs) ended in **SIGNOFF PASS** with the table's setup, hold and power.
-Run `tm1` is `make topmetal2-tops` and `make topmetal2-fault` of
-`041c891` on the tops that the flow of `df44cc1` built in the
-development tree, on a build begun empty the same session (the flow has not
-changed since).
+`symbol_aligner_antenna`. Both ended in **SIGNOFF PASS** in run `tm2`, the
+clean `make signoff` of commit `0b670a5` from a fresh clone with an empty
+`build/` (12,488 s), and every figure in the table comes from that run
+unless its row names another. `signoff run --release` then passed on
+`symbol_aligner_antenna` on that run's build (1,369 s). Commit `0b670a5`
+gave every top from release 1.0 on its own TopMetal2 straps in the channels
+between partitions (`runs/topmetal2_spacing.rst`). The `COMPONENTS` and `NETS` of every
+top's final DEF equal those that the flow of `df44cc1` built, and every
+figure of the table is as in the clean run of `ee4803c`.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -59,11 +51,11 @@ changed since).
 | channels between partitions | at most 30 um | 26.46 um | `make floorplan-final` |
 | outline, partition and block | at most 1,356,000 and 6,530,000 um2 | 1,355,248 and 6,528,356 um2 | sign-off `frozen` |
 | DRC, LVS, antennas, router, both levels | clean | clean | sign-off |
-| antennas into gates inside the partitions and SRAMs, top GDS, the kit's deck judged layer by layer | no net over 200, or over 220 where only the cumulative metal rule is broken (sign-off tool's notes on closing for IHP) | top: none; partition: 201.1 (coefficient bank 0 `A_DIN[0]`), which stands (run `ant2`) | `make antenna-strict` |
-| TopMetal2 space beside a line wider than 5 um over a run of more than 50 um (TM2.bR, the kit's recommended rule), top GDS | at least 5.0 um | 4.22 um over 1,744 um between the grid generator's channel strap and a VDD strap, in every top from release 1.0 (run `tm1`, open, `topmetal2-tops`) | `make topmetal2-tops` |
+| antennas into gates inside the partitions and SRAMs, top GDS, the kit's deck judged layer by layer | no net over 200, or over 220 where only the cumulative metal rule is broken (sign-off tool's notes on closing for IHP) | top: none; partition: 201.1 (coefficient bank 0 `A_DIN[0]`), which stands | `make antenna-strict` |
+| TopMetal2 space beside a line wider than 5 um over a run of more than 50 um (TM2.bR, the kit's recommended rule), top GDS | at least 5.0 um | no place under 5.0 um in the top of any release; the channel straps stand 5.0 um from the pattern | `make topmetal2-tops` |
 | scan chains | every flop on a chain | 8 chains of 447 to 449 flops a partition and 1,933 to 1,941 at the block on `clk_core`, 164 on `clk_ring`, 32 on `clk_afe`; shift through every chain passes | `make scan-shift` |
 | spare field | release 1.2's plan, a free reset and `scan_en` load within 100 um of each partition island | partition: 32 full islands, all with their free loads; top: islands, groups and tie-offs as planned, the top band's distance open (`spare-field-top-band`) | `make spare-field-part`, `make spare-field-top` |
-| top changed from release 2.1 | ports, pins, pin order, outline, placement, clock tree and logic kept; goals of 1 cell added and 10 nets rerouted | clean run of `ee4803c`: 0 cells counted, since the count leaves out the diode; 6 nets rerouted. Against release 2.1's ECO database before its antenna stage: 0 cells counted and 6 nets rerouted (run `ant3`) | sign-off `frozen`, `goals` |
+| top changed from release 2.1 | ports, pins, pin order, outline, placement, clock tree and logic kept; goals of 1 cell added and 10 nets rerouted | 0 cells counted, since the count leaves out the diode; 6 nets rerouted | sign-off `frozen`, `goals` |
 | power, workload | partition at most 47.7 mW, block at most 207.0 mW | partition 38.70 mW, block 170.73 mW | sign-off |
 | partition cells | about 19,000 | 31,726 synthesized, 25,449 logic cells placed | sign-off |
 | coverage, lines and branches | 90% | top 99.3% and 98.6%, partition 100% and 100% | sign-off |
@@ -83,6 +75,13 @@ notes (`doc/releases.rst`), and each clean run in its run record.
 | 2.0 | power recovery on a new base layout: 35 clock gates, one correction read per line and group, a tree of `sg13g2_buf_4` leaves with each gate behind a buffer, the spare field placed before the logic; partition 38.70 mW against 53.07 mW, block 170.71 mW against 228.19 mW | `f76ec16` | `make signoff` from a fresh clone, not brought forward, 7,496 s (`runs/release_2_0_power.rst`) | SIGNOFF PASS for both release 2.0 configurations and `signoff run --release` passed on both; in the same run releases 1.0 to 1.2 SIGNOFF PASS and release 1.3 OPEN on its listed goal; verdict line SIGNOFF OPEN, every failure listed |
 | 2.1 | broadcast writes followed by an answered read of each partition, so that none is lost; `LINES` passed to the partitions; a functional ECO of the top (325 cells added, 245 removed), the partition kept; the ECO now ends with release 2.2's antenna diode beside the tone table's `A_ADDR[5]` | `02f4c70`, diode since `12b244b` | `make signoff` from a fresh clone, not brought forward, 9,990 s (`runs/release_2_1_broadcast.rst`) | SIGNOFF PASS for both release 2.1 configurations; in the same run releases 1.0 to 2.0 as in the clean run of `f76ec16`; verdict line SIGNOFF OPEN, every failure listed; `signoff run --release` passed on both on that run's build |
 | 2.2 | antenna repair of release 2.1's top: one diode beside the tone table's `A_ADDR[5]`, whose net reached 246.3 against 200 in the stricter antenna deck; RTL, logic and partition kept. Release 2.1's flow now places that diode itself, so release 2.2's stage has no pin left and ships release 2.1's top | `ee4803c` | `make signoff` from a fresh clone, not brought forward, 13,412 s (`runs/antenna_strict.rst`) | SIGNOFF PASS for both release 2.2 configurations; in the same run releases 1.0 to 2.0 as in the clean run of `02f4c70`, and release 2.1 with its antenna net open and listed (`antenna-strict-r21`); verdict line SIGNOFF OPEN, every failure listed; `signoff run --release` passed on both on that run's build |
+
+Run `tm2` (`make signoff` of `0b670a5` from a fresh clone, 12,488 s,
+`runs/topmetal2_spacing.rst`) laid out every release's top again with the
+top grid's own channel straps. In it all twelve sign-off configurations
+of releases 1.0 to 2.2 ended in SIGNOFF PASS, release 1.3's included, and
+`signoff run --release` passed on the seven tops on its build; the
+partitions, unchanged, were not run with `--release` on it.
 
 ## Closed and open
 
@@ -138,33 +137,26 @@ Closed:
   floorplan and scan check, the spare field at each level, the
   four-state simulation, the stricter antenna deck on the top's GDS and
   the TopMetal2 check (`make topmetal2-fault`).
+- TopMetal2 spacing at the top (TM2.bR, known as
+  `symbol_aligner_antenna:drc:rule/TM2.bR` and
+  `symbol_aligner_broadcast:drc:rule/TM2.bR`): the top's grid puts a 6 um
+  strap of each net that a channel between partitions lacks into that
+  channel, 5.0 um or more from every other strap, so the grid generator adds
+  none. In run `tm2` no top of releases 1.0 to 2.2 has a TopMetal2 space
+  under the rule's 5.0 um (`make topmetal2-tops`, `runs/topmetal2_spacing.rst`).
+- Release 1.3 on release 1.0's partition with its antenna diodes: the
+  partition counts 40 nets rerouted against the goal of 40, and both
+  release 1.3 configurations ended in SIGNOFF PASS in run `tm2`
+  (`runs/release_1_3_metal.rst` for the fix).
 
 `signoff/pending` lists these misses:
 
 | key | miss | figure |
 |---|---|---|
 | `spare-field-top-band` | release 1.2, top band: largest distance from a band cell to the nearest spare of each full-island type | 209.2 um (flip-flop) to 230.8 um (tie) against 200 um, after three attempts |
-| `topmetal2-tops` | every top from release 1.0: TopMetal2 space beside a wide line (TM2.bR) | 4.22 um against 5.0 um over 1,744 um, one place (run `tm1`) |
 | `offset-closing` | release 2.0 partition, kept by releases 2.1 and 2.2: scheduled flip-flop groups that close no check | 6 of 14 `delay_c0` leaves and 13 scheduled gated groups: one leaf 0.188 ns late, four gated groups 0.100 to 0.227 ns late and one 0.107 ns early; all within 1.2 ns |
 
 Open:
-- TopMetal2 spacing at the top, known as
-  `symbol_aligner_antenna:drc:rule/TM2.bR` and
-  `symbol_aligner_broadcast:drc:rule/TM2.bR`: 1 of 'Min. space beside a
-  line wider than 5.0 um, over a run of more than 50.0 um, is 5.0 um' at
-  (894.80, 1664.89). The grid generator adds a VSS strap on TopMetal2 in the
-  channel between `u_part2` and `u_part1` (6 um wide, y 1667.0 to
-  1673.0 um), since no VSS strap of the 48 um pattern falls in that channel.
-  It stands 4.22 um above the VDD strap at y 1656.78 to 1662.78 um over
-  1,744 um. The same strap is in the top of every release from 1.0 on,
-  since each keeps release 1.0's grid, and `make topmetal2-tops` fails on
-  each (run `tm1`, `runs/topmetal2_spacing.rst`). Sign-off's DRC passed
-  on these tops, and the kit's TopMetal2 table, with its recommended rule,
-  reports nothing when run on the layer alone; the project's check measures
-  the rule on the one layer. The fix is a top grid whose channel straps keep
-  5 um from the pattern's straps. It changes release 1.0's top from its
-  floorplan on, and so every later top, which then all need `make signoff`
-  again; it is not done.
 - `ID` reads the same in releases 2.0 to 2.2, so software cannot tell from
   the ring whether a broadcast's done answer means that every partition has
   it (design review, B9). After a ring reset that meets a held bank access,
@@ -206,19 +198,12 @@ Open:
   against the partition's timing views from before its antenna diodes,
   which differ from the final views by up to 0.5 ps on some arcs; sign-off
   and the project's checks time it with the final views.
-- The clean run of `ee4803c` ended SIGNOFF OPEN, not PASS: release
-  1.3's goal on nets rerouted, the release 1.2 top band's spare distance,
-  which the spare-field checks of releases 1.2 to 2.2 all read, since
-  releases 2.0 to 2.2 keep release 1.3's top band, `offset-closing` of
-  releases 2.0 to 2.2, and release 2.1's antenna net. Run `ant2`
-  (`make signoff` of `12b244b`, not a clean clone, 15,037 s) ended SIGNOFF
-  FAIL on three sign-off steps that this change caused, besides listed
-  items; every antenna step passed and the deck's fault was caught.
-  Release 1.3's partition failed its pending row on nets rerouted, since it
-  now meets the goal (40 against 40; the row is removed), its top failed
-  `levels` on that, and release 2.2's top stopped on `frozen` as above.
-  Run alone again on that run's build, with the row removed and the new
-  start, all three ended in SIGNOFF PASS.
+- Run `tm2`, the clean `make signoff` of `0b670a5`, ended SIGNOFF OPEN,
+  not PASS, though all twelve sign-off configurations passed: the
+  release 1.2 top band's spare distance, which the spare-field checks of
+  releases 1.2 to 2.2 all read, since releases 2.0 to 2.2 keep release
+  1.3's top band, and `offset-closing` of releases 2.0 to 2.2, both listed
+  in `signoff/pending`.
 - Release 2.0 was not downsized after routing (design review, P7): the
   power goals were met with 9.0 mW (partition) and 36.3 mW (block) to
   spare. Of the savings expected before the runs, gating gave 6.32 of
@@ -237,13 +222,6 @@ Open:
   their comments on `write_tail` and `SHORT_GAP` and in one sentence of the
   bench notes. Their code counts every cycle after the last tone, as the
   interface specification (section Short gap) does.
-- Release 1.3 on release 1.0's partition with its antenna diodes: the
-  partition counts 40 nets rerouted against the goal of 40 (43 before,
-  when the router rewrote about 19 nets besides the fix's 24 in every run,
-  `runs/release_1_3_metal.rst`), and its sign-off, run alone on run
-  `ant2`'s build, ended in SIGNOFF PASS, as did its top's against that
-  partition's report (33 passed). Release 1.3 is signed off at both levels
-  by these two runs, not yet by one whole `make signoff`.
 - Release 1.3, spare field: with p16's nine used cells, the distance from
   the band to the nearest free spare grows to 356 um for the MUX2 near the
   north pin gap. The spare-field check holds the field as placed
@@ -297,7 +275,7 @@ NumPy and pytest. Only the IHP SG13G2 kit is used.
 | `bash .ci/run` | the test command: installs pytest (and GNU time where it is missing), then `make -j ci` |
 | `make -j ci` | model checks of release 1.0 and of the patched model, sign-off lock, design, bench, coverage and mutants at both levels for release 1.0, for the ECO, for release 1.3 and for release 2.0 (each with its planted faults), the block bench of release 2.1 with its coverage and mutants and its `LINES` = 6 run, the short-gap proof and its fault run, the four-state simulation, the lockstep run of release 2.0 against release 1.3 and its faults, the partition of release 1.0 and of release 2.0 through placement with their checks, `signoff --early` on both levels, on the ECO's partition netlist, with release 1.2's partition configuration, on release 1.3's reference netlist and on release 2.0's placed partition, the floorplan check and the planted faults that need only the placed partition. The nine bench runs go side by side with two lanes of the other steps, each step's log in `build/ci/`, and a table of verdicts and times ends the run. 1,277 s at `041c891` from a clean clone with an empty HOME, beside one flow and one sign-off run on the 15-core machine (3,400 s at `21ab433` beside a `make signoff` run that loaded it) |
 | `make final-part`, `make final-top` | each level to GDS with its ECO (the top builds the partition and its views first); the partition's ECO ends with its antenna diodes and writes the views that the top is laid out against (`views_layout`) before them |
-| `make signoff` | 13,412 s at `ee4803c`: every release from a clean checkout: both levels to GDS, then ECO 1, release 1.2's spare stage and release 1.3's metal fix one after another, release 2.0's partition beside them and its top once release 1.3 is built, then release 2.1's ECO of the top and release 2.2's antenna repair of it, and, as soon as each release is built, its sign-off runs and its own checks in a lane of their own (`build/signoff-run/` holds each step's log and verdict). It ends with a table of the steps and a verdict line: PASS, OPEN when every failure is listed in `signoff/pending` or is a sign-off run that ended open (exit 0, the open items printed), or FAIL. Outside CI |
+| `make signoff` | 12,488 s at `0b670a5` (run `tm2`): every release from a clean checkout: both levels to GDS, then ECO 1, release 1.2's spare stage and release 1.3's metal fix one after another, release 2.0's partition beside them and its top once release 1.3 is built, then release 2.1's ECO of the top and release 2.2's antenna repair of it, and, as soon as each release is built, its sign-off runs and its own checks in a lane of their own (`build/signoff-run/` holds each step's log and verdict). It ends with a table of the steps and a verdict line: PASS, OPEN when every failure is listed in `signoff/pending` or is a sign-off run that ended open (exit 0, the open items printed), or FAIL. Outside CI |
 | `make handoff`, `make handoff-check` | the hand-off views of release 1.0 in `build/handoff/`, of release 1.1 in `build/handoff/release_1_1/`, of release 1.2 in `build/handoff/release_1_2/` and of release 1.3 in `build/handoff/release_1_3/` and of releases 2.0 to 2.2 in `build/handoff/release_2_0/`, `build/handoff/release_2_1/` and `build/handoff/release_2_2/` (with a spare list for each level, which marks the used spares from release 1.3 on), each with its manifest, and their read-back |
 | `make scan-shift`, `make timing-checks`, `make ir-checks`, `make floorplan-final`, `make faults-layout` | the own checks on the routed levels |
 | `make scan-timing-part STAGE=6_final`, `make scan-timing-top STAGE=6_final` | shift-mode timing of `scan_en`, the lockup latches and the hops between segments |
