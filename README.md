@@ -273,7 +273,7 @@ NumPy and pytest. Only the IHP SG13G2 kit is used.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: installs pytest (and GNU time where it is missing), then `make -j ci` |
-| `make -j ci` | model checks of release 1.0 and of the patched model, sign-off lock, design, bench, coverage and mutants at both levels for release 1.0, for the ECO, for release 1.3 and for release 2.0 (each with its planted faults), the block bench of release 2.1 with its coverage and mutants and its `LINES` = 6 run, the short-gap proof and its fault run, the four-state simulation, the lockstep run of release 2.0 against release 1.3 and its faults, the partition of release 1.0 and of release 2.0 through placement with their checks, `signoff --early` on both levels, on the ECO's partition netlist, with release 1.2's partition configuration, on release 1.3's reference netlist and on release 2.0's placed partition, the floorplan check and the planted faults that need only the placed partition. The nine bench runs go side by side with two lanes of the other steps, each step's log in `build/ci/`, and a table of verdicts and times ends the run. 1,277 s at `041c891` from a clean clone with an empty HOME, beside one flow and one sign-off run on the 15-core machine (3,400 s at `21ab433` beside a `make signoff` run that loaded it) |
+| `make -j ci` | model checks of release 1.0 and of the patched model, sign-off lock, design, bench, coverage and mutants at both levels for release 1.0, for the ECO, for release 1.3 and for release 2.0 (each with its planted faults), the block bench of release 2.1 with its coverage and mutants and its `LINES` = 6 run, the short-gap proof and its fault run, the four-state simulation, the lockstep run of release 2.0 against release 1.3 and its faults, the partition of release 1.0 and of release 2.0 through placement with their checks, `signoff --early` on both levels, on the ECO's partition netlist, with release 1.2's partition configuration, on release 1.3's reference netlist and on release 2.0's placed partition, the floorplan check and the planted faults that need only the placed partition. The nine bench runs go side by side with two lanes of the other steps, each step's log in `build/ci/`, and a table of verdicts and times ends the run. 1,308 s at `6f176f4` from a clean clone with an empty HOME, alone on the 15-core machine (3,400 s at `21ab433` beside a `make signoff` run that loaded it) |
 | `make final-part`, `make final-top` | each level to GDS with its ECO (the top builds the partition and its views first); the partition's ECO ends with its antenna diodes and writes the views that the top is laid out against (`views_layout`) before them |
 | `make signoff` | 12,488 s at `0b670a5` (run `tm2`): every release from a clean checkout: both levels to GDS, then ECO 1, release 1.2's spare stage and release 1.3's metal fix one after another, release 2.0's partition beside them and its top once release 1.3 is built, then release 2.1's ECO of the top and release 2.2's antenna repair of it, and, as soon as each release is built, its sign-off runs and its own checks in a lane of their own (`build/signoff-run/` holds each step's log and verdict). It ends with a table of the steps and a verdict line: PASS, OPEN when every failure is listed in `signoff/pending` or is a sign-off run that ended open (exit 0, the open items printed), or FAIL. Outside CI |
 | `make handoff`, `make handoff-check` | the hand-off views of release 1.0 in `build/handoff/`, of release 1.1 in `build/handoff/release_1_1/`, of release 1.2 in `build/handoff/release_1_2/` and of release 1.3 in `build/handoff/release_1_3/` and of releases 2.0 to 2.2 in `build/handoff/release_2_0/`, `build/handoff/release_2_1/` and `build/handoff/release_2_2/` (with a spare list for each level, which marks the used spares from release 1.3 on), each with its manifest, and their read-back |
